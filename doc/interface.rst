@@ -168,8 +168,9 @@ power-up reads an unknown value.
 Every tile reads one row of each bank in every cycle.  The row is
 ``8*fragment + phase``, where ``fragment`` is the bank's configured
 fragment and ``phase`` is a 3-bit counter that all tiles run in step.
-``op_phase`` gives the phase of the rows that the data buses show and
-advances by one, modulo 8, in every cycle outside reset.  The data buses
+``op_phase`` gives the phase of the rows that the data buses show.  It
+is 0 in the first four cycles after reset and then advances by one,
+modulo 8, in every cycle.  The data buses
 always show the selected row, whether or not the read is enabled.  The
 valid bits give the read enable of each bank.
 
@@ -192,8 +193,9 @@ bits of ``ld_data``, and ``ld_layout``, are ignored.
 Reset clears both read enables and both fragments of every tile.  For a
 packet accepted at edge ``a``, the new setting is in force for every
 operand output registered at or after the first edge ``e >= a+4`` at
-which ``op_phase`` becomes 0.  A later packet to the same tile that
-arrives before that edge replaces the earlier one.
+which ``op_phase`` becomes 0, until a later packet to the same tile takes
+effect by the same rule.  Where two packets to one tile take effect at
+the same edge, the later packet wins.
 
 4.3 Latency
 -----------
@@ -292,8 +294,9 @@ M9   Read and write of one row in the     The read returns the old contents.
      same cycle
 M10  Configuration packet and writeback   The packet counts as a load.  The
      to the same tile, same edge          writeback is held, as in M1.
-M11  Two configuration packets to one     The later packet replaces the
-     tile before they take effect         earlier one.
+M11  Two configuration packets to one     Each takes effect at its own phase
+     tile before they take effect         0 boundary.  At a shared boundary
+                                          the later packet wins.
 M12  Configuration packet and reads       The setting changes at the phase 0
                                           boundary given in section 4.2.
 M13  Out-of-range row and any request     No meeting.  The row writes nothing

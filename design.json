@@ -1,0 +1,50 @@
+{
+  "top": "trf_top",
+  "files": [
+    "rtl/trf_pkg.sv",
+    "rtl/trf_clock_gate.sv",
+    "rtl/trf_tile_input.sv",
+    "rtl/trf_tile_write.sv",
+    "rtl/trf_tile_bank.sv",
+    "rtl/trf_tile_config.sv",
+    "rtl/trf_tile.sv",
+    "rtl/trf_top_port.sv",
+    "rtl/trf_top_buffer.sv",
+    "rtl/trf_top_steer.sv",
+    "rtl/trf_top_output.sv",
+    "rtl/trf_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "trf_tb",
+    "files": [
+      "model/trf_ref_model.sv",
+      "tb/trf_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": []
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/trf_ref_model.sv",
+  "platform": "asap7",
+  "flow": null,
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
