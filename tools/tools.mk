@@ -1,0 +1,43 @@
+# ====================================================================
+# tools.mk   Tool commands and options of the flow
+# ====================================================================
+
+THREADS ?= 4
+export THREADS
+
+# --------------------------------------------------------------------
+# Commands
+# --------------------------------------------------------------------
+
+SYNTH    = gatesyn
+PNR      = laypnr -exit -no_splash -threads $(THREADS)
+SIM      = poppy
+EQUIV    = eqcheck
+OPENROAD = openroad -exit -no_splash -threads $(THREADS)
+KLAYOUT  = klayout
+SIGNOFF  = signoff
+
+# --------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------
+
+# $(call synthesize,TOP,RTL,BLACKBOXES,SDC,OUT_DIR)
+synthesize = SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_BLACKBOX="$(3)" SYNTH_SDC=$(4) SYNTH_OUT=$(5) \
+             $(SYNTH) tools/synth.tcl > $(5)/synth.log 2>&1
+
+# --------------------------------------------------------------------
+# Layout
+# --------------------------------------------------------------------
+
+# $(call layout_stage,SCRIPT,LOG)
+layout_stage = $(PNR) -log $(2) $(1)
+
+# The tree builder spends skew on timing unless a limit bounds it
+export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
+
+# --------------------------------------------------------------------
+# Equivalence
+# --------------------------------------------------------------------
+
+# $(call equivalence,TOP,NETLIST,STAGES,WORK_DIR,RTL)
+equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4) $(5)
