@@ -1,0 +1,73 @@
+# ====================================================================
+# Makefile   Finial-TRF synthesis, layout, views and checks
+# ====================================================================
+
+include tools/tools.mk
+include flow/common/platform.mk
+
+SHELL     = /bin/bash
+BUILD_DIR = build
+SYNTH_DIR = $(BUILD_DIR)/synth
+
+.PHONY: model ci synth-tile synth-top
+
+model:
+	$(MAKE) -C model model
+
+ci:
+	tests/run_ci.sh
+
+# --------------------------------------------------------------------
+# Content-hashed steps
+# --------------------------------------------------------------------
+
+# $(call run_if_changed,STAMP,INPUTS,COMMAND,OUTPUTS) runs the command
+# unless the SHA-256 of the inputs' contents equals the stamp and every
+# output is there.  File dates play no part.
+define run_if_changed
+	@mkdir -p $(dir $(1))
+	@for input in $(2); do [ -f $$input ] || { echo "missing input $$input"; exit 1; }; done; \
+	sum=$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+	present=1; for output in $(4); do [ -f $$output ] || present=0; done; \
+	if [ $$present = 1 ] && [ -f $(1) ] && [ "$$(cat $(1))" = "$$sum" ]; then \
+	    echo "$(notdir $(basename $(1))): inputs unchanged"; \
+	else \
+	    rm -f $(1); \
+	    echo "$(notdir $(basename $(1))): running"; \
+	    $(3) && echo $$sum > $(1); \
+	fi
+endef
+
+# RTL file list of a design description
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# --------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------
+
+TILE_DESIGN  ?= designs/trf_tile.json
+TOP_DESIGN   ?= design.json
+TILE_RTL     ?= $(call design_files,$(TILE_DESIGN))
+TOP_RTL      ?= $(call design_files,$(TOP_DESIGN))
+TILE_NETLIST  = $(SYNTH_DIR)/trf_tile/trf_tile.v
+TOP_NETLIST   = $(SYNTH_DIR)/trf_top/trf_top.v
+SYNTH_INPUTS  = tools/synth.tcl tools/tools.mk flow/common/platform.mk
+
+synth-tile:
+	@mkdir -p $(SYNTH_DIR)/trf_tile
+	$(call run_if_changed,$(SYNTH_DIR)/trf_tile.sha,$(SYNTH_INPUTS) constraints/trf_tile.sdc $(TILE_RTL),\
+	    $(call synthesize,trf_tile,$(TILE_RTL),,constraints/trf_tile.sdc,$(SYNTH_DIR)/trf_tile),$(TILE_NETLIST))
+	@python3 scripts/cell_counts.py $(TILE_NETLIST) trf_tile
+
+synth-top:
+	@mkdir -p $(SYNTH_DIR)/trf_top
+	$(call run_if_changed,$(SYNTH_DIR)/trf_top.sha,$(SYNTH_INPUTS) constraints/trf_top.sdc $(TOP_RTL),\
+	    $(call synthesize,trf_top,$(TOP_RTL),trf_tile,constraints/trf_top.sdc,$(SYNTH_DIR)/trf_top),$(TOP_NETLIST))
+	@python3 scripts/cell_counts.py $(TOP_NETLIST) trf_top
+
+# --------------------------------------------------------------------
+# Levels
+# --------------------------------------------------------------------
+
+include flow/tile/tile.mk
+-include flow/top/top.mk

@@ -1,0 +1,152 @@
+# ====================================================================
+# scan.tcl   Scan flop swap and chain stitching by location
+# ====================================================================
+
+# The scan twin of a plain flop, or empty if it has none
+proc scan_twin {master_name} {
+    if {[regexp {^DFFHQN(x[1-3])_ASAP7_75t_(R|L|SL)$} $master_name -> size vt]} {
+        return "SDFH${size}_ASAP7_75t_$vt"
+    }
+    return ""
+}
+
+# --------------------------------------------------------------------
+# Swap
+# --------------------------------------------------------------------
+
+# Replaces every plain flop by its scan twin under the same name, with
+# D, CLK and QN kept and SE on the scan enable net.  SI stays open until
+# the chains are stitched.
+proc swap_scan_flops {scan_enable} {
+    set db    [ord::get_db]
+    set block [ord::get_db_block]
+    set enable_net [[$block findBTerm $scan_enable] getNet]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set twin [scan_twin [[$inst getMaster] getName]]
+        if {$twin eq ""} continue
+        set name [$inst getName]
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$iterm isSpecial]} {
+                dict set nets [[$iterm getMTerm] getName] $net
+            }
+        }
+        odb::dbInst_destroy $inst
+        set scan_inst [odb::dbInst_create $block [$db findMaster $twin] $name]
+        dict for {pin net} $nets { [$scan_inst findITerm $pin] connect $net }
+        [$scan_inst findITerm SE] connect $enable_net
+        incr swapped
+    }
+    global_connect
+    return $swapped
+}
+
+# --------------------------------------------------------------------
+# Stitching
+# --------------------------------------------------------------------
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Orders flops along bands of the given height, alternating in x, going
+# up (1) or down (-1)
+proc serpentine {flops band direction} {
+    set rows {}
+    foreach flop $flops {
+        lassign [inst_center $flop] x y
+        dict lappend rows [expr {$y / $band}] [list $x $flop]
+    }
+    set bands [lsort -integer [dict keys $rows]]
+    if {$direction < 0} { set bands [lreverse $bands] }
+    set order {}
+    set eastward 1
+    foreach key $bands {
+        set sorted [lsort -integer -index 0 [dict get $rows $key]]
+        if {!$eastward} { set sorted [lreverse $sorted] }
+        foreach pair $sorted { lappend order [lindex $pair 1] }
+        set eastward [expr {!$eastward}]
+    }
+    return $order
+}
+
+# Removes a constant driver that was left without loads
+proc remove_unloaded {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+        }
+        if {$loads || $driver eq ""} return
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
+    }
+}
+
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Splits the scan flops into equal chains by x, each going up its west
+# half and down its east half, and joins them from scan_in[i] to
+# scan_out[i].  Returns the chains as lists of instance names.
+proc stitch_scan_chains {chains band_um} {
+    set block [ord::get_db_block]
+    set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+    set band  [expr {int($band_um * $dbu)}]
+
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend flops [list [lindex [inst_center $inst] 0] $inst]
+        }
+    }
+    set flops [lsort -integer -index 0 $flops]
+    set total [llength $flops]
+
+    set result {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set first [expr {$chain * $total / $chains}]
+        set last  [expr {($chain + 1) * $total / $chains - 1}]
+        set strip [lrange $flops $first $last]
+        set half  [expr {[llength $strip] / 2}]
+        set west  [lmap pair [lrange $strip 0 [expr {$half - 1}]] { lindex $pair 1 }]
+        set east  [lmap pair [lrange $strip $half end] { lindex $pair 1 }]
+        set order [concat [serpentine $west $band 1] [serpentine $east $band -1]]
+
+        set in_term [$block findBTerm "scan_in\[$chain\]"]
+        set previous [$in_term getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+            $in_term connect $previous
+        }
+        foreach inst $order {
+            [$inst findITerm SI] connect $previous
+            set previous [output_net $inst QN]
+        }
+
+        set out_term [$block findBTerm "scan_out\[$chain\]"]
+        set old_net [$out_term getNet]
+        $out_term disconnect
+        $out_term connect $previous
+        remove_unloaded $old_net
+
+        lappend result [lmap inst $order { $inst getName }]
+    }
+    return $result
+}

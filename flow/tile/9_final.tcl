@@ -1,0 +1,22 @@
+# ====================================================================
+# 9_final.tcl   Fill, extraction and the tile's hand-off views
+# ====================================================================
+
+source flow/common/flow.tcl
+open_stage 8_route 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# The database goes out before extraction, which drops the router's patches
+save_stage 9_final
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $results_dir/trf_tile.v
+write_abstract_lef -bloat_occupied_layers $results_dir/trf_tile.lef
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results_dir/trf_tile.spef
+write_sdc $results_dir/trf_tile.sdc
+
+report_clock_skew -digits 1 > $reports_dir/9_final.skew.rpt
+report_stage 9_final

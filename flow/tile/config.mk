@@ -1,0 +1,73 @@
+# ====================================================================
+# config.mk   Tile layout settings by stage
+# ====================================================================
+
+export DESIGN = trf_tile
+
+# --------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------
+
+# Synthesized cell area plus the scan growth, at this utilization
+export CORE_UTILIZATION = 52
+# 333 rows of 0.27 um give a core 89.91 um tall and a die of 92.07 um.
+# The width then follows from the area, about 48 um of core, so that
+# eight tiles with 3 um channels, a 20 um south band and a 5 um north
+# band make a strip of about 3.6:1 under 150 um tall.
+export CORE_ROWS        = 333
+export CORE_MARGIN      = 1.08
+# Pins alternate over two vertical layers, since the south edge has
+# 416 of them
+export IO_PIN_LAYERS    = M5 M3
+
+# --------------------------------------------------------------------
+# Power grid
+# --------------------------------------------------------------------
+
+export TAP_CELL_NAME  = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE   = 25
+export PDN_M5_WIDTH   = 0.12
+export PDN_M5_SPACING = 0.072
+export PDN_M5_PITCH   = 5.4
+export PDN_M5_OFFSET  = 0.3
+export PDN_M6_WIDTH   = 0.288
+export PDN_M6_SPACING = 0.096
+export PDN_M6_PITCH   = 5.4
+export PDN_M6_OFFSET  = 0.513
+
+# --------------------------------------------------------------------
+# Placement and repair
+# --------------------------------------------------------------------
+
+export PLACE_DENSITY      = 0.62
+export SETUP_SLACK_MARGIN = 0
+export SCAN_CHAINS        = 4
+
+# --------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------
+
+export CTS_BUF_LIST      = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export CTS_MAX_SKEW      = 30
+export HOLD_SLACK_MARGIN = 5
+# Every scan hop between gated and ungated flops needs a hold buffer, more
+# than the default cap of 20% of the cells allows
+export HOLD_MAX_BUFFER_PERCENT = 40
+
+# --------------------------------------------------------------------
+# Routing, tile signals on M2 to M6
+# --------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
+export ROUTING_ADJUSTMENT    = 0.25
+
+# --------------------------------------------------------------------
+# Final
+# --------------------------------------------------------------------
+
+# Fill and decap cells of each threshold in use
+export FILL_CELLS = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                      DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+                      DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))

@@ -1,0 +1,58 @@
+# ------------------------------------------------------------------
+# trf_tile.toml   Sign-off configuration of one Finial-TRF tile
+# ------------------------------------------------------------------
+
+include = "signoff/trf_tile.limits.toml"
+design  = "designs/trf_tile.json"
+
+[files]
+synth = "build/synth/trf_tile/trf_tile.v"
+def   = "build/trf_tile/9_final.def"
+gds   = "build/trf_tile/trf_tile.gds"
+
+# Both modes read one file, which picks the mode from TIMING_MODE
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/trf_tile.sdc"]
+vars = { TIMING_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/trf_tile.sdc"]
+vars = { TIMING_MODE = "shift" }
+
+# Scan flops are swapped in after the floorplan and chained after the
+# first global placement
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added in layout; the RTL ties scan_out low"
+
+# Port budgets from the hierarchical split (constraints/trf_tile.sdc)
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.77]
+output_ns = [0.0, 0.77]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.65]
+output_ns = [0.0, 4.65]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5

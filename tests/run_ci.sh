@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# ====================================================================
+# run_ci.sh   Landing checks, one line per step
+# ====================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# step NAME COMMAND...: runs the command, logs it and counts the result
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name  ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name  ($((SECONDS - start)) s), log $out/$name.log"
+        tail -n 15 "$out/$name.log" | sed 's/^/      /'
+    fi
+}
+
+
+# Elaboration guard on the bank depth
+step elab_bank_rows tclsh tests/elab/bank_rows.tcl
+
+# Function of both levels
+step top_function  signoff run signoff/trf_top.toml  --only lock,design,bench,mutants --out "$out/top_function"
+step tile_function signoff run signoff/trf_tile.toml --only lock,design,bench,mutants --out "$out/tile_function"
+
+# Tile flow through global placement and scan stitching
+step tile_flow make tile-scan-stitch
+
+# Equivalence of the stitched netlist with the RTL
+step tile_equivalence make tile-equivalence
+
+# Constraints and taps before routing
+step tile_early make tile-signoff-early-gpl
+step top_early  make top-signoff-early-synth
+
+# Floorplan and scan targets of the placed tile
+step tile_targets python3 scripts/check_targets.py tile build/trf_tile/5_scan_stitch.def
+step tile_targets_bad_inputs tests/targets/bad_inputs.sh build/trf_tile/5_scan_stitch.def
+
+echo "${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
