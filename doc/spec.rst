@@ -151,3 +151,161 @@ stitched by location after the first global placement and balanced to
 within 10% in length within each level.  ASAP7 scan flops have only an
 inverting output, so chains invert.  Every clock gate has its test enable
 tied to ``scan_en``.
+
+5 Size
+======
+
+Both levels were counted at their first synthesis, at full size, with
+every RTL register kept and flops restricted to those with a scan twin.
+The counts are listed below against the first estimate.
+
+=====================  =========  ========  =====  ===========  ==========
+Level                  Estimate   Measured  Flops  Clock gates  Area (um2)
+=====================  =========  ========  =====  ===========  ==========
+``trf_tile``           26,000     9,170     4,636  258          1,904.7
+``trf_top`` own logic  16,000     6,858     3,537  10           1,257.7
+Block, 8 tiles + top   224,000    80,218    40,625 2,074        16,495
+=====================  =========  ========  =====  ===========  ==========
+
+The estimate was high by a factor of 2.8 for the tile and 2.3 for the
+top.  The tile is mostly its 4,096 bank flops, which are written through
+clock gates from shared sources, so there is little logic beside them.
+The planned size is therefore corrected to the measured one.  Nothing is
+added to reach a size, and ``BANK_ROWS`` stays at 16.  Layout adds scan,
+the clock tree, port buffers and hold buffers, and the counts after
+layout are given in the README with the run that made them.
+
+6 Timing budgets
+================
+
+6.1 Tile port budgets
+---------------------
+
+The broadcast rows leave the top's port registers and collision buffer
+and are captured by the tile's input registers at its south pins.  The
+cycle is split as listed below.
+
+=========================================  ==========
+Share of the 1,000 ps cycle                Budget
+=========================================  ==========
+Top steering, port register to tile pin    720 ps
+Clock OCV and top-to-tile skew             50 ps
+Tile pin to input register                 200 ps
+Setup uncertainty                          30 ps
+=========================================  ==========
+
+The tile's input and output delays are therefore 770 ps from the mean
+clock arrival at its registers.  A first split of 100 ps for the tile
+did not close, because a scan flop at SS needs 40 to 60 ps of setup by
+itself, and the read registers drive the north pins through an inverter
+after a 95 ps clock-to-QN.  The top's steering path was measured at
+about 470 ps at SS, so 720 ps leaves it margin.  The flat timing across
+both levels is the judge of this split.  The tile's inputs have a hold
+budget of 0 ps from the mean clock arrival, so the top keeps its
+earliest arrival at a tile pin after the tile's mean clock edge.
+
+6.2 Block ports
+---------------
+
+Inputs on the load/store edge have an input delay of 450 ps and the
+ready and error outputs an output delay of 450 ps.  The operand outputs
+have 350 ps to the abutting matrix engine.  Every port is driven by a
+BUFx4 and loaded with 5 fF.  In mode ``shift`` the delays are ten times
+as long, at 4,500 and 3,500 ps.
+
+7 Floorplan
+===========
+
+7.1 Tile
+--------
+
+The tile's outline follows its data flow.  The three broadcast rows,
+``clk``, ``rst_n`` and the scan pins enter on the south edge, in bit
+order on M3 and M5, and the read data and valids leave on the north
+edge.  The input registers sit along the south edge and the read
+registers along the north edge, and the write wiring spans the tile's
+height in the cycle between them.
+
+The outline is derived from the measured cell area at 52% utilization,
+as listed below.
+
+=======================================  ===================
+Figure                                   Value
+=======================================  ===================
+Synthesized cell area                    1,950.6 um2
+Scan growth (plain flop to scan flop)    338.0 um2
+Core area at 52% utilization             4,403.6 um2
+Core, 333 rows of 0.27 um                48.978 x 89.910 um
+Die, with 1.08 um margins                51.138 x 92.070 um
+=======================================  ===================
+
+The height was chosen so that the block keeps a strip of about 3.5:1.
+A taller tile of 119 um would have given 2.3:1.
+
+7.2 Top
+-------
+
+The eight tiles sit in one row along the north edge, tile 0 at the
+west, and the top's own logic fills a south band with the port
+registers and collision buffer at its centre.  The broadcast of three
+rows of 134 wires and 24 valid bits, 426 wires in all, runs east and
+west in the south band on M4 and M6 and turns north into each tile's
+south pins.  A north band above the tiles holds the 2,064 operand output
+registers, each group fenced above its own tile.  Pins are placed by
+interface: ``ld_*`` west of the south centre, ``wb_*`` east of it,
+``clk``, ``rst_n`` and ``scan_en`` at the centre, each tile's scan pins
+below it and its operand bits above it.
+
+The top's outline is listed below.
+
+=======================================  ===================
+Figure                                   Value
+=======================================  ===================
+Die                                      429.408 x 119.070 um
+Aspect ratio                             3.61:1
+South band                               20.52 um
+North band                               6.48 um
+Channels between tiles and end margins   3.024 um
+Tile k lower-left corner                 (3.024 + 53.298k, 20.52) um
+Bump rows at y = 0, 50 and 100 um        3
+=======================================  ===================
+
+The die is under 150 um tall, so it keeps three bump rows.  The north
+band was first planned at 5 um.  At 5.4 um the placer put 518 operand
+registers into the south band, so the band was raised to 6.48 um and
+the registers were fenced.
+
+8 Power
+=======
+
+Supply comes from the bump array at a 50 um pitch from the die's
+lower-left corner, VDD where i+j is even and VSS where it is odd, each
+bump on a 16 um pad.  The grid is fed only at the M9 points of each
+bump's own net inside its pad.
+
+The static drop adds across the levels, and the limit of 3% applies at
+1.25 times the peak-load power.  Sign-off measures the drop at the
+peak-load workload itself, so the budget is 3% / 1.25 = 2.4%, shared as
+1.6% for the top's grid (bumps to tile pins and the top's own cells) and
+0.8% for the tile's own grid.
+
+The straps are listed below.
+
+=====  ========  =============================  =========================
+Layer  Width     Pitch                          Level
+=====  ========  =============================  =========================
+M1/M2  rails     every row                      tile and top
+M5     0.120 um  5.4 um a net                   tile, and the top's bands
+M6     0.288 um  5.4 um a net, supply pins      tile
+M7     0.544 um  10.8 um a net                  top, lands on tile M6
+M8     2.000 um  a pair every 6.25 um           top
+M9     2.000 um  a pair every 6.25 um           top, bump layer
+=====  ========  =============================  =========================
+
+The top's budget of 1.6% of 0.63 V is about 10.1 mV.  Each VDD bump feeds
+about 10 mA over a radius of about 40 um from its pad, and the drop of
+such a feed is roughly 0.18 times the current times the sheet resistance
+of the mesh, which needs an effective sheet under 3.4 ohm a square.  At
+0.4 ohm a square on M9 the ratio of pitch to width must stay under about
+8.5, which the 2.0 um straps every 6.25 um meet.  A first grid of 1.6 um
+straps every 25 um gave a drop of 4 to 5%.

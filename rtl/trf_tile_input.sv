@@ -61,10 +61,13 @@ module trf_tile_input
     ld_layout_q <= ld_layout;
   end
 
+  // The row is selected by the new writeback's valid, which the top takes
+  // from its registers early in the cycle, and not by the replay valid,
+  // which ends the top's replay select. At most one of the two is set.
   always_ff @(posedge clk) begin
-    wb_data_q   <= wb_rep_valid ? wb_rep_data : wb_new_data;
-    wb_row_q    <= wb_rep_valid ? wb_rep_row : wb_new_row;
-    wb_layout_q <= wb_rep_valid ? wb_rep_layout : wb_new_layout;
+    wb_data_q   <= wb_new_valid ? wb_new_data : wb_rep_data;
+    wb_row_q    <= wb_new_valid ? wb_new_row : wb_rep_row;
+    wb_layout_q <= wb_new_valid ? wb_new_layout : wb_rep_layout;
   end
 
 endmodule

@@ -3,7 +3,7 @@
 # ====================================================================
 
 source flow/common/flow.tcl
-open_stage 8_route 1
+open_stage 8_hold_eco 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect

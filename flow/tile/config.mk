@@ -50,6 +50,7 @@ export SCAN_CHAINS        = 4
 export CTS_BUF_LIST      = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 export CTS_MAX_SKEW      = 30
 export HOLD_SLACK_MARGIN = 5
+export ECO_HOLD_MARGIN   = 12
 # Every scan hop between gated and ungated flops needs a hold buffer, more
 # than the default cap of 20% of the cells allows
 export HOLD_MAX_BUFFER_PERCENT = 40

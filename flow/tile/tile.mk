@@ -18,7 +18,7 @@ tile_stage = $(call run_if_changed,$(TILE_DIR)/$(1).sha,flow/tile/$(1).tcl $(TIL
                  $(TILE_DIR)/$(1).odb $(3))
 
 .PHONY: tile-floorplan tile-pdn tile-scan-swap tile-global-place tile-scan-stitch \
-        tile-place tile-cts tile-route tile-final tile-views tile-gds tile tile-equivalence \
+        tile-place tile-cts tile-route tile-hold-eco tile-final tile-views tile-gds tile tile-equivalence \
         tile-report tile-signoff-early tile-signoff-early-gpl tile-targets tile-signoff
 
 tile-floorplan: synth-tile
@@ -48,8 +48,11 @@ tile-cts: tile-place
 tile-route: tile-cts
 	$(call tile_stage,8_route,$(TILE_DIR)/7_cts.odb)
 
-tile-final: tile-route
-	$(call tile_stage,9_final,$(TILE_DIR)/8_route.odb,$(TILE_DIR)/trf_tile.v $(TILE_DIR)/trf_tile.lef)
+tile-hold-eco: tile-route
+	$(call tile_stage,8_hold_eco,$(TILE_DIR)/8_route.odb)
+
+tile-final: tile-hold-eco
+	$(call tile_stage,9_final,$(TILE_DIR)/8_hold_eco.odb,$(TILE_DIR)/trf_tile.v $(TILE_DIR)/trf_tile.lef)
 
 # $(call tile_view,CORNER)
 tile_view = $(call run_if_changed,$(TILE_DIR)/view_$(1).sha,\
