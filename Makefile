@@ -71,3 +71,4 @@ synth-top:
 
 include flow/tile/tile.mk
 -include flow/top/top.mk
+include tests/checks.mk

@@ -328,4 +328,7 @@ the first edge that samples ``rst_n`` high.  The minimum reset length is
   counters, and drives ``op_lane_valid``, ``op_row_valid``,
   ``ld_row_error`` and ``wb_row_error`` low.  Bank contents are kept.
 * No control output is unknown after a reset of the minimum length,
-  whatever the state before it.
+  whatever the state before it.  The control outputs are ``ld_ready``,
+  ``wb_ready``, ``ld_row_error``, ``wb_row_error``, ``op_lane_valid``,
+  ``op_row_valid`` and ``op_phase``.  The data buses and ``scan_out``
+  show register contents, which reset does not clear.

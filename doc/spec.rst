@@ -133,12 +133,14 @@ order, the starvation count, the ready registers, the configuration and
 phase registers, and the error pulses.  Bank, data and pipeline data
 flops have no reset.
 
-The minimum reset length is 4 cycles.  It follows from the two reset
-registers in series, one edge for the control registers of the tile to
-clear behind the second of them, and one edge for the operand valid
-registers to take the cleared enables.  With ``rst_n`` low for 4 cycles
-every control output is driven from reset state by the edge that ends
-reset, from any start state.
+The minimum reset length is 4 cycles.  The reset passes the top's
+reset register and then the tile's, and while it is held every control
+register behind them is cleared.  The operand valid registers take the
+cleared read enables one edge later.  From an unknown state, a reset of
+two cycles is therefore the shortest after which no control output is
+unknown, and the four-state simulation of the netlist confirms it (one
+cycle leaves ``op_lane_valid`` and ``op_row_valid`` unknown).  The other
+two cycles are margin against a later change of the reset pipeline.
 
 4.3 Scan
 --------
