@@ -36,11 +36,25 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=burst +seed=3",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=fill +seed=4",
+      "+test=meeting +seed=5",
+      "+test=config +seed=6",
+      "+test=range +seed=7",
+      "+test=reset +seed=8",
+      "+test=starve +seed=9"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/trf_ref_model.sv",
   "platform": "asap7",
+  "macros": [
+    "trf_tile"
+  ],
   "flow": null,
   "goal": null,
   "lineage": {
