@@ -72,3 +72,4 @@ synth-top:
 include flow/tile/tile.mk
 -include flow/top/top.mk
 include tests/checks.mk
+include scripts/hier.mk

@@ -202,7 +202,11 @@ did not close, because a scan flop at SS needs 40 to 60 ps of setup by
 itself, and the read registers drive the north pins through an inverter
 after a 95 ps clock-to-QN.  The top's steering path was measured at
 about 470 ps at SS, so 720 ps leaves it margin.  The flat timing across
-both levels is the judge of this split.  The tile's inputs have a hold
+both levels is the judge of this split.  Within each level the clock
+skew between registers must stay within 50 ps, the share held back for
+clock OCV and skew.  The tiles' registers are clocked after the top's on
+purpose, so that the broadcast keeps its hold margin at the tile pins,
+and the skew between the levels is judged by the flat timing.  The tile's inputs have a hold
 budget of 0 ps from the mean clock arrival, so the top keeps its
 earliest arrival at a tile pin after the tile's mean clock edge.
 
