@@ -1,0 +1,24 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+tile_synth_1,14f6aa0+uncommitted,trf_tile,synthesis,-133.2,-17368.0,,,,1904.7,9170,first synthesis; 4636 flops; 258 clock gates; ideal clock and no wires
+top_synth_1,14f6aa0+uncommitted,trf_top,synthesis,25.4,0.0,,,,1257.7,6866,first synthesis; 8 tile black boxes among the cells; 3537 flops; 10 clock gates
+tile_place_1,14f6aa0+uncommitted,trf_tile,6_place,-54.2,-13093.8,-11.0,,,2308.0,9861,432 rows (39.15 x 118.80 um); ideal clocks; only port paths miss
+tile_cts_1,14f6aa0+uncommitted,trf_tile,7_cts,-183.7,-27329.1,-65.7,,,2764.4,13054,432 rows; input clock gates and port paths miss; hold repair hit its buffer cap
+tile_place_2,14f6aa0+uncommitted,trf_tile,6_place,-57.9,-13504.6,-10.8,,,2300.4,9804,333 rows (50.17 x 92.07 um); ideal clocks; only port paths miss
+tile_cts_2,14f6aa0+uncommitted,trf_tile,7_cts,-156.2,-25451.9,-54.6,,,2744.3,12862,333 rows; func at SS; hold at FF -33.9
+tile_groute_2,14f6aa0+uncommitted,trf_tile,8_global_route,-161.7,-35324.3,1.0,10,,2851.4,14186,10 gcell edges over adjusted capacity with free tracks
+tile_final_2,14f6aa0+uncommitted,trf_tile,9_final,-152.8,-33613.5,-5.0,,0,2851.4,14186,extracted; func at SS and FF; 531 setup ends all at ports; GDS and views written
+tile_place_3,14f6aa0+uncommitted,trf_tile,6_place,-64.4,-16901.8,1.7,,,2356.7,10475,333 rows; a buffer at every port; ideal clocks; only port paths miss
+tile_final_3,14f6aa0+uncommitted,trf_tile,9_final,-197.5,-54706.8,-1.7,10,0,2945.2,15065,hold buffer cap 40%; sign-off slack -207.1 ps setup and -2.6 ps hold (2 scan hops); electrical passes
+tile_synth_2,14f6aa0+uncommitted,trf_tile,synthesis,-136.1,-20263.3,,,,1910.4,9139,RTL without the writeback input clock gate; 4636 flops; 257 clock gates
+tile_place_4,14f6aa0+uncommitted,trf_tile,6_place,-46.2,-13762.2,2.3,,,2365.2,10452,333 rows (50.27 x 92.07 um); ideal clocks; only port paths miss
+tile_final_4,14f6aa0+uncommitted,trf_tile,9_final,-193.0,-42577.4,-0.2,,0,2866.4,14068,sign-off slack -182.2 ps setup (ld_valid to load clock gate) and -5.1 ps hold (1 input)
+top_grid_1,14f6aa0+uncommitted,trf_top,2_power,,,,,,,,die 429.41 x 119.07 um; M8 and M9 2.0 um pairs every 6.25 um; M5 every 5.4 um; estimated drop 0.98% VDD and 1.07% VSS at 72.8 mW
+top_place_1,14f6aa0+uncommitted,trf_top,6_place,68.5,0.0,4.6,10,,1987.8,12363,func at SS with tile views; ideal clocks; 10 south band gcell edges over adjusted capacity with free tracks
+tile_synth_3,14f6aa0+uncommitted,trf_tile,synthesis,-128.7,-20311.8,,,,1950.6,10065,RTL without input clock gates; 256 clock gates; 338 buffers
+tile_place_5,14f6aa0+uncommitted,trf_tile,6_place,41.8,0.0,0.6,,,2373.8,10776,51.14 x 92.07 um; tile port budget 200 ps (input and output delay 770 ps)
+tile_final_5,14f6aa0+uncommitted,trf_tile,9_final,-7.5,-10.0,1.0,,0,2948.0,15666,sign-off slack -12.7 ps setup (10 ends; wb_rep_valid select) and +1.1 ps hold; electrical passes
+top_cts_1,14f6aa0+uncommitted,trf_top,7_cts,4.5,0.0,5.0,,,3163.5,18052,tile views of 23:06; tree meets the tiles' latest registers; 5209 hold buffers
+top_cts_2,14f6aa0+uncommitted,trf_top,7_cts,6.6,0.0,8.3,,,2846.6,14734,tile clock pins one to three BUFx4 later; 2103 hold buffers
+top_route_1,14f6aa0+uncommitted,trf_top,8_route,,,,2,395,,,all violations at die-edge M5 pins under the band straps
+top_final_1,14f6aa0+uncommitted,trf_top,9_final,-25.8,-138.4,2.9,4,0,2822.6,23010,tile views of 23:33; repair_design on global routes added 4004 buffers
+top_final_2,14f6aa0+uncommitted,trf_top,9_final,39.9,0.0,2.2,4,0,2404.9,16226,hold repaired on extracted wires; rows in channels; partial sign-off passes
