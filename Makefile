@@ -73,3 +73,26 @@ include flow/tile/tile.mk
 -include flow/top/top.mk
 include tests/checks.mk
 include scripts/hier.mk
+
+# --------------------------------------------------------------------
+# Figures of the README, from the final layouts
+# --------------------------------------------------------------------
+
+figures:
+	@mkdir -p doc/figures
+	DEF_FILE=$(BUILD_DIR)/trf_top/9_final.def BLOCK_LEF=$(BUILD_DIR)/trf_tile/trf_tile.lef WIDTH=900 \
+	    IMAGE=doc/figures/trf_top_final.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) flow/common/figure.tcl > $(BUILD_DIR)/figures_top.log 2>&1
+	DEF_FILE=$(BUILD_DIR)/trf_tile/9_final.def WIDTH=300 \
+	    IMAGE=doc/figures/trf_tile_final.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) flow/common/figure.tcl > $(BUILD_DIR)/figures_tile.log 2>&1
+
+# --------------------------------------------------------------------
+# Whole sign-off of both levels and the project's own checks
+# --------------------------------------------------------------------
+
+# The tile's run comes first, since the top's levels check reads it
+signoff:
+	$(MAKE) tile-signoff
+	$(MAKE) top-signoff
+	$(MAKE) -k checks hier-checks tile-targets top-check

@@ -47,7 +47,7 @@ hier_design_env = HIER_TILE_NETLIST=$(call hier_input,$(HIER_TILE_NETLIST)) \
 
 # Sign-off folders of whole runs, with ir/ and report.json
 HIER_TILE_SIGNOFF ?= $(firstword $(wildcard $(HIER_TILE_DIR)/signoff $(BUILD_DIR)/signoff/trf_tile) $(HIER_TILE_DIR)/signoff)
-HIER_TOP_SIGNOFF  ?= $(firstword $(wildcard $(HIER_TOP_DIR)/signoff $(BUILD_DIR)/signoff/trf_top) $(HIER_TOP_DIR)/signoff)
+HIER_TOP_SIGNOFF  ?= $(firstword $(wildcard $(HIER_TOP_DIR)/signoff_full $(BUILD_DIR)/signoff/trf_top) $(HIER_TOP_DIR)/signoff_full)
 
 # --------------------------------------------------------------------
 # Liberty
