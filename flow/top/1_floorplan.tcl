@@ -1,0 +1,158 @@
+# ====================================================================
+# 1_floorplan.tcl   Top outline, tile row, rows, taps and pins
+# ====================================================================
+
+source flow/top/top.tcl
+
+read_libraries
+read_tile_views
+read_physical
+read_lef $::env(TILE_LEF)
+read_verilog $::env(NETLIST)
+link_design $design
+read_constraints
+
+set block [ord::get_db_block]
+
+# --------------------------------------------------------------------
+# Outline from the tile abstract
+# --------------------------------------------------------------------
+
+set site        [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
+set row_height  [um [$site getHeight]]
+set site_width  [um [$site getWidth]]
+set tile_master [[ord::get_db] findMaster trf_tile]
+set tile_width  [um [$tile_master getWidth]]
+set tile_height [um [$tile_master getHeight]]
+
+set tile_rows [expr {round($tile_height / $row_height)}]
+if {abs($tile_rows * $row_height - $tile_height) > 0.0005} {
+    error "tile height $tile_height um is not a whole number of rows"
+}
+
+proc even_rows {height} {
+    set rows [expr {int(ceil($height / $::row_height - 1e-6))}]
+    return [expr {$rows + $rows % 2}]
+}
+set south_rows [even_rows $south_band_um]
+set north_rows [even_rows $north_band_um]
+set channel    [expr {$channel_sites * $site_width}]
+set edge       [expr {$edge_sites * $site_width}]
+
+set tile_y     [expr {$south_rows * $row_height}]
+set die_width  [expr {2 * $edge + 8 * $tile_width + 7 * $channel}]
+set die_height [expr {($south_rows + $north_rows) * $row_height + $tile_height}]
+
+# A fourth bump row would start at 150 um
+if {$die_height >= 3 * $bump_pitch_um} {
+    error "die height $die_height um reaches the fourth bump row"
+}
+
+# The core keeps one row and four sites from the die's edges, so that
+# rails and end caps stay inside it.
+set core_x [expr {4 * $site_width}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x $row_height [expr {$die_width - $core_x}] [expr {$die_height - $row_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# --------------------------------------------------------------------
+# Tiles in one row along the north edge, tile 0 at the west
+# --------------------------------------------------------------------
+
+set tile_x [dict create]
+dict for {index inst} [tile_instances] {
+    set x [expr {$edge + $index * ($tile_width + $channel)}]
+    place_macro -macro_name [$inst getName] -location [list $x $tile_y] -orientation R0 -exact
+    $inst setPlacementStatus FIRM
+    dict set tile_x $index $x
+}
+
+# --------------------------------------------------------------------
+# Rows and taps
+# --------------------------------------------------------------------
+
+# The halo keeps the rails clear of the tiles' edges and own rails.
+# Rows stay in the channels and the end margins, because OpenROAD's
+# placement check fails on a core whose rows leave out a span of heights.
+tapcell -distance $tap_distance_um \
+    -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x [expr {$tile_halo_sites * $site_width}] \
+    -halo_width_y [expr {$tile_halo_rows * $row_height}]
+
+# --------------------------------------------------------------------
+# Pins by interface
+# --------------------------------------------------------------------
+
+proc port_names {patterns} {
+    lmap port [get_ports $patterns] { get_full_name $port }
+}
+
+proc bit_names {bus low count} {
+    set names {}
+    for {set bit $low} {$bit < $low + $count} {incr bit} {
+        lappend names "${bus}\[$bit\]"
+    }
+    return $names
+}
+
+proc edge_span {side low high} {
+    format "%s:%.3f-%.3f" $side $low $high
+}
+
+set centre [expr {$die_width / 2.0}]
+
+# Load/store edge: clock, reset and own scan at the centre, load port
+# to the west, writeback port to the east
+set_io_pin_constraint -pin_names [port_names {clk rst_n scan_en}] \
+    -region [edge_span bottom [expr {$centre - 4}] [expr {$centre + 4}]]
+set_io_pin_constraint \
+    -pin_names [concat [bit_names scan_in $first_scan_chain $scan_chains] \
+                       [bit_names scan_out $first_scan_chain $scan_chains]] \
+    -region [edge_span bottom [expr {$centre - 12}] [expr {$centre + 12}]]
+set_io_pin_constraint -pin_names [port_names ld_*] \
+    -region [edge_span bottom [expr {$centre - 140}] [expr {$centre - 14}]]
+set_io_pin_constraint -pin_names [port_names wb_*] \
+    -region [edge_span bottom [expr {$centre + 14}] [expr {$centre + 140}]]
+
+# Each tile's scan pins below it, its operands above it
+dict for {index x} $tile_x {
+    set scan [concat [bit_names scan_in [expr {4 * $index}] 4] \
+                     [bit_names scan_out [expr {4 * $index}] 4]]
+    set_io_pin_constraint -pin_names $scan \
+        -region [edge_span bottom [expr {$x + 1}] [expr {$x + $tile_width - 1}]]
+
+    set operands [concat [bit_names op_lane_data [expr {128 * $index}] 128] \
+                         [bit_names op_row_data [expr {128 * $index}] 128] \
+                         "op_lane_valid\[$index\]" "op_row_valid\[$index\]"]
+    set_io_pin_constraint -pin_names $operands \
+        -region [edge_span top [expr {$x + 0.5}] [expr {$x + $tile_width - 0.5}]]
+}
+
+# Matrix engine edge: the phase above the centre
+set_io_pin_constraint -pin_names [port_names op_phase*] \
+    -region [edge_span top [expr {$centre - 1.5}] [expr {$centre + 1.5}]]
+
+place_pins -hor_layers M4 -ver_layers $pin_layer -corner_avoidance 2
+
+# --------------------------------------------------------------------
+# Report and save
+# --------------------------------------------------------------------
+
+set lines {}
+lappend lines [format "die_um            %.3f x %.3f" $die_width $die_height]
+lappend lines [format "aspect_ratio      %.2f" [expr {$die_width / $die_height}]]
+lappend lines [format "tile_um           %.3f x %.3f" $tile_width $tile_height]
+lappend lines [format "tile_y_um         %.3f" $tile_y]
+lappend lines [format "channel_um        %.3f" $channel]
+lappend lines [format "south_band_um     %.3f" [expr {$south_rows * $row_height}]]
+lappend lines [format "north_band_um     %.3f" [expr {$north_rows * $row_height}]]
+dict for {index x} $tile_x {
+    lappend lines [format "tile_%d_x_um       %.3f" $index $x]
+}
+set channel_file [open $reports_dir/floorplan.rpt w]
+puts $channel_file [join $lines \n]
+close $channel_file
+puts [join $lines \n]
+
+save_stage 1_floorplan

@@ -1,0 +1,62 @@
+# ====================================================================
+# 6_place.tcl   Timing-driven placement with repair at SS
+# ====================================================================
+
+source flow/top/top.tcl
+open_top_stage 5_scan_stitch
+
+# A buffer at every port.  The cells between an operand register and
+# its port (the inverter after the flop's QN and the port buffer) join
+# the register's fence, since the fence keeps other cells out of the
+# north band.  The next scan flop on the QN net is passed over.
+buffer_ports -inputs -outputs
+set block [ord::get_db_block]
+set joined 0
+foreach group [$block getGroups] {
+    foreach register [$group getInsts] {
+        set net [[$register findITerm QN] getNet]
+        for {set depth 0} {$depth < 3 && [llength [$net getBTerms]] == 0} {incr depth} {
+            set loads [lmap iterm [$net getITerms] {
+                set cell [$iterm getInst]
+                expr {[$iterm isInputSignal] && ![[$cell getMaster] isSequential] ? $cell : [continue]}
+            }]
+            if {[llength $loads] != 1} break
+            set cell [lindex $loads 0]
+            $group addInst $cell
+            incr joined
+            set net [lindex [lmap iterm [$cell getITerms] {
+                expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}
+            }] 0]
+        }
+    }
+}
+puts "cells fenced with their operand registers: $joined"
+
+# Placement with the chains in
+global_placement -timing_driven -routability_driven -density $place_density \
+    -routability_target_rc_metric $routability_target \
+    -routability_inflation_ratio_coef $inflation_exponent
+
+# Slew, load and fanout, then setup
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+
+# Legal placement
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_stage 6_place
+save_stage 6_place
+
+# --------------------------------------------------------------------
+# Global route of the placed top, for congestion alone
+# --------------------------------------------------------------------
+
+file delete $reports_dir/6_place_congestion.rpt
+global_route -allow_congestion -verbose \
+    -congestion_report_file $reports_dir/6_place_congestion.rpt \
+    -guide_file $results_dir/6_place.guide
+
+overflow_summary $reports_dir/6_place_congestion.rpt $reports_dir/6_place_congestion_summary.rpt

@@ -1,0 +1,95 @@
+# ====================================================================
+# 7_cts.tcl   Clock tree to registers and tiles, repair
+# ====================================================================
+
+source flow/top/top.tcl
+open_top_stage 6_place
+
+# The tiles' clk pins are sinks whose insertion delay comes from their
+# Liberty (max_clock_tree_path), so the top's own registers are built
+# as late as the tiles' registers.
+clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
+    {*}$::env(CTS_TOOL_ARGS)
+
+# Port budgets count from the tree's mean arrival from here on
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------
+# Tile clock pins moved later
+# --------------------------------------------------------------------
+
+# The tree meets the latest register of a tile, while the tile's input
+# and read registers sit near the early end of its insertion range.
+# Every tile's clk pin therefore gets buffers in front of it, one at a
+# time, while the worse of two hold slacks grows: at the tile's inputs,
+# and at the operand registers that its read data feeds.
+proc worst_hold {pins} {
+    tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin slack_min }]
+}
+
+proc tile_hold {tile operand_pins} {
+    set inputs [lmap pin [get_pins -of_objects [get_cells [$tile getName]] -filter "direction == input"] {
+        expr {[get_name $pin] eq "clk" ? [continue] : $pin}
+    }]
+    estimate_parasitics -placement
+    expr {min([worst_hold $inputs], [worst_hold $operand_pins])}
+}
+
+set block [ord::get_db_block]
+set lines {}
+dict for {index tile} [tile_instances] {
+    set operand_pins {}
+    foreach inst [[$block findGroup operands_$index] getInsts] {
+        if {[[$inst getMaster] isSequential]} {
+            lappend operand_pins [get_pins "[$inst getName]/D"]
+        }
+    }
+    set best [tile_hold $tile $operand_pins]
+    set first $best
+    set steps 0
+    while {$steps < $tile_clock_steps} {
+        set clock_pin [$tile findITerm clk]
+        set feed [$clock_pin getNet]
+        set buffer [insert_buffer -buffer_cell $tile_clock_delay -load_pins [get_pins "[$tile getName]/clk"] \
+                        -buffer_name tile_clock_delay_$index -net_name tile_clock_$index]
+        set slack [tile_hold $tile $operand_pins]
+        if {$slack <= $best + 1.0} {
+            set added [$clock_pin getNet]
+            $clock_pin disconnect
+            odb::dbInst_destroy [$block findInst [get_full_name $buffer]]
+            odb::dbNet_destroy $added
+            $clock_pin connect $feed
+            break
+        }
+        set best $slack
+        incr steps
+    }
+    lappend lines [format "tile %d  delay buffers %d  worst hold %6.1f -> %6.1f ps" $index $steps $first $best]
+}
+detailed_placement
+set channel [open $reports_dir/7_cts.tile_clock.rpt w]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]
+
+# --------------------------------------------------------------------
+# Repair: setup at SS and hold at FF, mode merged
+# --------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_hold $hold_margin_cts
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------
+
+report_clock_skew -digits 1 > $reports_dir/7_cts.skew.rpt
+report_stage 7_cts
+save_stage 7_cts

@@ -1,0 +1,90 @@
+# ====================================================================
+# 8_route.tcl   Global and detailed routing on M2 to M7
+# ====================================================================
+
+source flow/top/top.tcl
+open_top_stage 7_cts 1
+
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# --------------------------------------------------------------------
+# Global route and repair on its wires
+# --------------------------------------------------------------------
+
+# Timing-driven global routing keeps the critical nets on the straight
+# way at the tiles' pin row, which is where the whole broadcast runs, so
+# nets are routed by congestion alone.
+global_route -critical_nets_percentage 0
+estimate_parasitics -global_routing
+
+# Repair only what misses on the global routes.  repair_design also
+# buffers every net into the tiles for sharper edges, which no limit
+# asks for: on this top that took 4,000 buffers and cost 50 ps of setup.
+global_route -start_incremental
+set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                        + [sta::max_fanout_violation_count]}]
+if {$limit_misses > 0} {
+    repair_design
+}
+repair_timing -setup -setup_margin $setup_margin
+
+repair_hold $hold_margin_route
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+# A fresh route of the repaired netlist gives the guides and the
+# overflow that stand.  The router ends once every gcell edge has free
+# tracks, so a few edges can stay over the derated capacity; make
+# top-check fails on those in the south band.
+file delete $reports_dir/8_route_congestion.rpt
+global_route -critical_nets_percentage 0 -allow_congestion -verbose \
+    -congestion_report_file $reports_dir/8_route_congestion.rpt \
+    -guide_file $results_dir/8_route.guide
+overflow_summary $reports_dir/8_route_congestion.rpt $reports_dir/8_route_congestion_summary.rpt
+estimate_parasitics -global_routing
+report_stage 8_global_route
+
+# --------------------------------------------------------------------
+# Detailed route, M8 and M9 left to the supply
+# --------------------------------------------------------------------
+
+set route_options [list -output_drc $reports_dir/8_route_drc.rpt -verbose 1 \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+detailed_route {*}$route_options
+
+# Extraction drops the router's patches, so the routed database goes out
+# first
+save_stage 8_route
+
+# --------------------------------------------------------------------
+# Hold on extracted wires
+# --------------------------------------------------------------------
+
+# Scan hops between gated branches of the tree lose up to 12 ps of hold
+# from global routes to extraction, so hold is repaired once more on the
+# routed wires and the touched nets are routed again.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results_dir/8_route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $results_dir/8_route.spef
+}
+puts [format "extracted hold before repair: %.1f ps" [sta::worst_slack -min]]
+if {[sta::worst_slack -min] < $hold_margin_routed} {
+    global_route -start_incremental
+    repair_hold $hold_margin_routed
+    detailed_placement
+    global_route -end_incremental
+    detailed_route {*}$route_options
+    save_stage 8_route
+}
+
+set violations 0
+if {[file exists $reports_dir/8_route_drc.rpt]} {
+    set channel [open $reports_dir/8_route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+}
+puts "detailed route violations: $violations"

@@ -1,0 +1,87 @@
+# ====================================================================
+# config.tcl   Top layout settings by stage
+# ====================================================================
+
+# --------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------
+
+# Bands are rounded up to an even number of rows.  The north band holds
+# 2,064 operand registers with their inverters and port buffers, about
+# 1,000 um2, which its fences then fill to 58%.
+set south_band_um   20.0
+set north_band_um   6.2
+set channel_sites   56
+set edge_sites      56
+set tile_halo_rows  2
+set tile_halo_sites 2
+set tap_distance_um 25
+set pin_layer       M5
+
+# --------------------------------------------------------------------
+# Power grid
+# --------------------------------------------------------------------
+
+set bump_pitch_um 50.0
+
+# Offsets are to the first strap's centre, from the die's corner.  M8
+# and M9 are at their 2.0 um widest.
+#                 layer  width  pitch  spacing  offset
+set band_straps  {M5     0.120  5.4    2.580    2.7}
+set m7_straps    {M7     0.544  10.8   4.856    1.6}
+set m8_straps    {M8     2.000  6.25   1.125    1.2}
+set m9_straps    {M9     2.000  6.25   1.125    1.2}
+
+#                 layer  width  spacing
+set m6_pair      {M6     0.288  0.096}
+
+# --------------------------------------------------------------------
+# Placement and scan
+# --------------------------------------------------------------------
+
+# The band's logic is spread thin, so that the broadcast passes through
+set place_density       0.25
+set routability_target  0.7
+set inflation_exponent  4
+set scan_chains         4
+set first_scan_chain    32
+set scan_band_um        5.4
+
+# --------------------------------------------------------------------
+# Clock tree and repair
+# --------------------------------------------------------------------
+
+set cts_buffers         {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set tile_clock_delay    BUFx4_ASAP7_75t_R
+set tile_clock_steps    4
+set setup_margin        0
+set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_buffer_percent 40
+
+# Hold margins after the tree, on global routes and on extracted wires
+set hold_margin_cts     3
+set hold_margin_route   3
+set hold_margin_routed  2
+
+# --------------------------------------------------------------------
+# Routing, top signals on M2 to M7
+# --------------------------------------------------------------------
+
+set routing_adjustment 0.25
+
+# The broadcast's long straight runs on M4 and M6 need less of the
+# reserve that pin access takes on the lower layers.
+#                        layer  adjustment
+set layer_adjustments  { M4     0.20
+                         M6     0.20 }
+
+# --------------------------------------------------------------------
+# Final
+# --------------------------------------------------------------------
+
+set fill_cells {}
+foreach vt {R L} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
