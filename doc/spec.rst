@@ -238,11 +238,11 @@ as listed below.
 =======================================  ===================
 Figure                                   Value
 =======================================  ===================
-Synthesized cell area                    1,950.6 um2
+Synthesized cell area                    1,963.2 um2
 Scan growth (plain flop to scan flop)    338.0 um2
-Core area at 52% utilization             4,403.6 um2
-Core, 333 rows of 0.27 um                48.978 x 89.910 um
-Die, with 1.08 um margins                51.138 x 92.070 um
+Core area at 52% utilization             4,427.9 um2
+Core, 333 rows of 0.27 um                49.248 x 89.910 um
+Die, with 1.08 um margins                51.408 x 92.070 um
 =======================================  ===================
 
 The height was chosen so that the block keeps a strip of about 3.5:1.
@@ -267,12 +267,12 @@ The top's outline is listed below.
 =======================================  ===================
 Figure                                   Value
 =======================================  ===================
-Die                                      429.408 x 119.070 um
-Aspect ratio                             3.61:1
+Die                                      438.480 x 119.070 um
+Aspect ratio                             3.68:1
 South band                               20.52 um
 North band                               6.48 um
 Channels between tiles and end margins   3.024 um
-Tile k lower-left corner                 (3.024 + 53.298k, 20.52) um
+Tile k lower-left corner                 (3.024 + 54.432k, 20.52) um
 Bump rows at y = 0, 50 and 100 um        3
 =======================================  ===================
 
@@ -315,3 +315,30 @@ of the mesh, which needs an effective sheet under 3.4 ohm a square.  At
 0.4 ohm a square on M9 the ratio of pitch to width must stay under about
 8.5, which the 2.0 um straps every 6.25 um meet.  A first grid of 1.6 um
 straps every 25 um gave a drop of 4 to 5%.
+
+9 RTL freeze
+============
+
+The RTL is frozen at commit f8f1efe, the last commit that changed
+``rtl/``.  Its last changes were made for reasons that the layout runs
+gave: the tile's input registers lost their clock gates, whose enables
+could not meet setup inside the tile's port budget, and the writeback
+input register selects its row by the new writeback's valid instead of
+the replay valid, which missed setup by 12.7 ps in sign-off.
+
+The outline follows from the measured cell area at the frozen RTL, as
+listed below.
+
+=======================================  =========================
+Figure                                   Value
+=======================================  =========================
+Tile synthesized cell area               1,963.2 um2
+Tile cell area with scan flops           2,301.2 um2
+Tile core at 52% utilization             4,427.9 um2
+Tile die                                 51.408 x 92.070 um, 4,733.1 um2
+Top die                                  438.480 x 119.070 um, 52,209.8 um2
+=======================================  =========================
+
+Eight tiles of 51.408 um with nine gaps of 3.024 um give the die width,
+and the tile height with the 20.52 um south band and the 6.48 um north
+band gives its height.

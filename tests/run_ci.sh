@@ -32,8 +32,8 @@ step() {
 step elab_bank_rows tclsh tests/elab/bank_rows.tcl
 
 # Function of both levels
-step top_function  signoff run signoff/trf_top.toml  --only lock,design,bench,mutants --out "$out/top_function"
-step tile_function signoff run signoff/trf_tile.toml --only lock,design,bench,mutants --out "$out/tile_function"
+step top_function  signoff run signoff/trf_top.toml  --only lock,design,bench,coverage,mutants --out "$out/top_function"
+step tile_function signoff run signoff/trf_tile.toml --only lock,design,bench,coverage,mutants --out "$out/tile_function"
 
 # Tile flow through global placement and scan stitching
 step tile_flow make tile-scan-stitch
