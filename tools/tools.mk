@@ -35,6 +35,9 @@ layout_stage = $(PNR) -log $(2) $(1)
 # The tree builder spends skew on timing unless a limit bounds it
 export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
 
+# Hold repair pads only ends that miss their margin
+export HOLD_TOOL_ARGS = -hold_missed_only
+
 # --------------------------------------------------------------------
 # Equivalence
 # --------------------------------------------------------------------
