@@ -96,3 +96,15 @@ signoff:
 	$(MAKE) tile-signoff
 	$(MAKE) top-signoff
 	$(MAKE) -k checks hier-checks tile-targets top-check
+
+# Drop maps of both levels from their whole sign-off runs, at the
+# peak-load workload and the SS supply of 0.63 V
+TILE_SIGNOFF_DIR ?= $(BUILD_DIR)/trf_tile/signoff
+TOP_SIGNOFF_DIR  ?= $(BUILD_DIR)/trf_top/signoff_full
+
+ir-maps:
+	@mkdir -p doc/figures
+	python3 scripts/ir_map.py $(TILE_SIGNOFF_DIR)/ir/VDD.voltage.csv 0.63 doc/figures/trf_tile_ir_vdd.png --bin 0.25
+	python3 scripts/ir_map.py $(TILE_SIGNOFF_DIR)/ir/VSS.voltage.csv 0.63 doc/figures/trf_tile_ir_vss.png --ground --bin 0.25
+	python3 scripts/ir_map.py $(TOP_SIGNOFF_DIR)/ir/VDD.voltage.csv 0.63 doc/figures/trf_top_ir_vdd.png --bin 1
+	python3 scripts/ir_map.py $(TOP_SIGNOFF_DIR)/ir/VSS.voltage.csv 0.63 doc/figures/trf_top_ir_vss.png --ground --bin 1

@@ -22,3 +22,4 @@ top_cts_2,14f6aa0+uncommitted,trf_top,7_cts,6.6,0.0,8.3,,,2846.6,14734,tile cloc
 top_route_1,14f6aa0+uncommitted,trf_top,8_route,,,,2,395,,,all violations at die-edge M5 pins under the band straps
 top_final_1,14f6aa0+uncommitted,trf_top,9_final,-25.8,-138.4,2.9,4,0,2822.6,23010,tile views of 23:33; repair_design on global routes added 4004 buffers
 top_final_2,14f6aa0+uncommitted,trf_top,9_final,39.9,0.0,2.2,4,0,2404.9,16226,hold repaired on extracted wires; rows in channels; partial sign-off passes
+top_final_3,76f1203+uncommitted,trf_top,9_final,28.9,0.0,2.3,15,0,2538.7,17057,rows between the bands blocked; whole sign-off: 28 passed; drop 0.75% VSS; only the stale pending ir row fails

@@ -50,7 +50,7 @@ Buffers  Operand hold      Tile input hold  Tile input setup
 
 Slacks are worst ends in ps, with the failing count in brackets.  The
 stage report ``7_cts.tile_clock.rpt`` gives the count that each tile
-took (one to three).
+took, one or two in the final run.
 
 3 Hold repair
 =============
@@ -72,10 +72,10 @@ column ran on the tile views of 23:33, the others on those of 23:06.
 ===========================  ===========  ===========  ===========
 Figure                       First tree   Pins later   Now
 ===========================  ===========  ===========  ===========
-Setup WNS, SS (ps)           +4.5         +6.6         +40.6
-Hold WNS, FF (ps)            +5.0         +8.3         +3.4
-Hold buffers after the tree  5,209        2,103        785
-Cells (tiles out)            18,052       14,734       15,613
+Setup WNS, SS (ps)           +4.5         +6.6         +36.0
+Hold WNS, FF (ps)            +5.0         +8.3         +3.5
+Hold buffers after the tree  5,209        2,103        1,038
+Cells (tiles out)            18,052       14,734       16,708
 ===========================  ===========  ===========  ===========
 
 4 Not checked

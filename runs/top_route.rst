@@ -19,14 +19,14 @@ below, flow timing on the extracted wires of ``9_final``.
 ==================================  ===============  ===============
 Figure                              func             shift
 ==================================  ===============  ===============
-Setup WNS, SS (ps)                  +39.9            +4,997.0
-Hold WNS, SS (ps)                   +17.6            +17.6
-Hold WNS, FF (ps)                   +2.2             +2.2
+Setup WNS, SS (ps)                  +28.9            +5,012.5
+Hold WNS, SS (ps)                   +14.5            +14.5
+Hold WNS, FF (ps)                   +2.3             +2.3
 TNS, setup and hold (ps)            0.0              0.0
 ==================================  ===============  ===============
 
-Detailed routing ended with no violation.  The top holds 16,226 cells
-and 2,405 um2 of cell area, 1,398 of them hold cells, and 283 mm of
+Detailed routing ended with no violation.  The top holds 17,057 cells
+and 2,539 um2 of cell area, 1,387 of them hold cells, and 302 mm of
 signal wire.
 
 2 South band overflow
@@ -55,9 +55,10 @@ track over.  They lie in the gcell columns beside the M5 straps (x =
 to M5 take M3 and M4 tracks, or, with the band straps moved to M3, in
 the rows of the M6 pairs.  Moving the M6 pairs into the lower half of
 the band left 3 edges, and both changes together left 10 to 19, so
-neither was kept.  The final route leaves 4 edges in the south band,
-and ``make top-check`` fails on them.  The map is
-``build/trf_top/8_route_congestion.png``.
+neither was kept.  The final route leaves 15 edges in the upper half of
+the band, each one track over, and ``make top-check`` fails on them.
+The map of the band is ``top_south_band_congestion.png`` beside this
+record (white squares are the edges over).
 
 3 Faults met and their fixes
 ============================
@@ -76,45 +77,35 @@ Scan hops between gated branches of the tree lost up to 12 ps of hold
 from global routes to extraction (-7.9 ps at FF with a 3 ps margin,
 -4.7 ps with 10 ps).  Hold is therefore repaired once more on the
 extracted wires of the routed top, and the touched nets are routed
-again.
+again.  Sign-off then found two input ports 0.4 ps short of hold at SS,
+which the flow read 13 ps better, because the two pick their reference
+register for the mean arrival apart.  That repair now takes the inputs
+15 ps early.
 
 The first sign-off run could not judge placement, because OpenROAD's
 ``check_placement`` stops on a core whose rows leave out the span of
 the tiles (a range error at row 433 of 96).  Rows now also run in the
-channels and end margins, two sites clear of the tiles.  Rows that
-touched the tiles gave 10,944 shorts of the rails against them.
+channels and end margins, two sites clear of the tiles (rows that
+touched them gave 10,944 shorts of the rails against them).  Cells
+placed in those rows drew current over the band straps alone, which
+failed the drop check (``top_signoff.rst``), so placement blockages
+keep the rows between the bands empty but for their end caps.
 
 ===============================  =================  =================
 Figure                           First final        Final
 ===============================  =================  =================
-Setup WNS func, SS (ps)          -25.8              +39.9
-Hold WNS, FF (ps)                +2.9               +2.2
-Cells (tiles out)                23,010             16,226
-Hold cells in routing            4,222              613
+Setup WNS func, SS (ps)          -25.8              +28.9
+Hold WNS, FF (ps)                +2.9               +2.3
+Cells (tiles out)                23,010             17,057
+Hold cells in routing            4,222              349
 Router violations                0                  0
-South band overflow              4                  4
+South band overflow              4                  15
 ===============================  =================  =================
 
-4 Sign-off, partial
-===================
-
-``make top-signoff-partial`` (``--only
-slack,electrical,clocks,placement,routing``) passed every item::
-
-    PASS  placement    4 of 4 items passed, 9 s
-    PASS  electrical   13 of 13 items passed, 89 s
-    PASS  slack        36 of 36 items passed, 90 s
-    PASS  routing      6 of 6 items passed, 116 s
-    PASS  clocks       10 of 10 items passed, 189 s
-    figures: ... setup_slack_ns=0.052153 hold_slack_ns=0.000808
-
-Its clock figures are 477 ps of latency, 44.5 ps of skew, 26.1 ps of
-port skew and 44.0 ps of clock slew.
-
-5 Open
+4 Open
 ======
 
-The south band keeps 4 edges one track over the derated capacity.
-Hold at FF passes by 0.8 ps in sign-off.  The slack is judged on the
-tile views, not flat.  Drop, DRC, LVS and the other whole-run checks
-are in ``top_signoff.rst``.
+The south band keeps 15 edges one track over the derated capacity,
+against none in the plan review, while detailed routing closes.  Hold
+at FF passes by 0.4 ps in sign-off.  The slack is judged on the tile
+views, not flat.

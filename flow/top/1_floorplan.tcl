@@ -75,10 +75,27 @@ dict for {index inst} [tile_instances] {
 # The halo keeps the rails clear of the tiles' edges and own rails.
 # Rows stay in the channels and the end margins, because OpenROAD's
 # placement check fails on a core whose rows leave out a span of heights.
+set halo_x [expr {$tile_halo_sites * $site_width}]
 tapcell -distance $tap_distance_um \
     -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x [expr {$tile_halo_sites * $site_width}] \
-    -halo_width_y [expr {$tile_halo_rows * $row_height}]
+    -halo_width_x $halo_x -halo_width_y [expr {$tile_halo_rows * $row_height}]
+
+# Those rows beside the tiles take no cells, because their rails reach
+# the grid only through the band straps.  Placed there, a clock buffer
+# dropped 1.8% of VSS.  The blockages leave the rows' end caps out.
+set dbu      [[ord::get_db_tech] getDbUnitsPerMicron]
+set cap      [um [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getWidth]]
+set gap_low  [expr {round($tile_y * $dbu)}]
+set gap_high [expr {round(($tile_y + $tile_height) * $dbu)}]
+set edges    [list [expr {$core_x - $halo_x}]]
+dict for {index x} $tile_x {
+    lappend edges $x [expr {$x + $tile_width}]
+}
+lappend edges [expr {$die_width - $core_x + $halo_x}]
+foreach {west east} $edges {
+    odb::dbBlockage_create $block [expr {round(($west + $halo_x + $cap) * $dbu)}] $gap_low \
+        [expr {round(($east - $halo_x - $cap) * $dbu)}] $gap_high
+}
 
 # --------------------------------------------------------------------
 # Pins by interface

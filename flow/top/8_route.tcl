@@ -71,6 +71,11 @@ write_spef $results_dir/8_route.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $results_dir/8_route.spef
 }
+
+# Input ports are timed from the mean arrival at one register, which
+# sign-off may pick differently from this session.  Its pick read port
+# hold 13 ps worse, so the repair here takes the inputs 15 ps earlier.
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_margin}] [all_inputs -no_clocks]
 puts [format "extracted hold before repair: %.1f ps" [sta::worst_slack -min]]
 if {[sta::worst_slack -min] < $hold_margin_routed} {
     global_route -start_incremental

@@ -62,6 +62,7 @@ set hold_buffer_percent 40
 set hold_margin_cts     3
 set hold_margin_route   3
 set hold_margin_routed  2
+set port_hold_margin    15
 
 # --------------------------------------------------------------------
 # Routing, top signals on M2 to M7
