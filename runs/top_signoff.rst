@@ -60,10 +60,25 @@ stock blocks break too.  Lvs traced the top's metal to every pin, the
 tiles' included, and levels found the tile's whole run.  The drop maps
 are ``build/trf_top/ir_vdd.png`` and ``ir_vss.png``.
 
-4 Open
+4 Third run: SIGNOFF PASS
+=========================
+
+With the stale pending row removed, the same layout (commit 82bd833)
+was run once more with ``--record``::
+
+    SIGNOFF PASS trf_top: 29 passed; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+Its figures equal the second run's: setup +66.8 ps at SS, hold +0.4 ps
+at FF, 43.6 mW at the peak-load workload and a drop of 0.62% on VDD and
+0.75% on VSS.  The flat timing of both levels on the same netlists
+passed at every mode and corner (func SS setup +26.2 ps, func FF hold
++2.4 ps), and the drop of both levels summed at 1.25 times the peak
+load is at most 0.95% a rail, against 3%.
+
+5 Open
 ======
 
-The pending row ``trf_top:ir:drop/VSS`` must go before the run can
-pass.  Hold at FF is 0.4 ps from failing.  The south band overflow
-stands as in ``top_route.rst``.  Flat timing through the tiles was not
-run.
+Hold at FF is 0.4 ps from failing, so any change to the top needs a
+fresh run.  The south band keeps 15 gcell edges one track over the
+derated capacity at global route, listed in ``signoff/pending``.
