@@ -255,12 +255,17 @@ outcome for each pair of requests.
 A held writeback is passed over while every load targets its tile.  The
 top counts the consecutive steering cycles in which the oldest held
 writeback is passed over.  The count is cleared when the oldest held
-writeback leaves the buffer or the buffer is empty.  When the count
-reaches 8, ``ld_ready`` is low for the next cycle, so that the load port
+writeback leaves the buffer or the buffer is empty.  ``ld_ready`` is low
+in the one cycle after the edge at which the count becomes 8, and high
+again after that even if the count reaches 9, so that the load port
 register is empty in a later steering cycle and the oldest writeback is
 replayed.  The oldest held writeback therefore leaves the buffer within
 10 steering cycles of becoming the oldest, and any held writeback leaves
 within 80 cycles of being held.
+
+With both ports idle after a last acceptance at edge ``a``, the buffer
+is empty after edge ``a+9`` and the last bank write takes place at edge
+``a+10`` at the latest.
 
 6 Meeting cases
 ===============
@@ -276,9 +281,12 @@ M1   Load and writeback to the same       The load is written at ``a+2``.
      tile, accepted at the same edge      The writeback is held and written
                                           later, so it wins on every shared
                                           bit.
-M2   Load to a tile that a held           The load is written first.  The
-     writeback targets, same row or       writeback is written when it
-     element                              leaves the buffer and wins.
+M2   Load to a tile that a held           A load accepted before the edge at
+     writeback targets, same row or       which the writeback leaves the
+     element                              buffer is written first, and the
+                                          writeback wins.  A load accepted at
+                                          that edge or later is written after
+                                          the writeback and wins.
 M3   Two loads to the same row            Written in acceptance order.  The
                                           later one wins.
 M4   Two writebacks to the same tile      Written in acceptance order, held

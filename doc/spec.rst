@@ -19,7 +19,7 @@ broadcast, the collision buffer, the configuration decoder and the
 eight times, and the top is built around the eight tile abstracts.
 
 The ports, registers and transfer rules are given in the interface
-specification (doc/interface.rst).  This document gives the
+specification.  This document gives the
 organization, pipeline, clocking, floorplan and budgets.
 
 2 Organization
