@@ -342,3 +342,283 @@ Top die                                  438.480 x 119.070 um, 52,209.8 um2
 Eight tiles of 51.408 um with nine gaps of 3.024 um give the die width,
 and the tile height with the 20.52 um south band and the 6.48 um north
 band gives its height.
+
+10 Model checking
+================
+
+The collision buffer's ordering and replay rules were model-checked in
+Murphi before and while its RTL was written.  ``make model`` runs both
+models outside CI.
+
+10.1 Models
+-----------
+
+The ordering and replay rules of the collision buffer are checked in two
+Murphi models with the Rumur model checker.  Both apply the hold
+decision, the replay choice, the buffer rules, the registered
+``wb_ready`` rule and the starvation count of the interface
+specification (sections 3, 5 and 6) to two tiles, and both explore every
+sequence of port inputs.
+
+* The message model (``model/trf_messages.m``) treats the load port, the
+  writeback port, the top and each tile as separate parties.  A port
+  offers a row and holds it until the top accepts it.  The top takes one
+  steering step per clock edge and sends each tile one message that
+  holds the load row and at most one writeback row.  A tile takes its
+  messages in order, at any time before the next step, and a message
+  that its state does not expect is an error.
+* The steering model (``model/trf_steering.m``) is cycle accurate.  One
+  rule is one clock edge.  It holds the port registers, the buffer in
+  arrival order, the replay choice, the top's hold decision, the tile
+  input registers, the tile's collision decision, the bank writes, the
+  ready registers, the starvation count with its one-cycle ``ld_ready``
+  low cycle, and synchronous reset of at least four cycles.
+
+The sizes of the models are listed below against those of the design.
+The ``wb_ready`` rule is scaled with the buffer, so that it is high
+while the buffer holds at most two entries fewer than its depth.
+
+===============================  ========  ==========  ===========
+Parameter                        Design    Message     Steering
+===============================  ========  ==========  ===========
+Tiles                            8         2           2
+Rows per tile                    16        1           1
+Data values per row              2^128     2           2
+Buffer entries                   8         3           3
+``wb_ready`` high at occupancy   0 to 6    0 to 1      0 to 1
+Starvation limit                 8         8           8
+Top to tile latency, cycles      1         1           1
+Reset                            yes       no          yes
+===============================  ========  ==========  ===========
+
+Writebacks carry an identifier that is a scalarset, so states that
+differ only in the naming of identifiers are explored once.  The
+expected contents of every row come from a reference buffer inside each
+model, which applies the stated hold and replay rules to the accepted
+rows and does not read the design state.
+
+10.2 Checks
+-----------
+
+Every check is a Murphi invariant, a rule assertion or an error
+statement, as listed below.  Rumur also reports a state from which no
+rule leads to a different state (deadlock).
+
+=====================================================  ==========  ======================================================
+Check                                                  Form        Fails when
+=====================================================  ==========  ======================================================
+writeback lost                                         invariant   An accepted writeback that is neither written nor
+                                                                   discarded by reset has no copy in a port register,
+                                                                   a buffer entry, a tile input register or a message
+writeback written twice (or after reset)               assertion   A bank write carries a writeback that was already
+                                                                   written or discarded
+writeback order within a tile                          assertion   A bank write carries a writeback that is not the
+                                                                   oldest one outstanding for its tile
+row contents differ from the stated outcome            invariant   A row with no write pending in the design or in the
+                                                                   reference buffer differs from the reference outcome
+buffer does not drain with idle ports                  invariant   After D+2 edges (steering) or D+1 steps (message)
+                                                                   without an accepted row, where D is the buffer depth,
+                                                                   the buffer, a port register or a tile input register
+                                                                   still holds a row
+collision buffer overflow                              assertion   A writeback is held while all entries are in use
+oldest held writeback exceeds its maximum hold time    invariant   The oldest entry is still the oldest after 10 edges
+load ready low for more than one cycle                 invariant   ``ld_ready`` is low in two consecutive cycles
+                                                                   outside reset
+two writebacks broadcast to one tile                   assertion   The replay row and the new writeback name one tile
+tile received a replay row beside a load               error       Message model only
+stated rules overflow the buffer                       assertion   The reference buffer overflows
+=====================================================  ==========  ======================================================
+
+10.3 Results
+------------
+
+Both models pass with the documented rules.  The runs of ``make -C model
+model``, with two checker threads, are listed below.
+
+========  ===========  ============  ========  ==============
+Model     States       Rules fired   Time      Result
+========  ===========  ============  ========  ==============
+Message   1,953,225    7,212,990     55 s      No error found
+Steering  55,975       3,580,198     37 s      No error found
+========  ===========  ============  ========  ==============
+
+The message model was also run once with messages that may wait two
+steps before a tile takes them (``SIZES="DEPTH=2 LINK_DEPTH=2
+STARVE_LIMIT=2"``).  It found no error in 4,440,325 states and 310 s,
+which is over the five-minute limit, so ``make model`` keeps the link
+depth at 1.  The top reads no tile state, so a longer latency to the
+tiles cannot change any decision of the top.  A steering model with two
+rows per tile had not finished after 300 s and was stopped.
+
+The limits of the checks are tight.  With the hold time limit at 9
+edges, or the drain limit at D+1 edges in the steering model, the
+documented rules fail, so the oldest held writeback can take the full
+10 steering cycles of section 5.4, and the last bank write after the
+ports go idle can come D+2 edges after the last accepted row.  For the
+design this is edge ``a+10`` after a last acceptance at edge ``a``
+(derived, not run at depth 8).
+
+10.4 Omissions
+--------------
+
+The models leave out the following.
+
+* Data width, elements and the transposed write.  A row write is one
+  value, and the order of writes to a tile is the same for the direct
+  and the transposed write.
+* Rows beyond one per tile.  Every rule of the buffer works on tile
+  indices, and with one row every two writes to a tile meet.
+* Configuration packets.  A packet steers exactly as a load to its tile,
+  so the loads of the models cover its effect on writebacks.
+* Out-of-range rows.  They target no tile and meet no request, so for
+  the buffer they are the same as an idle port.
+* Reads, the phase counter and the operand outputs.
+* Scan and the second reset register in each tile.
+* Reset in the message model.
+* The bound of 80 cycles for any held writeback, which is not checked
+  directly.  It follows from the bound on the oldest entry, since at
+  most seven entries are ahead of a new one.
+
+10.5 Decisions
+--------------
+
+The documents leave the points below open.  The models take the choice
+given here.
+
+1. The starvation count rises in every steering cycle that starts with
+   a non-empty buffer and does not replay the oldest entry, and is
+   cleared otherwise.  ``ld_ready`` is low only in the cycle after the
+   edge at which the count becomes 8.  The count reaches 9 when the load
+   accepted in the last cycle before that also targets the tile, and
+   ``ld_ready`` stays high at 9.  Holding ``ld_ready`` low while the
+   count is 8 or more gives a low time of two cycles, against the single
+   cycle of section 3.1.
+2. At the reset edge the steering cycle that ends at that edge completes
+   as usual.  Rows in the tile input registers are written one edge
+   later.  The steering cycle after the reset edge broadcasts no row, and
+   every writeback in the buffer after the reset edge is discarded,
+   including one that was held at that edge.
+3. A writeback that enters the buffer in the cycle in which another
+   entry leaves is the youngest entry.
+4. Bank contents start equal in the design and the reference.  On the
+   design they are unknown after power-up, so a test writes its rows
+   first.
+5. The steering model offers ``ld_valid`` and ``wb_valid`` only while
+   the matching ready is high, since the block ignores valid otherwise.
+   The message model holds an offer until it is accepted.
+
+10.6 Broken variants
+--------------------
+
+Each check was seen to fail on a broken variant of a model, made by a
+sed edit in ``make -C model mutants``.  The target runs each checker on
+one thread and fails unless the listed check fires.  The variants and
+the checks that fired are listed below.
+
+====================  =================================================  =============================================
+Variant               Change                                             Check fired (steering, message)
+====================  =================================================  =============================================
+replay-ignores-load   The replay row may name the load's tile            writeback lost, tile received a replay row
+                                                                         beside a load
+no-hold-on-load       A new writeback that meets the load is not held    writeback lost (both)
+tile-wb-wins          The tile writes the writeback over the load        writeback written twice (both)
+tile-wb-wins-unheld   As tile-wb-wins, and the top does not hold it      row contents differ (both)
+hold-behind-any-load  A new writeback is held whenever a load is          row contents differ (both)
+                      present
+replay-youngest       The replay takes the youngest entry                writeback order within a tile (both)
+forward-behind-held   A new writeback is forwarded although a held one    two writebacks broadcast to one tile (both)
+                      targets its tile
+ready-current-state   ``wb_ready`` from the buffer before the edge        collision buffer overflow (both)
+ready-one-high        ``wb_ready`` high up to D-1 entries                collision buffer overflow (steering)
+replay-needs-load     The replay waits for a load to another tile        buffer does not drain (both)
+reset-keeps-buffer    Reset does not clear the buffer                    buffer does not drain (steering)
+no-bubble             ``ld_ready`` ignores the starvation count          oldest held writeback exceeds its maximum
+                                                                         hold time (both)
+long-bubble           ``ld_ready`` low while the count is 8 or more      load ready low for more than one cycle (both)
+age-bound             Hold time limit of 9 edges                         oldest held writeback exceeds its maximum
+                                                                         hold time (both)
+drain-bound           Drain limit of D+1 edges                           buffer does not drain (steering)
+====================  =================================================  =============================================
+
+The whole target took 6 min 43 s with two variants run side by side
+(``make -j 2 mutants``).
+
+10.7 Test cases
+---------------
+
+No counterexample was found against the documented rules.  Each trace of
+a broken variant is kept below as a case of the testbench run
+``model_cases``, as input sequences
+on tiles 0 and 1 and row 0.  Data A and B are two different rows, and
+row 0 of both tiles holds A before each case.  Cycle ``n`` is the cycle
+that ends at edge ``n``, counted from the first cycle after reset, and
+every row offered is accepted at that edge unless noted.  The message
+model gave the same inputs as the steering model for every variant
+that both share.
+
+The cases are listed below, with the outcome that the design must show.
+
+====  =======  ==============  ==============  ======================================================
+Case  Cycle    Load            Writeback       Variants and expected outcome
+====  =======  ==============  ==============  ======================================================
+T1    1        tile 0, A       tile 0, A       no-hold-on-load, tile-wb-wins.  The load is written
+      2 to 4   idle            idle            at edge 3 and the writeback at edge 4, after its replay
+                                               at edge 3.  With B as the writeback, the row reads A
+                                               after edge 3 and B after edge 4.
+T2    1        tile 0, A       tile 0, A       forward-behind-held.  The first writeback is replayed
+      2        idle            tile 0, A       at edge 3 and written at edge 4.  The second is held
+      3        idle            idle            at edge 3 behind it and written at edge 5.  With B as
+                                               the second writeback, the row ends with B.
+T3    1        tile 0, A       tile 0, A       replay-ignores-load.  The load of cycle 2 passes the
+      2        tile 0, A       idle            held writeback over at edge 3.  Loads are written at
+      3 to 4   idle            idle            edges 3 and 4 and the writeback at edge 5.  With B as
+                                               the writeback, the row ends with B.
+T4    1        tile 0, A       tile 0, A       tile-wb-wins-unheld.  Writes are A (load) at edge 3,
+      2        tile 0, B       idle            B (load) at edge 4 and A (writeback) at edge 5, so
+      3 to 4   idle            idle            the row ends with A.
+T5    1        tile 0, A       tile 1, A       hold-behind-any-load.  The writeback is not held and is
+      2        tile 1, B       idle            written at edge 3.  The load to tile 1 is written at
+      3 to 5   idle            idle            edge 4, so tile 1 ends with B.
+T6    1        tile 0, A       tile 0, A       replay-youngest.  The writebacks are replayed at edges
+      2        tile 0, A       tile 0, A       4 and 5 and written at edges 5 and 6.  With B as the
+      3 to 5   idle            idle            second writeback, the row ends with B.
+T7    1 to 9   tile 0, A       tile 0, A       ready-current-state, ready-one-high.  ``wb_ready`` is
+                                               low from cycle 9, so eight writebacks are accepted and
+                                               the ninth waits with ``wb_valid`` high.  The buffer
+                                               holds eight entries after edge 9.
+T8    1        tile 0, A       tile 0, A       no-bubble, long-bubble, age-bound.  ``ld_ready`` is low
+      2 to 10  tile 0, A       idle            in cycle 11 only.  The writeback is held at edge 2,
+      11       idle            idle            replayed at edge 12 and written at edge 13.  With B as
+      12       tile 0, A       idle            the writeback and loads kept up, the row reads B after
+                                               edge 13 and A again after edge 14.
+T9    1        tile 0, A       tile 0, A       replay-needs-load.  Same as T1.  The buffer is empty
+      2 to 6   idle            idle            after edge 3.
+T10   1 to 8   tile 0, A       tile 0, A       drain-bound.  The buffer is empty after edge 17 and the
+      9 to 18  idle            idle            last writeback is written at edge 18 (derived).
+T11   1        tile 0, A       tile 0, A       reset-keeps-buffer.  ``rst_n`` is low from cycle 2 to
+      2 to 5   idle, reset     idle, reset     cycle 5.  The load is written at edge 3.  The
+      6 to 10  idle            idle            writeback is discarded, so with B as the writeback the
+                                               row keeps A after reset.
+====  =======  ==============  ==============  ======================================================
+
+The traces for T7 and T10 come from models with three buffer entries.
+For T7 the inputs above, at the design's depth of eight, were run in the
+steering model with one tile, one data value and eight entries, where
+both variants overflow at edge 10.  T10 at depth eight is derived by
+hand from the three-entry trace, in which the last write comes at edge 8
+after three collisions.  T8 needs no scaling, since the starvation limit
+is the design's.  In T8 the inputs up to cycle 11 are those of the
+traces, and cycle 12 is added to show the order against later loads.
+
+10.8 Points settled in the interface specification
+--------------------------------------------------
+
+The models raised four points, which the interface specification now
+states: ``ld_ready`` is low in exactly one cycle after the count becomes
+8 (section 5.4), the writebacks that a reset discards (section 7), the
+order of a load accepted at or after the edge at which a held writeback
+leaves the buffer (row M2 of section 6), and the drain time of the
+buffer with idle ports (section 5.4).  A tile that wrote the writeback
+instead of the load, while the top also held it, would leave the same
+final contents as the stated outcome (case T1), so the testbench checks
+every row at the edges of section 4.3, not only at the end.
