@@ -46,7 +46,8 @@
       "+test=config +seed=6",
       "+test=range +seed=7",
       "+test=reset +seed=8",
-      "+test=starve +seed=9"
+      "+test=starve +seed=9",
+      "+test=model_cases +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

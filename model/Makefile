@@ -186,8 +186,9 @@ mutants: THREADS = 1
 mutants: $(sort $(MUTANTS:%=$(BUILD)/mutants/%.fired))
 
 $(BUILD)/mutants/%.m: FORCE | $(BUILD)/mutants
-	sed $(edit_$*) $(size_edits) $(MODEL_DIR)/$(model_$*).m > $@.new
-	@if cmp -s $@.new $(MODEL_DIR)/$(model_$*).m; then echo "$*: edit matched nothing"; exit 1; fi
+	sed -e '' $(size_edits) $(MODEL_DIR)/$(model_$*).m > $@.base
+	sed $(edit_$*) $@.base > $@.new
+	@if cmp -s $@.new $@.base; then echo "$*: edit matched nothing"; exit 1; fi
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/mutants/%.fired: $(BUILD)/mutants/%.bin FORCE

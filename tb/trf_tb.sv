@@ -143,6 +143,9 @@ module trf_tb;
   logic background_wb  = 1'b0;
   int   background_skip = -1;
 
+  // Latency watches, off where rows repeat the same data
+  logic latency_watch  = 1'b1;
+
   // ==================================================================
   // Random stimulus
   // ==================================================================
@@ -432,7 +435,7 @@ module trf_tb;
     last_touch[tile][layout][row] = write_serial;
     for (int i = 0; i < 8; i++)
       last_touch[tile][1 - layout][base + i] = write_serial;
-    if (held || model.held_tiles[tile])
+    if (held || model.held_tiles[tile] || !latency_watch)
       return;
     if (watch_tail - watch_head >= WATCH_SLOTS) begin
       setup_fail("watch table full");
@@ -1545,6 +1548,300 @@ module trf_tb;
   endtask
 
   // ==================================================================
+  // Traces kept from the collision buffer model checker
+  // ==================================================================
+
+  localparam int TRACE_EDGES = 48;
+  localparam int IDLE        = -1;
+
+  // Cycle n ends at edge n of the trace.  Rows are row 0 of tiles 0 and 1,
+  // and ready holds the design's value in bit 0 and the model's in bit 1.
+  string        trace_name;
+  int           trace_base;
+  int           trace_errors;
+  logic [127:0] trace_a;
+  logic [127:0] trace_b;
+  logic [127:0] trace_row       [2][TRACE_EDGES];
+  logic         trace_ld_offer  [TRACE_EDGES];
+  logic         trace_wb_offer  [TRACE_EDGES];
+  logic [1:0]   trace_ld_ready  [TRACE_EDGES];
+  logic [1:0]   trace_wb_ready  [TRACE_EDGES];
+  logic         trace_ld_taken  [TRACE_EDGES];
+  logic         trace_wb_taken  [TRACE_EDGES];
+  logic         trace_steered   [TRACE_EDGES];
+  int           trace_occupancy [TRACE_EDGES];
+
+  task automatic trace_start(input string name);
+    trace_name = name;
+    drain();
+    send_load(0, 0, LANE, trace_a);
+    send_load(1, 0, LANE, trace_a);
+    drain();
+    for (int t = 0; t < 2; t++) begin
+      if (model.setting[t].lane_fragment !== 1'b0 || model.setting[t].row_fragment !== 1'b0)
+        setup_fail($sformatf("%s: tile %0d does not read fragment 0", name, t));
+    end
+    trace_base   = edge_now;
+    trace_errors = error_total;
+    for (int n = 0; n < TRACE_EDGES; n++) begin
+      trace_row[0][n]    = trace_a;
+      trace_row[1][n]    = trace_a;
+      trace_ld_offer[n]  = 1'b0;
+      trace_wb_offer[n]  = 1'b0;
+      trace_ld_ready[n]  = 2'b00;
+      trace_wb_ready[n]  = 2'b00;
+      trace_ld_taken[n]  = 1'b0;
+      trace_wb_taken[n]  = 1'b0;
+      trace_steered[n]   = 1'b0;
+      trace_occupancy[n] = 0;
+    end
+  endtask
+
+  task automatic trace_end(input string text);
+    drain();
+    $display("TRACE %s %s: %s", trace_name, error_total == trace_errors ? "pass" : "FAIL", text);
+  endtask
+
+  // Row contents after the given edge and every later one
+  task automatic row_from(input int tile, input int edge_index, input logic [127:0] value);
+    for (int n = edge_index; n < TRACE_EDGES; n++)
+      trace_row[tile][n] = value;
+  endtask
+
+  task automatic trace_expect(input logic condition, input string text);
+    if (!condition)
+      fail($sformatf("%s %s", trace_name, text));
+  endtask
+
+  // The row bank shows element 0 of rows 0 to 7, which the transposed
+  // write of row 0 fills, so row 0 can be checked in every phase and not
+  // only when the lane bank shows it at phase 0.
+  task automatic trace_compare(input string source, input int n, input int tile, input logic [2:0] phase,
+                               input logic [127:0] lane, input logic [127:0] row, input logic [127:0] value);
+    if (row[15:0] !== value[16 * phase +: 16])
+      fail($sformatf("%s edge %0d: %s tile %0d row 0 element %0d is %h, expected %h",
+                     trace_name, n, source, tile, phase, row[15:0], value[16 * phase +: 16]));
+    if (phase == 3'd0 && lane !== value)
+      fail($sformatf("%s edge %0d: %s tile %0d row 0 is %h, expected %h",
+                     trace_name, n, source, tile, lane, value));
+  endtask
+
+  // An output registered at edge n reads the bank as it was after edge n-2
+  task automatic trace_check_rows(input int n);
+    if (n < 2 || !check_outputs)
+      return;
+    for (int t = 0; t < 2; t++) begin
+      trace_compare("design", n, t, op_phase, op_lane_data[128 * t +: 128], op_row_data[128 * t +: 128],
+                    trace_row[t][n - 2]);
+      trace_compare("model", n, t, exp_phase, exp_lane_data[128 * t +: 128], exp_row_data[128 * t +: 128],
+                    trace_row[t][n - 2]);
+    end
+  endtask
+
+  // One cycle of the table, then the checks of the edge that ends it
+  task automatic trace_cycle(input int load_tile, input logic [127:0] load_data,
+                             input int wb_tile, input logic [127:0] wb_data);
+    int n;
+
+    n = edge_now - trace_base + 1;
+    if (n >= TRACE_EDGES) begin
+      setup_fail($sformatf("%s runs past edge %0d", trace_name, TRACE_EDGES - 1));
+      return;
+    end
+    trace_ld_ready[n] = {exp_ld_ready === 1'b1, ld_ready === 1'b1};
+    trace_wb_ready[n] = {exp_wb_ready === 1'b1, wb_ready === 1'b1};
+    trace_ld_offer[n] = load_tile != IDLE;
+    trace_wb_offer[n] = wb_tile != IDLE;
+    if (load_tile != IDLE)
+      put_load(load_tile, 0, LANE, load_data);
+    else
+      idle_load();
+    if (wb_tile != IDLE)
+      put_wb(wb_tile, 0, LANE, wb_data);
+    else
+      idle_wb();
+
+    tick();
+    trace_ld_taken[n]  = ld_fire;
+    trace_wb_taken[n]  = wb_fire;
+    trace_occupancy[n] = model.occupancy;
+    trace_steered[n]   = model.tile_input[0].valid || model.tile_input[1].valid;
+    trace_check_rows(n);
+  endtask
+
+  task automatic trace_idle(input int last);
+    while (edge_now - trace_base < last)
+      trace_cycle(IDLE, '0, IDLE, '0);
+  endtask
+
+  task automatic trace_all_taken(input int first, input int last);
+    for (int n = first; n <= last; n++) begin
+      if (trace_ld_offer[n] && !trace_ld_taken[n])
+        fail($sformatf("%s load of cycle %0d not accepted", trace_name, n));
+      if (trace_wb_offer[n] && !trace_wb_taken[n])
+        fail($sformatf("%s writeback of cycle %0d not accepted", trace_name, n));
+    end
+  endtask
+
+  // Buffer occupancy of the model after each edge from first on
+  task automatic trace_occupancy_from(input int first, input int values [$]);
+    foreach (values[i]) begin
+      if (trace_occupancy[first + i] != values[i])
+        fail($sformatf("%s model holds %0d writebacks after edge %0d, expected %0d",
+                       trace_name, trace_occupancy[first + i], first + i, values[i]));
+    end
+  endtask
+
+  task automatic test_model_cases();
+    int   accepted;
+    int   discarded;
+
+    latency_watch = 1'b0;
+    trace_a = random_data();
+    trace_b = random_data();
+    for (int i = 0; i < 8; i++) begin
+      if (trace_b[16 * i +: 16] == trace_a[16 * i +: 16])
+        trace_b[16 * i] = !trace_b[16 * i];
+    end
+    configure_all(1'b1, 1'b1, 1'b0, 1'b0);
+
+    // T1
+    trace_start("T1");
+    row_from(0, 4, trace_b);
+    trace_cycle(0, trace_a, 0, trace_b);
+    trace_idle(13);
+    trace_all_taken(1, 1);
+    trace_occupancy_from(1, '{0, 1, 0});
+    trace_end("load written at edge 3, held writeback at edge 4");
+
+    // T2
+    trace_start("T2");
+    row_from(0, 5, trace_b);
+    trace_cycle(0, trace_a, 0, trace_a);
+    trace_cycle(IDLE, '0, 0, trace_b);
+    trace_cycle(IDLE, '0, IDLE, '0);
+    trace_idle(14);
+    trace_all_taken(1, 2);
+    trace_occupancy_from(1, '{0, 1, 1, 0});
+    trace_end("second writeback held behind the replay, written at edge 5");
+
+    // T3
+    trace_start("T3");
+    row_from(0, 5, trace_b);
+    trace_cycle(0, trace_a, 0, trace_b);
+    trace_cycle(0, trace_a, IDLE, '0);
+    trace_idle(14);
+    trace_all_taken(1, 2);
+    trace_occupancy_from(1, '{0, 1, 1, 0});
+    trace_end("replay waits for the load, writeback written at edge 5");
+
+    // T4
+    trace_start("T4");
+    row_from(0, 4, trace_b);
+    row_from(0, 5, trace_a);
+    trace_cycle(0, trace_a, 0, trace_a);
+    trace_cycle(0, trace_b, IDLE, '0);
+    trace_idle(14);
+    trace_all_taken(1, 2);
+    trace_occupancy_from(1, '{0, 1, 1, 0});
+    trace_end("loads at edges 3 and 4, held writeback at edge 5 wins");
+
+    // T5
+    trace_start("T5");
+    row_from(1, 4, trace_b);
+    trace_cycle(0, trace_a, 1, trace_a);
+    trace_cycle(1, trace_b, IDLE, '0);
+    trace_idle(13);
+    trace_all_taken(1, 2);
+    trace_occupancy_from(1, '{0, 0, 0, 0, 0});
+    trace_end("writeback to another tile not held, tile 1 ends with the load");
+
+    // T6
+    trace_start("T6");
+    row_from(0, 6, trace_b);
+    trace_cycle(0, trace_a, 0, trace_a);
+    trace_cycle(0, trace_a, 0, trace_b);
+    trace_idle(15);
+    trace_all_taken(1, 2);
+    trace_occupancy_from(1, '{0, 1, 2, 1, 0});
+    trace_end("held writebacks replayed oldest first at edges 4 and 5");
+
+    // T7
+    trace_start("T7");
+    for (int n = 1; n <= 9; n++)
+      trace_cycle(0, trace_a, 0, trace_a);
+    while (!wb_fire)
+      trace_cycle(IDLE, '0, 0, trace_a);
+    idle_wb();
+    trace_all_taken(1, 8);
+    accepted = 0;
+    for (int n = 1; n <= 9; n++)
+      accepted += int'(trace_wb_taken[n]);
+    trace_expect(accepted == 8 && trace_ld_taken[9] && trace_wb_offer[9] && !trace_wb_taken[9],
+                 $sformatf("%0d writebacks accepted in cycles 1 to 9, expected 8 with the ninth waiting", accepted));
+    for (int n = 1; n <= 10; n++)
+      trace_expect(trace_wb_ready[n] == (n < 9 ? 2'b11 : 2'b00),
+                   $sformatf("wb_ready of model and design is %b in cycle %0d, expected low from cycle 9",
+                             trace_wb_ready[n], n));
+    trace_occupancy_from(9, '{8});
+    trace_end("wb_ready low from cycle 9, eight writebacks held after edge 9");
+
+    // T8
+    trace_start("T8");
+    row_from(0, 13, trace_b);
+    row_from(0, 14, trace_a);
+    trace_cycle(0, trace_a, 0, trace_b);
+    for (int n = 2; n <= 10; n++)
+      trace_cycle(0, trace_a, IDLE, '0);
+    trace_cycle(IDLE, '0, IDLE, '0);
+    trace_cycle(0, trace_a, IDLE, '0);
+    trace_idle(23);
+    trace_all_taken(1, 12);
+    for (int n = 1; n <= 23; n++)
+      trace_expect(trace_ld_ready[n] == (n != 11 ? 2'b11 : 2'b00),
+                   $sformatf("ld_ready of model and design is %b in cycle %0d, expected low in cycle 11 only",
+                             trace_ld_ready[n], n));
+    trace_occupancy_from(1, '{0, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 0});
+    trace_end("ld_ready low in cycle 11 only, writeback written at edge 13");
+
+    // T9
+    trace_start("T9");
+    row_from(0, 4, trace_b);
+    trace_cycle(0, trace_a, 0, trace_b);
+    trace_idle(13);
+    trace_all_taken(1, 1);
+    trace_occupancy_from(1, '{0, 1, 0, 0, 0, 0});
+    trace_end("replay needs no load, buffer empty after edge 3");
+
+    // T10
+    trace_start("T10");
+    for (int n = 1; n <= 8; n++)
+      trace_cycle(0, trace_a, 0, trace_a);
+    trace_idle(27);
+    trace_all_taken(1, 8);
+    trace_occupancy_from(9, '{8, 7, 6, 5, 4, 3, 2, 1, 0});
+    trace_expect(trace_steered[17] && !trace_steered[18], "last writeback not written at edge 18 in the model");
+    trace_end("buffer empty after edge 17, last writeback written at edge 18");
+
+    // T11
+    trace_start("T11");
+    discarded = model.discarded_total;
+    trace_cycle(0, trace_a, 0, trace_b);
+    rst_n = 1'b0;
+    for (int n = 2; n <= 5; n++)
+      trace_cycle(IDLE, '0, IDLE, '0);
+    rst_n = 1'b1;
+    trace_idle(18);
+    trace_all_taken(1, 1);
+    trace_occupancy_from(1, '{0, 0});
+    trace_expect(model.discarded_total == discarded + 1, "model did not discard the held writeback at edge 2");
+    trace_end("held writeback discarded by the reset at edge 2, row keeps A");
+
+    latency_watch = 1'b1;
+    sweep();
+  endtask
+
+  // ==================================================================
   // Main
   // ==================================================================
 
@@ -1571,16 +1868,17 @@ module trf_tb;
 
     power_up_reset();
     case (test_name)
-      "workload": test_workload();
-      "burst":    test_burst();
-      "random":   test_random();
-      "fill":     test_fill();
-      "meeting":  test_meeting();
-      "config":   test_config();
-      "range":    test_range();
-      "reset":    test_reset();
-      "starve":   test_starve();
-      default:    setup_fail($sformatf("unknown test %s", test_name));
+      "workload":    test_workload();
+      "burst":       test_burst();
+      "random":      test_random();
+      "fill":        test_fill();
+      "meeting":     test_meeting();
+      "config":      test_config();
+      "range":       test_range();
+      "reset":       test_reset();
+      "starve":      test_starve();
+      "model_cases": test_model_cases();
+      default:       setup_fail($sformatf("unknown test %s", test_name));
     endcase
 
     if (measured_latency() != 0 && old_seen_from(measured_latency()) != 0)
