@@ -23,3 +23,5 @@ top_route_1,14f6aa0+uncommitted,trf_top,8_route,,,,2,395,,,all violations at die
 top_final_1,14f6aa0+uncommitted,trf_top,9_final,-25.8,-138.4,2.9,4,0,2822.6,23010,tile views of 23:33; repair_design on global routes added 4004 buffers
 top_final_2,14f6aa0+uncommitted,trf_top,9_final,39.9,0.0,2.2,4,0,2404.9,16226,hold repaired on extracted wires; rows in channels; partial sign-off passes
 top_final_3,76f1203+uncommitted,trf_top,9_final,28.9,0.0,2.3,15,0,2538.7,17057,rows between the bands blocked; whole sign-off: 28 passed; drop 0.75% VSS; only the stale pending ir row fails
+tile_signoff_1,3dd01be,trf_tile,signoff,3.8,0.0,4.2,,0,2922.6,16004,whole sign-off SIGNOFF PASS; drop 0.33%; 4.04 mW
+top_signoff_3,82bd833,trf_top,signoff,66.8,0.0,0.4,15,0,2538.7,17057,whole sign-off SIGNOFF PASS with eight tiles; drop 0.75%; 43.6 mW; flat func SS +26.2 ps
