@@ -357,7 +357,8 @@ The ordering and replay rules of the collision buffer are checked in two
 Murphi models with the Rumur model checker.  Both apply the hold
 decision, the replay choice, the buffer rules, the registered
 ``wb_ready`` rule and the starvation count of the interface
-specification (sections 3, 5 and 6) to two tiles, and both explore every
+specification (sections 3, 5, 6 and 7, reset in the steering model
+only) to two tiles, and both explore every
 sequence of port inputs.
 
 * The message model (``model/trf_messages.m``) treats the load port, the
@@ -438,8 +439,8 @@ model``, with two checker threads, are listed below.
 ========  ===========  ============  ========  ==============
 Model     States       Rules fired   Time      Result
 ========  ===========  ============  ========  ==============
-Message   1,953,225    7,212,990     55 s      No error found
-Steering  55,975       3,580,198     37 s      No error found
+Message   1,953,225    7,212,990     53 s      No error found
+Steering  55,975       3,580,198     39 s      No error found
 ========  ===========  ============  ========  ==============
 
 The message model was also run once with messages that may wait two
@@ -447,13 +448,12 @@ steps before a tile takes them (``SIZES="DEPTH=2 LINK_DEPTH=2
 STARVE_LIMIT=2"``).  It found no error in 4,440,325 states and 310 s,
 which is over the five-minute limit, so ``make model`` keeps the link
 depth at 1.  The top reads no tile state, so a longer latency to the
-tiles cannot change any decision of the top.  A steering model with two
-rows per tile had not finished after 300 s and was stopped.
+tiles cannot change any decision of the top.
 
 The limits of the checks are tight.  With the hold time limit at 9
 edges, or the drain limit at D+1 edges in the steering model, the
 documented rules fail, so the oldest held writeback can take the full
-10 steering cycles of section 5.4, and the last bank write after the
+10 steering cycles of interface section 5.4, and the last bank write after the
 ports go idle can come D+2 edges after the last accepted row.  For the
 design this is edge ``a+10`` after a last acceptance at edge ``a``
 (derived, not run at depth 8).
@@ -492,7 +492,7 @@ given here.
    accepted in the last cycle before that also targets the tile, and
    ``ld_ready`` stays high at 9.  Holding ``ld_ready`` low while the
    count is 8 or more gives a low time of two cycles, against the single
-   cycle of section 3.1.
+   cycle of interface section 3.1.
 2. At the reset edge the steering cycle that ends at that edge completes
    as usual.  Rows in the tile input registers are written one edge
    later.  The steering cycle after the reset edge broadcasts no row, and
@@ -608,7 +608,11 @@ both variants overflow at edge 10.  T10 at depth eight is derived by
 hand from the three-entry trace, in which the last write comes at edge 8
 after three collisions.  T8 needs no scaling, since the starvation limit
 is the design's.  In T8 the inputs up to cycle 11 are those of the
-traces, and cycle 12 is added to show the order against later loads.
+traces, except that the no-bubble trace also accepts a load in cycle
+11, which the design's ``ld_ready`` refuses, and cycle 12 is added to
+show the order against later loads.  The reset-keeps-buffer trace held
+``rst_n`` low to cycle 6, where its check fired, and T11 uses a reset of
+the minimum length instead.
 
 10.8 Points settled in the interface specification
 --------------------------------------------------
@@ -621,4 +625,4 @@ leaves the buffer (row M2 of section 6), and the drain time of the
 buffer with idle ports (section 5.4).  A tile that wrote the writeback
 instead of the load, while the top also held it, would leave the same
 final contents as the stated outcome (case T1), so the testbench checks
-every row at the edges of section 4.3, not only at the end.
+every row at the edges of interface section 4.3, not only at the end.
