@@ -177,6 +177,10 @@ added to reach a size, and ``BANK_ROWS`` stays at 16.  Layout adds scan,
 the clock tree, port buffers and hold buffers, and the counts after
 layout are given in the README with the run that made them.
 
+The sign-off limits set the planned size at twice the first synthesis,
+20,000 cells for the tile and 14,000 for the top's own logic, and allow
+1.5 times that after layout.
+
 6 Timing budgets
 ================
 
@@ -342,6 +346,10 @@ Top die                                  438.480 x 119.070 um, 52,209.8 um2
 Eight tiles of 51.408 um with nine gaps of 3.024 um give the die width,
 and the tile height with the 20.52 um south band and the 6.48 um north
 band gives its height.
+
+The sign-off limits hold both outlines to these sizes: the tile's die
+area between 4,700 and 4,760 um2, and the top's at most 53,300 um2,
+which leaves room for a south band about 2.5 um taller and nothing else.
 
 10 Model checking
 ================

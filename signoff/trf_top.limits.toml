@@ -4,7 +4,9 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 32000
+# Ceiling on the planned size: twice the top's own logic at its first
+# synthesis (6,858 cells, design specification section 5)
+cells = 14000
 
 [limits]
 ir_drop_pct = 1.6
@@ -79,3 +81,11 @@ min    = 16000
 [[goal]]
 figure = "bench_row_latency_cycles"
 max    = 7
+
+# Outline at RTL freeze: eight tile outlines in one row with their
+# channels, the south band and the north band, 438.48 x 119.07 um
+# (52,210 um2), with room for a taller south band and no more
+
+[[goal]]
+figure = "die_area_um2"
+max    = 53300
