@@ -285,6 +285,44 @@ band was first planned at 5 um.  At 5.4 um the placer put 518 operand
 registers into the south band, so the band was raised to 6.48 um and
 the registers were fenced.
 
+7.3 South band routing
+----------------------
+
+Every broadcast wire passes each vertical cut of the south band once on
+its way to the tiles on that side, so the band carries about 430 wires
+east and west of its centre.  Its demand at global route is held against
+a capacity that the layout alone fixes, not the router's own derated
+capacity, whose layer adjustments are settings of the flow.  The
+capacity of a gcell edge on a layer is the number of that layer's tracks
+that no supply shape (rail, strap or via landing, with its spacing)
+blocks in either gcell, less a pin-access reserve.  Each standard-cell
+pin is reached on M2 through V1 and leaves on M3, so gcells that can hold
+cells keep a quarter of their free M2 and M3 tracks for pin access.  The
+routed band of the first layout held 28,399 cell pins in 7,952 occupied
+gcells of 0.57 um, 3.6 pins each, against 12 free M2 tracks.  Gcells in
+which no cell can be placed keep no reserve.  A wire counts once for each
+edge that its guide crosses, and a net with the clock tree's
+non-default rule counts twice.  No edge may be over.
+
+The capacity of a gcell edge in the band is listed below.
+
+=====  ==========================  =====================================
+Layer  Free tracks at a 0.57 um    Capacity
+       gcell
+=====  ==========================  =====================================
+M2     12 to 13 (rails excluded)   9 where cells can be placed, else 13
+M4     11 to 12                    8 to 10 (via landings at the straps)
+M6     8 to 9                      9, and 0 to 5 under the M6 pairs
+=====  ==========================  =====================================
+
+The first layout left 4 M2 edges over, all in the upper rows of the
+band, where the broadcast turns up to the tiles' pins and the repeaters
+that drive those pins were placed.  The six rows below the tiles' halo
+therefore take no cells, and the router's adjustment on M2 is 0.3, so
+that its own M2 capacity stays below the one above.  The check is
+``make top-band``, and the run record of the south band lists the
+trials that led to this.
+
 8 Power
 =======
 

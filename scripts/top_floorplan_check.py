@@ -5,10 +5,9 @@
 """Check a placed or routed top DEF against the floorplan targets:
 outline and bump rows, the tile row and its channels, pin sides by
 interface, operand registers above their own tile and no signal wire
-above M7.  With a routed DEF, the global route's summary gives the south
-band overflow, which must be nil.  Exits 1 on any failure.
+above M7.  Exits 1 on any failure.
 
-  top_floorplan_check.py TOP.def TILE.lef [--overflow SUMMARY.rpt]
+  top_floorplan_check.py TOP.def TILE.lef
 """
 
 import re
@@ -75,7 +74,7 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-def main(def_path, lef_path, overflow_path=None):
+def main(def_path, lef_path):
     check = Check()
     die, components, pins, nets, routed_layers = read_def(def_path)
     size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", open(lef_path).read())
@@ -186,21 +185,11 @@ def main(def_path, lef_path, overflow_path=None):
     above = sorted(routed_layers - SIGNAL_LAYERS)
     check.expect(not above, "no signal wire above M7" + (f", found on {' '.join(above)}" if above else ""))
 
-    # South band overflow of the global route
-    if overflow_path:
-        summary = dict(line.split() for line in open(overflow_path) if line.strip())
-        south = int(summary["overflow_south_band"])
-        check.expect(south == 0, f"south band overflow {south} tracks over the derated capacity")
-
     print(f"{check.failures} failed")
     return 1 if check.failures else 0
 
 
 if __name__ == "__main__":
-    arguments = sys.argv[1:]
-    overflow = None
-    if "--overflow" in arguments:
-        at = arguments.index("--overflow")
-        overflow = arguments[at + 1]
-        del arguments[at:at + 2]
-    sys.exit(main(*arguments[:2], overflow_path=overflow))
+    if len(sys.argv) != 3:
+        sys.exit(__doc__)
+    sys.exit(main(*sys.argv[1:]))

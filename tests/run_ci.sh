@@ -49,5 +49,8 @@ step top_early  make top-signoff-early-synth
 step tile_targets python3 scripts/check_targets.py tile build/trf_tile/5_scan_stitch.def
 step tile_targets_bad_inputs tests/targets/bad_inputs.sh build/trf_tile/5_scan_stitch.def
 
+# South band check of the top against its broken inputs
+step band_bad_inputs tests/targets/band_bad_inputs.sh
+
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]

@@ -97,6 +97,24 @@ foreach {west east} $edges {
         [expr {round(($east - $halo_x - $cap) * $dbu)}] $gap_high
 }
 
+# The rows just below the halo take no cells either.  The broadcast
+# turns up to the tiles' pins there, and repeaters placed in those rows
+# had their M2 pin access collide with it (south band check, 4 edges
+# over).  Their taps go too, since no cell is left to need them.
+set turn_up_low  [expr {round(($tile_y - ($tile_halo_rows + $turn_up_rows) * $row_height) * $dbu)}]
+set turn_up_high [expr {round(($tile_y - $tile_halo_rows * $row_height) * $dbu)}]
+odb::dbBlockage_create $block [expr {round(($core_x + $cap) * $dbu)}] $turn_up_low \
+    [expr {round(($die_width - $core_x - $cap) * $dbu)}] $turn_up_high
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "TAPCELL_ASAP7_75t_R" || [string match PHY_EDGE* [$inst getName]]} {
+        continue
+    }
+    set y [[$inst getBBox] yMin]
+    if {$y >= $turn_up_low && $y < $turn_up_high} {
+        odb::dbInst_destroy $inst
+    }
+}
+
 # --------------------------------------------------------------------
 # Pins by interface
 # --------------------------------------------------------------------

@@ -14,6 +14,7 @@ set north_band_um   6.2
 set channel_sites   56
 set edge_sites      56
 set tile_halo_rows  2
+set turn_up_rows    6
 set tile_halo_sites 2
 set tap_distance_um 25
 set pin_layer       M5
@@ -71,9 +72,12 @@ set port_hold_margin    15
 set routing_adjustment 0.25
 
 # The broadcast's long straight runs on M4 and M6 need less of the
-# reserve that pin access takes on the lower layers.
+# reserve that pin access takes on the lower layers.  M2 is held to 0.3,
+# so that the router's M2 capacity stays below the south band's fixed
+# capacity, which keeps a quarter of the free tracks for pin access.
 #                        layer  adjustment
-set layer_adjustments  { M4     0.20
+set layer_adjustments  { M2     0.30
+                         M4     0.20
                          M6     0.20 }
 
 # --------------------------------------------------------------------

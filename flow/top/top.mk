@@ -32,7 +32,7 @@ top_picture = $(call run_if_changed,$(TOP_DIR)/$(1)_picture.sha,$(TOP_DIR)/$(1).
 
 .PHONY: top-floorplan top-power top-scan-swap top-global-place top-scan-stitch top-place \
         top-cts top-route top-final top-gds top \
-        top-bumps top-check top-ir top-report top-signoff-early top-signoff-partial top-signoff
+        top-bumps top-band top-check top-ir top-report top-signoff-early top-signoff-partial top-signoff
 
 top-floorplan: synth-top tile-views
 	$(call top_stage,1_floorplan,$(TOP_NETLIST) $(TILE_VIEWS),$(TOP_DIR)/reports/floorplan.rpt)
@@ -68,10 +68,8 @@ top-route: top-cts
 	    $(TOP_DIR)/8_route.def $(TILE_LEF) $(TOP_DIR)/reports/8_route_congestion.rpt $(TOP_DIR)/8_route.guide \
 	    scripts/top_congestion_map.py,\
 	    python3 scripts/top_congestion_map.py $(TOP_DIR)/8_route.def $(TILE_LEF) $(TOP_DIR)/8_route.guide \
-	        $(TOP_DIR)/reports/8_route_congestion.rpt $(TOP_DIR)/8_route_congestion.png && \
-	    python3 scripts/top_congestion_map.py $(TOP_DIR)/8_route.def $(TILE_LEF) $(TOP_DIR)/8_route.guide \
-	        $(TOP_DIR)/reports/8_route_congestion.rpt $(TOP_DIR)/8_route_south_band.png --south-band,\
-	    $(TOP_DIR)/8_route_congestion.png $(TOP_DIR)/8_route_south_band.png)
+	        $(TOP_DIR)/reports/8_route_congestion.rpt $(TOP_DIR)/8_route_congestion.png,\
+	    $(TOP_DIR)/8_route_congestion.png)
 
 top-final: top-route
 	$(call top_stage,9_final,$(TOP_DIR)/8_route.odb,$(TOP_DIR)/trf_top.v $(TOP_DIR)/trf_top.spef)
@@ -97,12 +95,16 @@ top: top-gds
 top-bumps: top-power
 	python3 scripts/top_bumps.py $(TOP_DIR)/2_power.def --toml signoff/trf_top.toml
 
+# The south band's demand at global route against its fixed capacity
+top-band: top-route
+	python3 scripts/band_capacity.py $(TOP_DIR)/8_route.def $(TOP_DIR)/8_route.guide \
+	    --report $(TOP_DIR)/reports/8_route_band.rpt --png $(TOP_DIR)/8_route_band.png
+
 top-check: top-place
 	python3 scripts/top_bumps.py $(TOP_DIR)/2_power.def --check signoff/trf_top.toml
 	python3 scripts/top_floorplan_check.py $(TOP_DIR)/6_place.def $(TILE_LEF)
-	@if [ -f $(TOP_DIR)/8_route.def ]; then \
-	    python3 scripts/top_floorplan_check.py $(TOP_DIR)/8_route.def $(TILE_LEF) \
-	        --overflow $(TOP_DIR)/reports/8_route_congestion_summary.rpt; fi
+	python3 scripts/top_floorplan_check.py $(TOP_DIR)/8_route.def $(TILE_LEF)
+	$(MAKE) top-band
 
 # Drop of the grid at an estimated tile power: make top-ir TILE_POWER_MW=8
 TILE_POWER_MW ?= 8
