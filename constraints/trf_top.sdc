@@ -49,7 +49,10 @@ if {$timing_mode eq "merged"} {
 # Port drivers and loads
 # ====================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without drivers (constraints/trf_top_view.sdc)
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ====================================================================

@@ -56,3 +56,14 @@ input_ns  = [0.0, 4.65]
 output_ns = [0.0, 4.65]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
+
+# Hand-off views, built by make handoff and copied here by make
+# handoff-views
+
+[[rebuilt]]
+committed = "views/trf_tile/*.lef"
+built     = "build/handoff/trf_tile/*.lef"
+
+[[rebuilt]]
+committed = "views/trf_tile/*.lib"
+built     = "build/handoff/trf_tile/*.lib"

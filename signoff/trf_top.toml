@@ -46,6 +46,17 @@ gds  = "build/trf_tile/trf_tile.gds"
 lib  = { slow = "build/trf_tile/trf_tile_ss.lib", typical = "build/trf_tile/trf_tile_tt.lib", fast = "build/trf_tile/trf_tile_ff.lib" }
 report = "$tile_report"
 
+# Hand-off views, built by make handoff and copied here by make
+# handoff-views
+
+[[rebuilt]]
+committed = "views/trf_top/*.lef"
+built     = "build/handoff/trf_top/*.lef"
+
+[[rebuilt]]
+committed = "views/trf_top/*.lib"
+built     = "build/handoff/trf_top/*.lib"
+
 # The grid is fed only at the bumps: the M9 points of each bump's own
 # net inside its 16 um pad
 

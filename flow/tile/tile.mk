@@ -100,5 +100,6 @@ tile-signoff-early-gpl: tile-scan-stitch
 tile-targets: tile-scan-stitch
 	python3 scripts/check_targets.py tile $(TILE_DIR)/5_scan_stitch.def
 
-tile-signoff: tile
+# The run compares the committed views with the hand-off build
+tile-signoff: tile handoff-tile
 	$(SIGNOFF) run -j $(THREADS) signoff/trf_tile.toml --out $(TILE_DIR)/signoff

@@ -131,7 +131,7 @@ top-signoff-partial: top-gds
 	$(SIGNOFF) run -j $(THREADS) signoff/trf_top.toml --only slack,electrical,clocks,placement,routing \
 	    --out $(TOP_DIR)/signoff_partial
 
-top-signoff: top-gds
+top-signoff: top-gds handoff-top
 	$(SIGNOFF) run -j $(THREADS) signoff/trf_top.toml --out $(TOP_DIR)/signoff_full
 
 # Constraints of the top on its synthesized netlist, for CI, which
