@@ -100,6 +100,7 @@ tile-signoff-early-gpl: tile-scan-stitch
 tile-targets: tile-scan-stitch
 	python3 scripts/check_targets.py tile $(TILE_DIR)/5_scan_stitch.def
 
-# The run compares the committed views with the hand-off build
+# The run compares the committed views with the hand-off build.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 tile-signoff: tile handoff-tile
-	$(SIGNOFF) run -j $(THREADS) signoff/trf_tile.toml --out $(TILE_DIR)/signoff
+	$(SIGNOFF) run -j $(THREADS) signoff/trf_tile.toml $(SIGNOFF_ARGS) --out $(TILE_DIR)/signoff

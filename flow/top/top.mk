@@ -132,7 +132,7 @@ top-signoff-partial: top-gds
 	    --out $(TOP_DIR)/signoff_partial
 
 top-signoff: top-gds handoff-top
-	$(SIGNOFF) run -j $(THREADS) signoff/trf_top.toml --out $(TOP_DIR)/signoff_full
+	$(SIGNOFF) run -j $(THREADS) signoff/trf_top.toml $(SIGNOFF_ARGS) --out $(TOP_DIR)/signoff_full
 
 # Constraints of the top on its synthesized netlist, for CI, which
 # places the tile alone
