@@ -25,3 +25,13 @@ top_final_2,14f6aa0+uncommitted,trf_top,9_final,39.9,0.0,2.2,4,0,2404.9,16226,ho
 top_final_3,76f1203+uncommitted,trf_top,9_final,28.9,0.0,2.3,15,0,2538.7,17057,rows between the bands blocked; whole sign-off: 28 passed; drop 0.75% VSS; only the stale pending ir row fails
 tile_signoff_1,3dd01be,trf_tile,signoff,3.8,0.0,4.2,,0,2922.6,16004,whole sign-off SIGNOFF PASS; drop 0.33%; 4.04 mW
 top_signoff_3,82bd833,trf_top,signoff,66.8,0.0,0.4,15,0,2538.7,17057,whole sign-off SIGNOFF PASS with eight tiles; drop 0.75%; 43.6 mW; flat func SS +26.2 ps
+top_band_e1,912d88b+uncommitted,trf_top,8_global_route,-47.5,,-5.3,25,,,17099,south band 22.68 um; edges over the fixed capacity; all M2
+top_band_e2,912d88b+uncommitted,trf_top,8_global_route,-39.0,,-1.0,14,,,17012,e1 with two M6 pairs in the band
+top_band_e3,912d88b+uncommitted,trf_top,8_global_route,-78.0,,-6.6,2,,,17570,six rows below the tiles' halo free of cells
+top_band_e4,912d88b+uncommitted,trf_top,8_global_route,-54.7,,-2.7,14,,,17212,e1 and e3; misses in the gcell row shared with the tiles
+top_band_e5,912d88b+uncommitted,trf_top,8_global_route,-32.4,,-2.4,321,,,17121,router adjustment 0.4 on the band's upper 4 um
+top_band_e6,912d88b+uncommitted,trf_top,8_global_route,-63.6,,-2.0,0,,,17532,e3 and router adjustment 0.3 on M2; kept
+top_band_e7,912d88b+uncommitted,trf_top,8_global_route,-36.3,,-4.9,2,,,18593,e3 with eight rows
+top_band_e8,912d88b+uncommitted,trf_top,8_global_route,-72.6,,-1.9,5,,,17235,e1 e3 and the M2 adjustment
+tile_signoff_2,ad5ee14,trf_tile,signoff,3.8,0.0,4.2,,0,2922.6,16004,whole sign-off SIGNOFF PASS on the current lock; layout identical to 3dd01be; model_cases in gate-level simulation
+top_signoff_4,ad5ee14,trf_top,signoff,20.9,0.0,0.9,0,0,2576.6,17625,whole sign-off SIGNOFF PASS with eight tiles; south band 0 edges over; drop and power in runs/signoff.csv
