@@ -2,9 +2,9 @@
 .. spec.rst   Finial-TRF design specification
 .. ====================================================================
 
-==============================
+===============================
 Finial-TRF design specification
-==============================
+===============================
 
 1 Design
 ========
@@ -161,13 +161,13 @@ Both levels were counted at their first synthesis, at full size, with
 every RTL register kept and flops restricted to those with a scan twin.
 The counts are listed below against the first estimate.
 
-=====================  =========  ========  =====  ===========  ==========
-Level                  Estimate   Measured  Flops  Clock gates  Area (um2)
-=====================  =========  ========  =====  ===========  ==========
-``trf_tile``           26,000     9,170     4,636  258          1,904.7
-``trf_top`` own logic  16,000     6,858     3,537  10           1,257.7
-Block, 8 tiles + top   224,000    80,218    40,625 2,074        16,495
-=====================  =========  ========  =====  ===========  ==========
+=====================  =========  ========  ======  ===========  ==========
+Level                  Estimate   Measured  Flops   Clock gates  Area (um2)
+=====================  =========  ========  ======  ===========  ==========
+``trf_tile``           26,000     9,170     4,636   258          1,904.7
+``trf_top`` own logic  16,000     6,858     3,537   10           1,257.7
+Block, 8 tiles + top   224,000    80,218    40,625  2,074        16,495
+=====================  =========  ========  ======  ===========  ==========
 
 The estimate was high by a factor of 2.8 for the tile and 2.3 for the
 top.  The tile is mostly its 4,096 bank flops, which are written through
@@ -390,7 +390,7 @@ area between 4,700 and 4,760 um2, and the top's at most 53,300 um2,
 which leaves room for a south band about 2.5 um taller and nothing else.
 
 10 Model checking
-================
+=================
 
 The collision buffer's ordering and replay rules were model-checked in
 Murphi before and while its RTL was written.  ``make model`` runs both

@@ -19,22 +19,22 @@ it with ``--record``.  The verdict is the command's own::
 
 The main figures of the run are listed below.
 
-==============================  ==================
-Figure                          Value
-==============================  ==================
-Setup slack, worst mode/corner  +3.8 ps
-Hold slack, worst mode/corner   +4.2 ps
-Clock skew / latency (SS)       33.7 ps / 278.9 ps
-Clock slew (TT)                 30.0 ps
-Synthesized cells               10,239
-Placed cells                    16,004
-Cell area / core area           2,922.6 / 4,427.9 um2
-Utilization after layout        66.6%
-Power at the peak-load workload 4.04 mW
-Static drop                     0.33% (2.1 mV), limit 0.8%
-Mutants                         all and control bars passed
-Coverage                        lines and branches over 90%
-==============================  ==================
+================================  ==================
+Figure                            Value
+================================  ==================
+Setup slack, worst mode/corner    +3.8 ps
+Hold slack, worst mode/corner     +4.2 ps
+Clock skew / latency (SS)         33.7 ps / 278.9 ps
+Clock slew (TT)                   30.0 ps
+Synthesized cells                 10,239
+Placed cells                      16,004
+Cell area / core area             2,922.6 / 4,427.9 um2
+Utilization after layout          66.6%
+Power at the peak-load workload   4.04 mW
+Static drop                       0.33% (2.1 mV), limit 0.8%
+Mutants                           all and control bars passed
+Coverage                          lines and branches over 90%
+================================  ==================
 
 2 What led here
 ===============
@@ -52,14 +52,14 @@ repaired with extracted parasitics.  A whole run before the reference
 model followed the specification's phase rule failed bench, power and
 ir on ``op_phase`` in the cycles after reset.
 
-=====================  ==========  ==========  ======
-Run                    Setup (ps)  Hold (ps)   Result
-=====================  ==========  ==========  ======
-Budget 100 ps, final   -207.1      -2.6        fail
-Budget 200 ps          -12.7       +1.1        fail
-Early writeback select +5.5        -3.1        fail
-Hold ECO (this run)    +3.8        +4.2        pass
-=====================  ==========  ==========  ======
+======================  ==========  ==========  ======
+Run                     Setup (ps)  Hold (ps)   Result
+======================  ==========  ==========  ======
+Budget 100 ps, final    -207.1      -2.6        fail
+Budget 200 ps           -12.7       +1.1        fail
+Early writeback select  +5.5        -3.1        fail
+Hold ECO (this run)     +3.8        +4.2        pass
+======================  ==========  ==========  ======
 
 3 Not judged
 ============
