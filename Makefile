@@ -98,14 +98,39 @@ signoff:
 	$(MAKE) top-signoff
 	$(MAKE) -k checks hier-checks tile-targets top-check
 
-# Drop maps of both levels from their whole sign-off runs, at the
-# peak-load workload and the SS supply of 0.63 V
-TILE_SIGNOFF_DIR ?= $(BUILD_DIR)/trf_tile/signoff
-TOP_SIGNOFF_DIR  ?= $(BUILD_DIR)/trf_top/signoff_full
+# Drop maps of both levels at 1.25 times the peak-load power, from the
+# drop of their whole sign-off runs at the peak-load workload and the SS
+# supply of 0.63 V.  Red is the level's share of the 3% limit at that
+# load, which is its sign-off limit (0.8% and 1.6%) times 1.25.
+TILE_SIGNOFF_DIR ?= $(TILE_DIR)/signoff
+TOP_SIGNOFF_DIR  ?= $(TOP_DIR)/signoff_full
+GENERATED_DIR     = doc/generated
+
+.PHONY: ir-maps integration-tables
 
 ir-maps:
-	@mkdir -p doc/figures
-	python3 scripts/ir_map.py $(TILE_SIGNOFF_DIR)/ir/VDD.voltage.csv 0.63 doc/figures/trf_tile_ir_vdd.png --bin 0.25
-	python3 scripts/ir_map.py $(TILE_SIGNOFF_DIR)/ir/VSS.voltage.csv 0.63 doc/figures/trf_tile_ir_vss.png --ground --bin 0.25
-	python3 scripts/ir_map.py $(TOP_SIGNOFF_DIR)/ir/VDD.voltage.csv 0.63 doc/figures/trf_top_ir_vdd.png --bin 1
-	python3 scripts/ir_map.py $(TOP_SIGNOFF_DIR)/ir/VSS.voltage.csv 0.63 doc/figures/trf_top_ir_vss.png --ground --bin 1
+	@mkdir -p doc/figures $(GENERATED_DIR)
+	python3 scripts/ir_map.py $(TILE_SIGNOFF_DIR)/ir/VDD.voltage.csv 0.63 doc/figures/trf_tile_ir_vdd_125.png \
+	    --bin 0.25 --scale 1.25 --full-scale 1.0
+	python3 scripts/ir_map.py $(TILE_SIGNOFF_DIR)/ir/VSS.voltage.csv 0.63 doc/figures/trf_tile_ir_vss_125.png \
+	    --bin 0.25 --scale 1.25 --full-scale 1.0 --ground
+	python3 scripts/ir_map.py $(TOP_SIGNOFF_DIR)/ir/VDD.voltage.csv 0.63 doc/figures/trf_top_ir_vdd_125.png \
+	    --bin 1 --scale 1.25 --full-scale 2.0
+	python3 scripts/ir_map.py $(TOP_SIGNOFF_DIR)/ir/VSS.voltage.csv 0.63 doc/figures/trf_top_ir_vss_125.png \
+	    --bin 1 --scale 1.25 --full-scale 2.0 --ground
+	python3 scripts/hier_ir_total.py --tile $(TILE_SIGNOFF_DIR) --top $(TOP_SIGNOFF_DIR) --scale 1.25 \
+	    --table $(GENERATED_DIR)/ir_drop.rst --current-table $(GENERATED_DIR)/supply_current.rst
+
+# Tables of the integration notes, from the final layouts in TILE_DIR and
+# TOP_DIR and their sign-off runs.  The clock report runs at TT too,
+# whose sequential libraries hier-top-inputs does not copy.
+INTEGRATION_CORNERS = SS TT FF
+
+integration-tables: ir-maps $(filter $(HIER_LIB_DIR)/%,$(call hier_libs,$(LIB_FILES_TT)))
+	$(MAKE) --no-print-directory hier-clock HIER_CORNERS="$(INTEGRATION_CORNERS)" \
+	    HIER_TILE_DIR=$(TILE_DIR) HIER_TOP_DIR=$(TOP_DIR)
+	python3 scripts/clock_table.py --clock-dir $(HIER_DIR)/clock --corners $(INTEGRATION_CORNERS) \
+	    --tile-dir $(TILE_DIR) --top-dir $(TOP_DIR) --tile-signoff $(TILE_SIGNOFF_DIR) \
+	    --top-signoff $(TOP_SIGNOFF_DIR) --out $(GENERATED_DIR)
+	python3 scripts/pin_table.py --tile-def $(TILE_DIR)/9_final.def --top-def $(TOP_DIR)/9_final.def \
+	    --tile-signoff $(TILE_SIGNOFF_DIR) --top-signoff $(TOP_SIGNOFF_DIR) --out $(GENERATED_DIR)

@@ -1,0 +1,363 @@
+.. ====================================================================
+.. integration.rst   Finial-TRF chip integration notes
+.. ====================================================================
+
+============================
+Finial-TRF integration notes
+============================
+
+1 Block
+=======
+
+Finial-TRF (``trf_top``) is a hard block in ASAP7 that sits between a
+GPU sub-partition's load/store unit, on its south edge, and the matrix
+engine, on its north edge.  It holds eight hardened tiles (``trf_tile``)
+in a row along the north edge and the top's own logic in bands below and
+above them.  Both levels are signed off at 1.0 GHz at the SS corner
+(0.63 V, 100 C) in mode ``func`` and at 100 MHz in the scan shift mode
+``shift``.
+
+The ports and transfer rules are given in the interface specification
+(Finial-TRF interface), and the organization, floorplan and budgets in
+the design specification (Finial-TRF design specification).  The tables
+that depend on the layouts are generated from the final layouts and
+their sign-off runs by ``make integration-tables``, and each names the
+run that it comes from.
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The block is a rectangle whose origin is its lower-left corner.  It is
+placed in orientation R0, so that its south edge (y = 0) faces the
+load/store unit and its north edge faces the matrix engine.
+
+.. include:: generated/outline.rst
+
+2.2 Pins
+--------
+
+Signal pins lie on the south and north edges only.  They are grouped
+below by interface, and each tile's scan pins lie below that tile and
+its operand outputs above it.
+
+.. include:: generated/pins.rst
+
+The offset of every pin is listed in the generated pin list
+``generated/trf_top_pins.csv`` beside these notes, and the LEF abstract
+of section 7 holds the same shapes.
+
+2.3 Abutment
+------------
+
+The load/store unit abuts the south edge.  It drives the load and
+writeback ports and takes ``ld_ready``, ``wb_ready`` and the two error
+pulses, within the spans of the load port and writeback port rows of
+section 2.2.  ``clk``, ``rst_n`` and ``scan_en`` enter between those two
+spans.  The matrix engine abuts the north edge and takes the operand
+outputs of tile k above tile k.  Every output was timed into a load of
+5 fF, so the neighbour's input and its wire to the pin must stay within
+that load, or the neighbour must buffer at the edge.
+
+The supply straps end at the outline as pins.  The M9 straps run the
+whole height, the M8 straps end at the west and east edges and the M7
+straps at the south and north edges.  A neighbour's grid may join them
+on the same net at the listed offsets.
+
+.. include:: generated/supply_pins.rst
+
+2.4 Routing layers
+------------------
+
+The tile routes its signals on M2 to M6 and the top on M2 to M7, within
+the sign-off limits of M6 and M7 for the two levels.  M8 and M9 carry no
+signal wire and hold only the VDD and VSS straps, as the routed wire of
+each layer shows.
+
+.. include:: generated/layers.rst
+
+The chip routes no signal over the block.  M1 to M7 hold the block's
+cells, signals and straps across the whole outline, and M8 and M9 its
+grid, on which the bumps land.  The chip may continue its own supply
+straps into the block's M8 and M9 straps of the same net, and nothing
+else.
+
+3 Supply
+========
+
+3.1 Bumps
+---------
+
+The grid is fed only from a bump array at a pitch of 50 um, whose origin
+is the outline's lower-left corner.  Bump (i, j) sits at (50i, 50j) um,
+VDD where i + j is even and VSS where it is odd, each on a 16 um pad.
+Inside each pad the bump meets the M9 straps of its own net at a point
+every 2 um along each strap, clipped to the outline.  Sign-off holds the
+supply ideal at exactly these points, so the block must be placed with
+its lower-left corner on a VDD bump of the chip's array, and the chip's
+bump map must hold a bump of the listed net on every position below.
+
+.. include:: generated/bumps.rst
+
+3.2 Current
+-----------
+
+Sign-off takes the power at SS, the corner of the timing limit, from the
+gate-level activity of the peak-load workload in mode ``func``, and each
+tile counts with the power of its own run.  Each rail carries that power
+divided by the supply voltage.
+
+.. include:: generated/supply_current.rst
+
+3.3 Static drop
+---------------
+
+The limit is a static drop of at most 3% of the supply on each rail at
+1.25 times the peak-load power, counted from the supply to the cells.
+Sign-off measures each level's drop at the peak-load power itself, with
+the supply held ideal at the bump feed points for the top and at the M6
+supply pins for the tile.  Static drop in a resistive grid is linear in
+the load currents, so the drop of every node at 1.25 times the load is
+1.25 times its measured drop, and the drops of the two levels add at the
+tiles' cells.
+
+.. include:: generated/ir_drop.rst
+
+The package, the bumps and the chip's supply network up to the bump
+feed points must stay within what is left on each rail, at 1.25 times
+the peak-load power.
+
+The maps below show the worst drop in each bin at 1.25 times the
+peak-load power, in bins of 1 um for the top and 0.25 um for the tile,
+north up.  Red is the level's share of the 3% at that load, 2.0%
+(12.6 mV) on the top's maps and 1.0% (6.3 mV) on the tile's, and dark
+grey bins hold no supply pin.  ``make ir-maps`` draws them with the
+table above.
+
+.. image:: figures/trf_top_ir_vdd_125.png
+   :alt: VDD drop of the top at 1.25 times the peak-load power
+
+.. image:: figures/trf_top_ir_vss_125.png
+   :alt: VSS drop of the top at 1.25 times the peak-load power
+
+.. image:: figures/trf_tile_ir_vdd_125.png
+   :alt: VDD drop of the tile at 1.25 times the peak-load power
+
+.. image:: figures/trf_tile_ir_vss_125.png
+   :alt: VSS drop of the tile at 1.25 times the peak-load power
+
+4 Clock and port timing
+=======================
+
+4.1 Clock
+---------
+
+The block has one clock, ``clk``, whose pin lies at the centre of the
+south edge.  It runs at 1.0 GHz in mode ``func`` and at 100 MHz for scan
+shift in mode ``shift``, on the same pin.  Both levels were closed with
+30 ps of setup and 8 ps of hold uncertainty, 5% early and late derates on
+cells and nets, and a propagated clock.  The constraints set no clock
+transition.  Every input, ``clk`` included, is driven by a
+BUFx4_ASAP7_75t_R instead, so the block expects at its clock pin an edge
+as sharp as that buffer gives into the pin, and its insertion delays
+include that buffer.
+
+4.2 Insertion delay and skew
+----------------------------
+
+.. include:: generated/clock_insertion.rst
+
+The tiles' registers are clocked after the top's on purpose, so that the
+broadcast keeps its hold margin at the tile pins (Finial-TRF design
+specification, section 6.1).  Paths between the levels are judged by
+the flat timing of both levels, which passed at every mode and corner on
+the signed-off layouts of commit ad5ee14, with setup +6.2 ps in mode
+``func`` at SS and hold +2.2 ps at FF (run hier-flat-timing).
+
+The clock report times mode ``func`` only.  In mode ``shift``
+``scan_en`` opens every clock gate and the tree is the same, and the
+sign-off run gives the same arrivals in both modes.
+
+.. include:: generated/clock_ports.rst
+
+The chip's clock tree must treat the ``clk`` pin as a sink whose
+insertion delay is that mean arrival, so that the block's port registers
+are clocked in step with the registers of the load/store unit and the
+matrix engine.  Any difference counts against the port budgets of
+section 4.3.
+
+4.3 Port budgets
+----------------
+
+The block was closed against the port budgets listed below.  Every delay
+counts from the mean clock arrival of section 4.2, not from the ``clk``
+pin.  Each input was driven by a BUFx4_ASAP7_75t_R and each output
+loaded with 5 fF, in both modes.
+
+===============  =========  =========  ==========  ========  ====================================
+Group            Direction  func (ps)  shift (ps)  Min (ps)  Ports
+===============  =========  =========  ==========  ========  ====================================
+Inputs           input      450        4,500       0         Every input but ``clk``
+South outputs    output     450        4,500       0         ``ld_ready``, ``wb_ready``,
+                                                             ``ld_row_error``, ``wb_row_error``,
+                                                             ``scan_out``
+Operand outputs  output     350        3,500       0         ``op_*``
+===============  =========  =========  ==========  ========  ====================================
+
+The chip must hold its side of each port to the rules listed below, at
+each corner, with the same uncertainty and derates.
+
+===============  ==================================================
+Group            The chip must
+===============  ==================================================
+Inputs           deliver each input at its pin at most 450 ps after
+                 the mean arrival (4,500 ps in mode ``shift``), and
+                 change it no earlier than the mean arrival.  Each
+                 input is driven at least as strongly as a
+                 BUFx4_ASAP7_75t_R.
+South outputs    fit the path from the pin to the capturing
+                 register, plus that register's setup time, less
+                 the delay of its clock behind the mean arrival,
+                 into 450 ps (4,500 ps in mode ``shift``).
+Operand outputs  fit the same sum into 350 ps (3,500 ps in mode
+                 ``shift``).
+Every output     keep the capturing register's hold time, plus the
+                 delay of its clock behind the mean arrival, less
+                 the shortest path from the pin, at 0 ps or below,
+                 and the load on the pin at 5 fF or below.
+===============  ==================================================
+
+5 Reset
+=======
+
+``rst_n`` is synchronous and active low, with a minimum length of 4
+cycles.  The top registers it once and each tile registers the top's
+copy again.  Reset clears only control state: the valid bits, the
+collision buffer's occupancy and order, the starvation count, the ready
+registers, the configuration and phase registers and the error pulses.
+Bank contents and the data and pipeline data flops are not reset.  A
+writeback held in the collision buffer at the reset edge is discarded.
+A row offered at the reset edge is discarded too, although ready was
+high before that edge, so the load/store unit must not count it.
+
+The state of each port after reset is listed below.  The cycle after
+reset is the cycle that follows the first edge that samples ``rst_n``
+high.
+
+===================================  ========================================
+Port                                 After reset
+===================================  ========================================
+``ld_ready``, ``wb_ready``           Low in every cycle that follows an edge
+                                     sampling ``rst_n`` low, and high in the
+                                     first cycle after reset.  Each port
+                                     accepts its first transfer at the edge
+                                     that ends that cycle.
+``ld_row_error``, ``wb_row_error``   Low
+``op_lane_valid``, ``op_row_valid``  Low until a configuration packet takes
+                                     effect
+``op_phase``                         0 for the first four cycles after reset,
+                                     then one step a cycle, modulo 8
+``op_lane_data``, ``op_row_data``    Not reset.  A row not written since
+                                     power-up reads an unknown value.
+``scan_out``                         Not reset
+===================================  ========================================
+
+The rules are given in full in the interface specification (Finial-TRF
+interface, section 7) and the reset pipeline in the design specification
+(Finial-TRF design specification, section 4.2).  The four-state
+simulation of the final netlists left no control output unknown after a
+reset of 4 cycles from an unknown state (check-reset-top on the
+signed-off layouts of commit ad5ee14).
+
+6 Test
+======
+
+The block is full scan with 36 chains, which start and end at top ports
+and do not cross a tile boundary.  Chains 4k to 4k+3 lie in tile k and
+chains 32 to 35 in the top's own logic.  Their pins are listed in
+section 2.2.  The chains of the final netlists are listed below, from
+the scan shift simulation (check-scan-top on the signed-off layouts of
+commit ad5ee14, 37 checks passed).
+
+==========  =============================  ======  ====================
+Chains      Ports                          Flops   At ``scan_out``
+==========  =============================  ======  ====================
+0 to 31     ``scan_in[31:0]``,             1,159   Inverted
+            ``scan_out[31:0]``
+32 to 34    ``scan_in[34:32]``,            886     True
+            ``scan_out[34:32]``
+35          ``scan_in[35]``,               887     Inverted
+            ``scan_out[35]``
+==========  =============================  ======  ====================
+
+Each scan flop (SDFH) stores its scan input and drives the next flop's
+scan input from its inverting output QN, and no inverter lies between
+flops.  Flop n of a chain, counted from 1 at ``scan_in``, therefore holds
+the ``scan_in`` bit inverted n - 1 times, and a chain of odd length
+delivers its bits inverted at ``scan_out``.  The flow records each
+chain's order from ``scan_in`` to ``scan_out`` in ``scan_chains.txt``
+beside each level's layout.
+
+Shift runs with ``scan_en`` high and ``clk`` at up to 100 MHz, under the
+budgets of mode ``shift``.  ``scan_en`` is also the test enable of every
+clock gate, so the gated bank flops shift with the rest.  Sign-off
+times ``scan_en`` as a constant in each mode and does not time a change
+of it.  The layout flow timed the paths from ``scan_en`` against 10 ns
+(section 7), so the chip must change ``scan_en`` only while ``clk`` is
+stopped, or at least 10 ns before the next rising edge and no earlier
+than the mean clock arrival of the last one.
+
+7 Hand-off views
+================
+
+``make handoff`` writes the views of both levels into
+``build/handoff/trf_top`` and ``build/handoff/trf_tile``, and the LEF
+and Liberty views are committed under ``views/trf_top`` and
+``views/trf_tile``.  The views of the top are listed below.  The tile's
+carry the same names with ``trf_tile``.
+
+===========  =======================================  ============================================
+View         Files                                    Use
+===========  =======================================  ============================================
+GDS          ``trf_top.gds``                          Layout with the eight tiles merged in
+LEF          ``trf_top.lef``                          Abstract for placement and routing, with the
+                                                      pins of section 2 and every layer blocked
+                                                      over the outline
+Liberty      ``trf_top_ss.lib``, ``trf_top_tt.lib``,  Timing model of each corner in mode
+             ``trf_top_ff.lib``                       ``func``, without input drivers
+Netlist      ``trf_top.v``                            Logic only, without physical cells, for
+                                                      simulation and equivalence, with the
+                                                      tile's ``trf_tile.v``
+Netlist      ``trf_top_physical.v``                   With tap, fill and decap cells and supply
+                                                      pins, for layout-versus-schematic
+Parasitics   ``trf_top.spef``                         Extracted wires of the top, for flat
+                                                      timing with the tile's ``trf_tile.spef``
+                                                      on each tile
+Constraints  ``trf_top_func.sdc``,                    One file a mode, resolved on the final
+             ``trf_top_shift.sdc``                    layout
+===========  =======================================  ============================================
+
+The Liberty views also carry the spread of the ``clk`` insertion delay
+at their corner (``min_clock_tree_path`` and ``max_clock_tree_path``).
+The port budgets count from the mean arrival of section 4.2, which lies
+inside that spread, so the chip's tree balances the pin to that mean
+and not to either end.  No Liberty view covers mode ``shift``, which is timed on the netlists and
+parasitics with its constraints.  The constraints of the repository
+also hold a mode ``merged``, which only the layout flow uses.  It leaves
+``scan_en`` free so that hold is repaired on the shift paths, and gives
+the paths from ``scan_en`` a multicycle of 10 cycles for setup and 9 for
+hold.  Sign-off and the hand-off constraints use modes ``func`` and
+``shift`` alone, which do not carry that multicycle.
+
+The kit has one set of extraction rules, so each level has one SPEF,
+which serves the slow and the fast corner alike.  The top's Liberty
+view was compared with flat timing of both levels on 336 figures (input
+setup and hold, output delays, 28 ports, three corners) and differed by
+at most 3.2 ps, on the scan ports that pass through the tiles' views
+(``make handoff-compare``).  Its clock-to-output arcs carry no derate,
+while its setup and hold already do, so a timer that reads the view
+must apply the 5% derates of section 4.1 to the outputs itself.
+``build/handoff/manifest.csv`` lists every file with its size, SHA-256,
+commit and the layout stage it comes from.
