@@ -134,3 +134,16 @@ integration-tables: ir-maps $(filter $(HIER_LIB_DIR)/%,$(call hier_libs,$(LIB_FI
 	    --top-signoff $(TOP_SIGNOFF_DIR) --out $(GENERATED_DIR)
 	python3 scripts/pin_table.py --tile-def $(TILE_DIR)/9_final.def --top-def $(TOP_DIR)/9_final.def \
 	    --tile-signoff $(TILE_SIGNOFF_DIR) --top-signoff $(TOP_SIGNOFF_DIR) --out $(GENERATED_DIR)
+
+# --------------------------------------------------------------------
+# Every result from the committed files
+# --------------------------------------------------------------------
+
+# Layouts, both whole sign-off runs, the own checks, the hand-off views
+# and the generated tables and pictures of the documents.  A clean
+# checkout that runs it leaves git status clean if nothing moved.
+.PHONY: release
+release:
+	$(MAKE) signoff
+	$(MAKE) handoff handoff-compare
+	$(MAKE) integration-tables figures
