@@ -92,7 +92,9 @@ figures:
 # Whole sign-off of both levels and the project's own checks
 # --------------------------------------------------------------------
 
-# The tile's run comes first, since the top's levels check reads it
+# The tile's run comes first, since the top's levels check reads it.
+# signoff/ is also a folder, so the target must be phony.
+.PHONY: signoff figures
 signoff:
 	$(MAKE) tile-signoff
 	$(MAKE) top-signoff
