@@ -35,3 +35,6 @@ top_band_e7,912d88b+uncommitted,trf_top,8_global_route,-36.3,,-4.9,2,,,18593,e3 
 top_band_e8,912d88b+uncommitted,trf_top,8_global_route,-72.6,,-1.9,5,,,17235,e1 e3 and the M2 adjustment
 tile_signoff_2,ad5ee14,trf_tile,signoff,3.8,0.0,4.2,,0,2922.6,16004,whole sign-off SIGNOFF PASS on the current lock; layout identical to 3dd01be; model_cases in gate-level simulation
 top_signoff_4,ad5ee14,trf_top,signoff,20.9,0.0,0.9,0,0,2576.6,17625,whole sign-off SIGNOFF PASS with eight tiles; south band 0 edges over; drop and power in runs/signoff.csv
+tile_release_1,2615530,trf_tile,signoff --release,3.8,0.0,4.2,,0,2922.6,16004,SIGNOFF PASS 29 checks; layout of ad5ee14
+top_release_1,2615530,trf_top,signoff --release,20.9,0.0,0.9,0,0,2576.6,17625,SIGNOFF PASS 31 checks; layout of ad5ee14
+release_1_0,1294959,both,make release,3.8,0.0,0.9,0,0,,145657,clean checkout and empty build; 47 min 19 s; both whole runs pass their record check; git status clean after
