@@ -56,8 +56,10 @@ Run                         Result
 Own checks                  flat timing, skew, SLVT, summed drop, scan
                             shift, four-state reset, floorplan, south band:
                             all pass
-``--release``, both levels  see the run record of release 1.0
-Clean checkout rebuild      see the run record of release 1.0
+``--release``, both levels  SIGNOFF PASS, 29 and 31 checks (commit 2615530)
+Clean checkout rebuild      ``make release`` of commit 1294959: every run
+                            and check passed with the same figures in
+                            47 min 19 s, no committed file changed
 ``make ci``                 passes on a clean checkout
 ==========================  ==============================================
 
@@ -79,5 +81,7 @@ remain are listed below.
   set.
 * The top's Liberty view differs from flat timing by up to 3.2 ps on
   scan ports through the tiles, and its output arcs carry no derate.
+* The GDS streams carry the time of writing in their date fields, so
+  their SHA-256 changes from one build to the next.
 * The planned size of the statement of work (about 224,000 cells) was
   corrected to the measured one at the first synthesis.
