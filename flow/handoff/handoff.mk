@@ -17,7 +17,8 @@ HANDOFF_LEVELS ?= tile top
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_MODES   = func shift
 
-.PHONY: handoff handoff-tile handoff-top handoff-views handoff-compare handoff-selftest
+.PHONY: handoff handoff-tile handoff-top handoff-views handoff-compare handoff-selftest \
+        pins-check pins-reference
 
 # --------------------------------------------------------------------
 # Notes and sessions
@@ -176,6 +177,33 @@ handoff-views:
 	    [ $$(echo $$files | wc -w) = 4 ] || { echo "FAIL  $(HANDOFF_DIR)/$$level lacks its LEF and three Liberty views"; exit 1; }; \
 	    mkdir -p $(HANDOFF_VIEWS)/$$level && cp $$files $(HANDOFF_VIEWS)/$$level/ && ls -l $(HANDOFF_VIEWS)/$$level; \
 	done
+
+# --------------------------------------------------------------------
+# Pins against release 1.0
+# --------------------------------------------------------------------
+
+# Integration holds the 1.0 abstracts, so every later hand-off must keep
+# their pin shapes, SIZE and ORIGIN.  Obstructions, antenna values and
+# the other statements are not compared, because they may change.
+PINS_REFERENCE_DIR  = $(HANDOFF_VIEWS)/reference
+PINS_TILE_REFERENCE = $(PINS_REFERENCE_DIR)/trf_tile_1_0.pins
+PINS_TOP_REFERENCE  = $(PINS_REFERENCE_DIR)/trf_top_1_0.pins
+
+pins-check:
+	@status=0; \
+	python3 scripts/lef_pins.py compare $(PINS_TILE_REFERENCE) $(HANDOFF_TILE)/trf_tile.lef || status=1; \
+	python3 scripts/lef_pins.py compare $(PINS_TOP_REFERENCE) $(HANDOFF_TOP)/trf_top.lef || status=1; \
+	exit $$status
+
+# The 1.0 LEFs have no default, because make handoff-views replaces the
+# copies in views/ with each build:
+#   make pins-reference PINS_TILE_LEF=views/trf_tile/trf_tile.lef PINS_TOP_LEF=views/trf_top/trf_top.lef
+pins-reference:
+	@[ -n "$(PINS_TILE_LEF)" ] && [ -n "$(PINS_TOP_LEF)" ] || \
+	    { echo "FAIL  name the 1.0 LEFs in PINS_TILE_LEF and PINS_TOP_LEF"; exit 1; }
+	@mkdir -p $(PINS_REFERENCE_DIR)
+	python3 scripts/lef_pins.py extract $(PINS_TILE_LEF) $(PINS_TILE_REFERENCE)
+	python3 scripts/lef_pins.py extract $(PINS_TOP_LEF) $(PINS_TOP_REFERENCE)
 
 # --------------------------------------------------------------------
 # Top Liberty against flat timing
