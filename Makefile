@@ -73,6 +73,7 @@ include flow/tile/tile.mk
 -include flow/top/top.mk
 include tests/checks.mk
 include scripts/hier.mk
+include scripts/census.mk
 include flow/handoff/handoff.mk
 
 # --------------------------------------------------------------------

@@ -52,6 +52,7 @@ step tile_targets_bad_inputs tests/targets/bad_inputs.sh build/trf_tile/5_scan_s
 # South band check of the top against its broken inputs
 step band_bad_inputs tests/targets/band_bad_inputs.sh
 step pins_bad_inputs tests/targets/pins_bad_inputs.sh
+step census_bad_inputs tests/targets/census_bad_inputs.sh
 
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
