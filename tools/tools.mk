@@ -35,6 +35,10 @@ layout_stage = $(PNR) -log $(2) $(1)
 # The tree builder spends skew on timing unless a limit bounds it
 export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
 
+# Procedures that the layout scripts call where a step needs the
+# router's own options
+export LAYOUT_HOOKS = tools/layout_hooks.tcl
+
 # Hold repair pads only ends that miss their margin
 export HOLD_TOOL_ARGS = -hold_missed_only
 
