@@ -8,6 +8,7 @@ set reports_dir $::env(REPORTS_DIR)
 file mkdir $results_dir $reports_dir
 
 set_thread_count $::env(THREADS)
+source $::env(LAYOUT_HOOKS)
 
 # --------------------------------------------------------------------
 # Libraries: setup at SS, hold at FF
@@ -57,6 +58,28 @@ proc open_stage {previous {tree_built 0}} {
 proc save_stage {name} {
     write_db  $::results_dir/$name.odb
     write_def $::results_dir/$name.def
+}
+
+# --------------------------------------------------------------------
+# Hold repair
+# --------------------------------------------------------------------
+
+# The tile's cells and cap; the top sets its own in config.tcl
+if {[info exists ::env(HOLD_CELLS)]} {
+    set hold_cells          $::env(HOLD_CELLS)
+    set hold_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+}
+
+# The platform bars the HB delay cells with the weakest drives.  Hold
+# repair alone gets them back, since each gives two to three times the
+# delay of a BUFx2 for its area.  HOLD_TOOL_ARGS holds the router's own
+# options, which keep it from padding ends that already meet the margin.
+proc repair_hold {margin} {
+    set delay_cells [get_lib_cells [lmap cell $::hold_cells { string cat */ $cell }]]
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $::hold_buffer_percent \
+        {*}$::env(HOLD_TOOL_ARGS)
+    set_dont_use $delay_cells
 }
 
 # --------------------------------------------------------------------

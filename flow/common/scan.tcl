@@ -102,32 +102,135 @@ proc output_net {inst pin} {
     return $net
 }
 
+# The instance that clocks a flop: its clock gate or leaf buffer, or
+# the flop itself where the clock comes straight from a port
+proc clock_driver {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] }
+        }
+    }
+    return [$inst getName]
+}
+
+proc group_center {members} {
+    set x 0
+    set y 0
+    foreach inst $members {
+        lassign [inst_center $inst] ix iy
+        incr x $ix
+        incr y $iy
+    }
+    set count [llength $members]
+    list [expr {$x / $count}] [expr {$y / $count}]
+}
+
+# Members of one group from the one nearest the given point, each next
+# the nearest left
+proc nearest_path {members start} {
+    set left {}
+    foreach inst $members { lappend left [list $inst {*}[inst_center $inst]] }
+    lassign $start px py
+    set order {}
+    while {[llength $left]} {
+        set best 0
+        set best_distance -1
+        set index 0
+        foreach item $left {
+            set distance [expr {abs([lindex $item 1] - $px) + abs([lindex $item 2] - $py)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        lassign [lindex $left $best] inst px py
+        lappend order $inst
+        set left [lreplace $left $best $best]
+    }
+    return $order
+}
+
+# Groups along bands of the given height by their centres, alternating
+# in x, going up (1) or down (-1).  Groups are lists {x y members}.
+proc serpentine_groups {groups band direction} {
+    set rows {}
+    foreach group $groups {
+        dict lappend rows [expr {[lindex $group 1] / $band}] $group
+    }
+    set bands [lsort -integer [dict keys $rows]]
+    if {$direction < 0} { set bands [lreverse $bands] }
+    set order {}
+    set eastward 1
+    foreach key $bands {
+        set sorted [lsort -integer -index 0 [dict get $rows $key]]
+        if {!$eastward} { set sorted [lreverse $sorted] }
+        lappend order {*}$sorted
+        set eastward [expr {!$eastward}]
+    }
+    return $order
+}
+
 # Splits the scan flops into equal chains by x, each going up its west
 # half and down its east half, and joins them from scan_in[i] to
-# scan_out[i].  Returns the chains as lists of instance names.
+# scan_out[i].  The flops of one clock gate or leaf buffer stay together
+# in one run, so that most hops launch and capture on one clock net and
+# need no hold padding.  Returns the chains as lists of instance names.
 proc stitch_scan_chains {chains band_um} {
     set block [ord::get_db_block]
     set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
     set band  [expr {int($band_um * $dbu)}]
 
-    set flops {}
+    set members [dict create]
     foreach inst [$block getInsts] {
         if {[string match SDFH* [[$inst getMaster] getName]]} {
-            lappend flops [list [lindex [inst_center $inst] 0] $inst]
+            dict lappend members [clock_driver $inst] $inst
         }
     }
-    set flops [lsort -integer -index 0 $flops]
-    set total [llength $flops]
+    set groups {}
+    set total 0
+    dict for {driver insts} $members {
+        lappend groups [list {*}[group_center $insts] $insts]
+        incr total [llength $insts]
+    }
+    set groups [lsort -integer -index 0 $groups]
+
+    # Whole groups to each chain, up to its share of the flops
+    set strips {}
+    set strip {}
+    set count 0
+    set chain 0
+    foreach group $groups {
+        lappend strip $group
+        incr count [llength [lindex $group 2]]
+        if {$chain < $chains - 1 && $count >= ($chain + 1) * $total / $chains} {
+            lappend strips $strip
+            set strip {}
+            incr chain
+        }
+    }
+    lappend strips $strip
 
     set result {}
-    for {set chain 0} {$chain < $chains} {incr chain} {
-        set first [expr {$chain * $total / $chains}]
-        set last  [expr {($chain + 1) * $total / $chains - 1}]
-        set strip [lrange $flops $first $last]
-        set half  [expr {[llength $strip] / 2}]
-        set west  [lmap pair [lrange $strip 0 [expr {$half - 1}]] { lindex $pair 1 }]
-        set east  [lmap pair [lrange $strip $half end] { lindex $pair 1 }]
-        set order [concat [serpentine $west $band 1] [serpentine $east $band -1]]
+    set chain 0
+    foreach strip $strips {
+        set half 0
+        set west {}
+        set east {}
+        set strip_total 0
+        foreach group $strip { incr strip_total [llength [lindex $group 2]] }
+        foreach group $strip {
+            if {$half < $strip_total / 2} { lappend west $group } else { lappend east $group }
+            incr half [llength [lindex $group 2]]
+        }
+        set order {}
+        set here [list [lindex [lindex $strip 0] 0] 0]
+        foreach group [concat [serpentine_groups $west $band 1] [serpentine_groups $east $band -1]] {
+            set path [nearest_path [lindex $group 2] $here]
+            lappend order {*}$path
+            set here [inst_center [lindex $path end]]
+        }
 
         set in_term [$block findBTerm "scan_in\[$chain\]"]
         set previous [$in_term getNet]
@@ -147,6 +250,7 @@ proc stitch_scan_chains {chains band_um} {
         remove_unloaded $old_net
 
         lappend result [lmap inst $order { $inst getName }]
+        incr chain
     }
     return $result
 }

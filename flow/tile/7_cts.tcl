@@ -3,9 +3,36 @@
 # ====================================================================
 
 source flow/common/flow.tcl
+source flow/common/scan.tcl
 open_stage 6_place
 
-# Tree from the south clk pin, balanced through every clock gate
+set block [ord::get_db_block]
+
+# --------------------------------------------------------------------
+# Clock gates at their flops
+# --------------------------------------------------------------------
+
+# Each bank clock gate drives its 16 flops directly, with no tree below
+# it, from the centre of its flops and sized for their wire.
+set gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    set flops {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend flops [$iterm getInst] }
+    }
+    lassign [group_center $flops] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    lappend gates [$inst getName]
+}
+foreach name $gates {
+    replace_cell [get_cells $name] $::env(CTS_GATE_CELL)
+}
+detailed_placement
+set_leaf_clock_gates $gates
+
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) \
     -root_buf [lindex $::env(CTS_BUF_LIST) end] {*}$::env(CTS_TOOL_ARGS)
 
@@ -15,8 +42,7 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+repair_hold $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

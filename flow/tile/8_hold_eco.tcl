@@ -5,8 +5,17 @@
 source flow/common/flow.tcl
 open_stage 8_route 1
 
-# Extracted parasitics, as sign-off reads them
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extracted parasitics, as sign-off reads them.  The timer takes the
+# extraction only through a SPEF, so it is written and read back, once
+# for each corner.
+proc time_extracted {name} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::results_dir/$name.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::results_dir/$name.spef
+    }
+}
+time_extracted 8_route
 
 set block [ord::get_db_block]
 set before [dict create]
@@ -15,12 +24,11 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# Only hold is repaired here. The margin is wider than the router's,
-# because the router's estimate read 4 ps more hold slack than the
-# extracted sign-off timing on the same scan hops.
+# Setup first, by sizing the few ends that extraction puts behind, then
+# hold, each with a small margin over the extracted timing.
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
-    -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_hold $::env(ECO_HOLD_MARGIN)
 detailed_placement
 
 # Nets of new or moved cells lose their wires and are routed again
@@ -50,6 +58,6 @@ detailed_route -output_drc $reports_dir/8_hold_eco.drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER)
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+time_extracted 8_hold_eco
 report_stage 8_hold_eco
 save_stage 8_hold_eco

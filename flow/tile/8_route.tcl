@@ -13,8 +13,7 @@ global_route -congestion_report_file $reports_dir/8_route.congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+repair_hold $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -16,6 +16,9 @@ write_abstract_lef -bloat_occupied_layers $results_dir/trf_tile.lef
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results_dir/trf_tile.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $results_dir/trf_tile.spef
+}
 write_sdc $results_dir/trf_tile.sdc
 
 report_clock_skew -digits 1 > $reports_dir/9_final.skew.rpt

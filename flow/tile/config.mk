@@ -49,11 +49,19 @@ export SCAN_CHAINS        = 4
 
 export CTS_BUF_LIST      = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 export CTS_MAX_SKEW      = 30
+# Each bank clock gate drives a row of 16 flops about 40 um long; ICGx5
+# gives them a 72 ps edge at SS (46 ps at TT, under the 60 ps limit)
+export CTS_GATE_CELL     = ICGx5_ASAP7_75t_R
+
+# --------------------------------------------------------------------
+# Hold and the routed ECO
+# --------------------------------------------------------------------
+
+export HOLD_CELLS        = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = 5
-export ECO_HOLD_MARGIN   = 12
-# Every scan hop between gated and ungated flops needs a hold buffer, more
-# than the default cap of 20% of the cells allows
-export HOLD_MAX_BUFFER_PERCENT = 40
+export HOLD_MAX_BUFFER_PERCENT = 20
+export ECO_HOLD_MARGIN   = 4
+export ECO_SETUP_MARGIN  = 4
 
 # --------------------------------------------------------------------
 # Routing, tile signals on M2 to M6

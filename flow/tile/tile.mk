@@ -6,7 +6,7 @@ include flow/tile/config.mk
 
 TILE_DIR     = $(BUILD_DIR)/trf_tile
 TILE_COMMON  = flow/common/flow.tcl flow/common/scan.tcl flow/common/platform.mk \
-               flow/tile/config.mk tools/tools.mk constraints/trf_tile.sdc
+               flow/tile/config.mk tools/tools.mk tools/layout_hooks.tcl constraints/trf_tile.sdc
 
 # Every layout stage times mode merged, which covers func and the shift paths
 tile_env = DESIGN=trf_tile RESULTS_DIR=$(TILE_DIR) REPORTS_DIR=$(TILE_DIR)/reports \
@@ -104,3 +104,7 @@ tile-targets: tile-scan-stitch
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 tile-signoff: tile handoff-tile
 	$(SIGNOFF) run -j $(THREADS) signoff/trf_tile.toml $(SIGNOFF_ARGS) --out $(TILE_DIR)/signoff
+
+# A query script on a saved stage: make tile-query SCRIPT=FILE STAGE=7_cts
+tile-query:
+	@$(tile_env) STAGE=$(STAGE) $(call layout_stage,$(SCRIPT),$(TILE_DIR)/logs/query_$(notdir $(basename $(SCRIPT))).log)

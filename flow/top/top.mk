@@ -4,7 +4,7 @@
 
 TOP_DIR     = $(BUILD_DIR)/trf_top
 TOP_COMMON  = flow/top/top.tcl flow/top/config.tcl flow/common/flow.tcl flow/common/scan.tcl \
-              flow/common/platform.mk tools/tools.mk constraints/trf_top.sdc
+              flow/common/platform.mk tools/tools.mk tools/layout_hooks.tcl constraints/trf_top.sdc
 
 # Tile views from the tile flow, one Liberty file a corner
 TILE_LEF    = $(TILE_DIR)/trf_tile.lef

@@ -28,22 +28,6 @@ proc open_top_stage {previous {tree_built 0}} {
 }
 
 # --------------------------------------------------------------------
-# Hold repair
-# --------------------------------------------------------------------
-
-# The platform bars the HB delay cells with the weakest drives.  Hold
-# repair alone gets them back, since each gives two to three times the
-# delay of a BUFx2 for its area.  HOLD_TOOL_ARGS holds the router's own
-# options, which keep it from padding ends that already meet the margin.
-proc repair_hold {margin} {
-    set delay_cells [get_lib_cells [lmap cell $::hold_cells { string cat */ $cell }]]
-    set tool_options [expr {[info exists ::env(HOLD_TOOL_ARGS)] ? $::env(HOLD_TOOL_ARGS) : ""}]
-    unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin $margin -max_buffer_percent $::hold_buffer_percent {*}$tool_options
-    set_dont_use $delay_cells
-}
-
-# --------------------------------------------------------------------
 # Queries
 # --------------------------------------------------------------------
 
