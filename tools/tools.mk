@@ -32,8 +32,11 @@ synthesize = SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_BLACKBOX="$(3)" SYNTH_SDC=$(4
 # $(call layout_stage,SCRIPT,LOG)
 layout_stage = $(PNR) -log $(2) $(1)
 
-# The tree builder spends skew on timing unless a limit bounds it
-export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
+# The tree builder spends skew on timing unless a limit bounds it.  Its
+# leaves aim at a 60 ps edge at SS rather than the libraries' 37.5 ps,
+# which at TT stays under the 60 ps clock slew limit and saves a third of
+# the top's clock buffers.
+export CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew 60
 
 # Procedures that the layout scripts call where a step needs the
 # router's own options
