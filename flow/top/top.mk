@@ -138,3 +138,7 @@ top-signoff: top-gds handoff-top
 # places the tile alone
 top-signoff-early-synth: synth-top
 	$(SIGNOFF) run -j $(THREADS) signoff/trf_top.toml --early $(SYNTH_DIR)/trf_top/trf_top.v --out $(TOP_DIR)/signoff_early_synth
+
+# A query script on a saved stage: make top-query SCRIPT=FILE STAGE=7_cts
+top-query:
+	@$(top_env) STAGE=$(STAGE) $(call layout_stage,$(SCRIPT),$(TOP_DIR)/logs/query_$(notdir $(basename $(SCRIPT))).log)
