@@ -5,7 +5,7 @@
 include flow/tile/config.mk
 
 TILE_DIR     = $(BUILD_DIR)/trf_tile
-TILE_COMMON  = flow/common/flow.tcl flow/common/scan.tcl flow/common/platform.mk \
+TILE_COMMON  = flow/tile/tile.mk flow/common/flow.tcl flow/common/scan.tcl flow/common/platform.mk \
                flow/tile/config.mk tools/tools.mk tools/layout_hooks.tcl constraints/trf_tile.sdc
 
 # Every layout stage times mode merged, which covers func and the shift paths
