@@ -5,11 +5,64 @@
 source flow/top/top.tcl
 open_top_stage 6_place
 
+# --------------------------------------------------------------------
+# Clock gates copied along the strip
+# --------------------------------------------------------------------
+
+# Each buffer entry's clock gate clocks 142 flops spread along the whole
+# strip, and each port capture gate 134 flops over 57 to 114 um.  A tree
+# behind one gate then spreads the entry flops over 66 ps at SS.  Each
+# gate gets a copy for every run of up to gate_flops of its flops in x,
+# at their centre and with the same enables, and every copy drives its
+# flops directly, as a leaf of the tree.
+set block  [ord::get_db_block]
+set master [[ord::get_db] findMaster $gate_cell]
+set leaf_gates {}
+foreach gate [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]} }] {
+    set flops {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend flops [list [lindex [inst_center [$iterm getInst]] 0] $iterm]
+        }
+    }
+    set flops [lsort -integer -index 0 $flops]
+    set parts [expr {([llength $flops] + $gate_flops - 1) / $gate_flops}]
+    for {set part 0} {$part < $parts} {incr part} {
+        set members [lmap item [lrange $flops [expr {$part * [llength $flops] / $parts}] \
+                                    [expr {($part + 1) * [llength $flops] / $parts - 1}]] { lindex $item 1 }]
+        if {$part == 0} {
+            set copy $gate
+            $copy swapMaster $master
+        } else {
+            set copy [odb::dbInst_create $block $master "[$gate getName]_copy$part"]
+            foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+            set net [odb::dbNet_create $block "[$gate getName]_copy${part}_clk"]
+            [$copy findITerm GCLK] connect $net
+            foreach iterm $members {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        lassign [group_center [lmap iterm $members { $iterm getInst }]] x y
+        $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $copy setPlacementStatus PLACED
+        lappend leaf_gates [$copy getName]
+    }
+}
+puts "clock gates as leaves: [llength $leaf_gates]"
+global_connect
+detailed_placement
+set_leaf_clock_gates $leaf_gates
+
+# --------------------------------------------------------------------
+# Tree
+# --------------------------------------------------------------------
+
 # The tiles' clk pins are sinks whose insertion delay comes from their
 # Liberty (max_clock_tree_path), so the top's own registers are built
 # as late as the tiles' registers.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
-    {*}$::env(CTS_TOOL_ARGS)
+    -sink_clustering_size $cts_cluster_size -apply_ndr none {*}$::env(CTS_TOOL_ARGS)
 
 # Port budgets count from the tree's mean arrival from here on
 set ::clock_tree_built 1

@@ -55,6 +55,17 @@ set scan_band_um        5.4
 set cts_buffers         {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set tile_clock_delay    BUFx4_ASAP7_75t_R
 set tile_clock_steps    4
+
+# Leaves of 32 sinks at most, so that a north band leaf drives about
+# 15 um of its row, and no non-default rule on the tree, whose doubled
+# spacing took tracks in the full south band
+set cts_cluster_size    32
+
+# Copies of the top's clock gates, each for up to 16 flops.  With 24 or
+# 32 the edge at the flops reached 78 ps at TT, over the 60 ps limit.
+set gate_cell           ICGx5_ASAP7_75t_R
+set gate_flops          16
+
 set setup_margin        0
 set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_buffer_percent 40
@@ -72,11 +83,13 @@ set port_hold_margin    15
 set routing_adjustment 0.25
 
 # The broadcast's long straight runs on M4 and M6 need less of the
-# reserve that pin access takes on the lower layers.  M2 is held to 0.3,
-# so that the router's M2 capacity stays below the south band's fixed
-# capacity, which keeps a quarter of the free tracks for pin access.
+# reserve that pin access takes on the lower layers.  M2 is held to
+# 0.35, so that the router's M2 capacity stays below the south band's
+# fixed capacity, which keeps a quarter of the free tracks for pin
+# access.  The clock tree is routed on M5 to M7 (top.mk), clear of the
+# band's M2 to M4.
 #                        layer  adjustment
-set layer_adjustments  { M2     0.30
+set layer_adjustments  { M2     0.35
                          M4     0.20
                          M6     0.20 }
 

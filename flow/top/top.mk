@@ -3,7 +3,7 @@
 # ====================================================================
 
 TOP_DIR     = $(BUILD_DIR)/trf_top
-TOP_COMMON  = flow/top/top.tcl flow/top/config.tcl flow/common/flow.tcl flow/common/scan.tcl \
+TOP_COMMON  = flow/top/top.mk flow/top/top.tcl flow/top/config.tcl flow/common/flow.tcl flow/common/scan.tcl \
               flow/common/platform.mk tools/tools.mk tools/layout_hooks.tcl constraints/trf_top.sdc
 
 # Tile views from the tile flow, one Liberty file a corner
@@ -17,7 +17,7 @@ TILE_VIEWS  = $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF)
 top_env = DESIGN=trf_top RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports \
           SDC_FILE=constraints/trf_top.sdc TIMING_MODE=merged NETLIST=$(TOP_NETLIST) \
           TILE_LEF=$(TILE_LEF) TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_FF=$(TILE_LIB_FF) \
-          MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7
+          MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M5 MAX_ROUTING_LAYER=M7
 
 # $(call top_stage,STAGE,UPSTREAM FILES,OUTPUTS)
 top_stage = $(call run_if_changed,$(TOP_DIR)/$(1).sha,flow/top/$(1).tcl $(TOP_COMMON) $(2),\
