@@ -100,7 +100,9 @@ foreach {west east} $edges {
 # The rows just below the halo take no cells either.  The broadcast
 # turns up to the tiles' pins there, and repeaters placed in those rows
 # had their M2 pin access collide with it (south band check, 4 edges
-# over).  Their taps go too, since no cell is left to need them.
+# over).  Six rows served the 1.0 tile; the 1.1 tile's views left two
+# edges over below them, and seven clear them.  Their taps go too,
+# since no cell is left to need them.
 set turn_up_low  [expr {round(($tile_y - ($tile_halo_rows + $turn_up_rows) * $row_height) * $dbu)}]
 set turn_up_high [expr {round(($tile_y - $tile_halo_rows * $row_height) * $dbu)}]
 odb::dbBlockage_create $block [expr {round(($core_x + $cap) * $dbu)}] $turn_up_low \

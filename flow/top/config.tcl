@@ -14,7 +14,7 @@ set north_band_um   6.2
 set channel_sites   56
 set edge_sites      56
 set tile_halo_rows  2
-set turn_up_rows    6
+set turn_up_rows    7
 set tile_halo_sites 2
 set tap_distance_um 25
 set pin_layer       M5
