@@ -118,59 +118,37 @@ foreach inst [$block getInsts] {
 }
 
 # --------------------------------------------------------------------
-# Pins by interface
+# Pins
 # --------------------------------------------------------------------
 
-proc port_names {patterns} {
-    lmap port [get_ports $patterns] { get_full_name $port }
-}
-
-proc bit_names {bus low count} {
-    set names {}
-    for {set bit $low} {$bit < $low + $count} {incr bit} {
-        lappend names "${bus}\[$bit\]"
+# Chip integration holds the pins of release 1.0, so every signal pin
+# is placed where the 1.0 abstract has it (views/reference), rather than
+# by the pin placer, whose result follows the floorplan's blockages.
+# The 1.0 placement came from edge regions by interface: clock, reset
+# and the top's scan at the south centre, the load port to the west and
+# the writeback port to the east, each tile's scan pins below it and its
+# operands above it, and the phase above the centre.
+set reference [open $pin_reference]
+set placed 0
+foreach line [split [read $reference] \n] {
+    if {![regexp {^PIN (\S+) PORT 1 LAYER (\S+) RECT (\S+) (\S+) (\S+) (\S+)$} $line -> name layer x1 y1 x2 y2]} {
+        continue
     }
-    return $names
+    if {[$block findBTerm $name] eq "NULL" || [[$block findBTerm $name] getSigType] in {POWER GROUND}} {
+        continue
+    }
+    place_pin -pin_name $name -layer $layer -placed_status \
+        -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    incr placed
 }
-
-proc edge_span {side low high} {
-    format "%s:%.3f-%.3f" $side $low $high
+close $reference
+set signal_ports [llength [lmap term [$block getBTerms] {
+    expr {[$term getSigType] in {POWER GROUND} ? [continue] : $term}
+}]]
+if {$placed != $signal_ports} {
+    error "placed $placed of $signal_ports signal pins from $pin_reference"
 }
-
-set centre [expr {$die_width / 2.0}]
-
-# Load/store edge: clock, reset and own scan at the centre, load port
-# to the west, writeback port to the east
-set_io_pin_constraint -pin_names [port_names {clk rst_n scan_en}] \
-    -region [edge_span bottom [expr {$centre - 4}] [expr {$centre + 4}]]
-set_io_pin_constraint \
-    -pin_names [concat [bit_names scan_in $first_scan_chain $scan_chains] \
-                       [bit_names scan_out $first_scan_chain $scan_chains]] \
-    -region [edge_span bottom [expr {$centre - 12}] [expr {$centre + 12}]]
-set_io_pin_constraint -pin_names [port_names ld_*] \
-    -region [edge_span bottom [expr {$centre - 140}] [expr {$centre - 14}]]
-set_io_pin_constraint -pin_names [port_names wb_*] \
-    -region [edge_span bottom [expr {$centre + 14}] [expr {$centre + 140}]]
-
-# Each tile's scan pins below it, its operands above it
-dict for {index x} $tile_x {
-    set scan [concat [bit_names scan_in [expr {4 * $index}] 4] \
-                     [bit_names scan_out [expr {4 * $index}] 4]]
-    set_io_pin_constraint -pin_names $scan \
-        -region [edge_span bottom [expr {$x + 1}] [expr {$x + $tile_width - 1}]]
-
-    set operands [concat [bit_names op_lane_data [expr {128 * $index}] 128] \
-                         [bit_names op_row_data [expr {128 * $index}] 128] \
-                         "op_lane_valid\[$index\]" "op_row_valid\[$index\]"]
-    set_io_pin_constraint -pin_names $operands \
-        -region [edge_span top [expr {$x + 0.5}] [expr {$x + $tile_width - 0.5}]]
-}
-
-# Matrix engine edge: the phase above the centre
-set_io_pin_constraint -pin_names [port_names op_phase*] \
-    -region [edge_span top [expr {$centre - 1.5}] [expr {$centre + 1.5}]]
-
-place_pins -hor_layers M4 -ver_layers $pin_layer -corner_avoidance 2
 
 # --------------------------------------------------------------------
 # Report and save

@@ -35,7 +35,7 @@ top_picture = $(call run_if_changed,$(TOP_DIR)/$(1)_picture.sha,$(TOP_DIR)/$(1).
         top-bumps top-band top-check top-ir top-report top-signoff-early top-signoff-partial top-signoff
 
 top-floorplan: synth-top tile-views
-	$(call top_stage,1_floorplan,$(TOP_NETLIST) $(TILE_VIEWS),$(TOP_DIR)/reports/floorplan.rpt)
+	$(call top_stage,1_floorplan,$(TOP_NETLIST) $(TILE_VIEWS) views/reference/trf_top_1_0.pins,$(TOP_DIR)/reports/floorplan.rpt)
 
 top-power: top-floorplan
 	$(call top_stage,2_power,$(TOP_DIR)/1_floorplan.odb)
