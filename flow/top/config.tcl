@@ -17,7 +17,7 @@ set tile_halo_rows  2
 set turn_up_rows    7
 set tile_halo_sites 2
 set tap_distance_um 25
-set pin_layer       M5
+set pin_reference   views/reference/trf_top_1_0.pins
 
 # --------------------------------------------------------------------
 # Power grid
@@ -61,19 +61,22 @@ set tile_clock_steps    4
 # spacing took tracks in the full south band
 set cts_cluster_size    32
 
-# Copies of the top's clock gates, each for up to 16 flops.  With 24 or
-# 32 the edge at the flops reached 78 ps at TT, over the 60 ps limit.
+# Copies of the top's clock gates, each for up to 12 flops.  With 32 the
+# edge at the flops reached 78 ps at TT, and with 16 it reached 62 ps,
+# over the 60 ps limit.
 set gate_cell           ICGx5_ASAP7_75t_R
-set gate_flops          16
+set gate_flops          12
 
 set setup_margin        0
 set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_buffer_percent 40
 
-# Hold margins after the tree, on global routes and on extracted wires
+# Hold margins after the tree, on global routes and on extracted wires.
+# Sign-off's own extraction read scan hops between clock gate copies
+# up to 6 ps worse at SS than the flow's, so the routed margin is 8 ps.
 set hold_margin_cts     3
 set hold_margin_route   3
-set hold_margin_routed  2
+set hold_margin_routed  8
 set port_hold_margin    15
 
 # --------------------------------------------------------------------
