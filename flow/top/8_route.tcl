@@ -60,12 +60,13 @@ detailed_route {*}$route_options
 save_stage 8_route
 
 # --------------------------------------------------------------------
-# Hold on extracted wires
+# Setup and hold on extracted wires
 # --------------------------------------------------------------------
 
 # Scan hops between gated branches of the tree lose up to 12 ps of hold
-# from global routes to extraction, so hold is repaired once more on the
-# routed wires and the touched nets are routed again.
+# from global routes to extraction, and the broadcast to the far tiles
+# some setup, so both are repaired once more on the routed wires and the
+# touched nets are routed again.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results_dir/8_route.spef
 foreach corner {slow fast} {
@@ -76,9 +77,11 @@ foreach corner {slow fast} {
 # sign-off may pick differently from this session.  Its pick read port
 # hold 13 ps worse, so the repair here takes the inputs 15 ps earlier.
 set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_margin}] [all_inputs -no_clocks]
-puts [format "extracted hold before repair: %.1f ps" [sta::worst_slack -min]]
-if {[sta::worst_slack -min] < $hold_margin_routed} {
+puts [format "extracted setup and hold before repair: %.1f and %.1f ps" \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+if {[sta::worst_slack -max] < $setup_margin_routed || [sta::worst_slack -min] < $hold_margin_routed} {
     global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin_routed
     repair_hold $hold_margin_routed
     detailed_placement
     global_route -end_incremental

@@ -77,6 +77,10 @@ set hold_buffer_percent 40
 set hold_margin_cts     3
 set hold_margin_route   3
 set hold_margin_routed  8
+
+# The broadcast to tile 0 came out of routing 5.5 ps short of the flat
+# timing's 6.2 ps, so setup is repaired on the routed wires to 10 ps.
+set setup_margin_routed 10
 set port_hold_margin    15
 
 # --------------------------------------------------------------------
