@@ -4,32 +4,32 @@ trf_tile,bench_operand_rows_per_kcycle,16000
 trf_tile,bench_row_latency_cycles,4
 trf_tile,bench_workload_end_ns,2041
 trf_tile,bench_workload_start_ns,41
-trf_tile,cell_area_um2,2922.6
+trf_tile,cell_area_um2,2432.78
 trf_tile,core_area_um2,4427.89
 trf_tile,die_area_um2,4733.13
 trf_tile,excepted_endpoints,0
 trf_tile,exceptions,2
-trf_tile,hold_slack_ns,0.00421
+trf_tile,hold_slack_ns,0.006679
 trf_tile,period_ns,1
-trf_tile,power_mw,4.04446
-trf_tile,setup_slack_ns,0.003803
+trf_tile,power_mw,3.51542
+trf_tile,setup_slack_ns,0.005338
 trf_tile,synth_cells,10239
 trf_tile,timed_endpoints,19580
-trf_tile,wire_length_um,149743
+trf_tile,wire_length_um,140300
 trf_top,bench_input_rows_per_kcycle,2000
 trf_top,bench_operand_rows_per_kcycle,16000
 trf_top,bench_row_latency_cycles,4
 trf_top,bench_workload_end_ns,2041
 trf_top,bench_workload_start_ns,41
-trf_top,cell_area_um2,2576.58
+trf_top,cell_area_um2,2503.47
 trf_top,core_area_um2,51921.8
 trf_top,die_area_um2,52209.8
 trf_top,excepted_endpoints,0
 trf_top,exceptions,2
-trf_top,hold_slack_ns,0.000927
+trf_top,hold_slack_ns,0.006863
 trf_top,period_ns,1
-trf_top,power_mw,43.6725
-trf_top,setup_slack_ns,0.020923
+trf_top,power_mw,39.2013
+trf_top,setup_slack_ns,0.012456
 trf_top,synth_cells,6908
-trf_top,timed_endpoints,24974
-trf_top,wire_length_um,297818
+trf_top,timed_endpoints,25194
+trf_top,wire_length_um,303301
