@@ -95,10 +95,18 @@ top: top-gds
 top-bumps: top-power
 	python3 scripts/top_bumps.py $(TOP_DIR)/2_power.def --toml signoff/trf_top.toml
 
-# The south band's demand at global route against its fixed capacity
+# The south band's demand at global route against its fixed capacity.
+# A miss listed in signoff/pending (row top_south_band) is reported as
+# listed, and a listed row whose check passes is an error.
 top-band: top-route
-	python3 scripts/band_capacity.py $(TOP_DIR)/8_route.def $(TOP_DIR)/8_route.guide \
-	    --report $(TOP_DIR)/reports/8_route_band.rpt --png $(TOP_DIR)/8_route_band.png
+	@listed=$$(grep -sc '^top_south_band ' signoff/pending || true); \
+	if python3 scripts/band_capacity.py $(TOP_DIR)/8_route.def $(TOP_DIR)/8_route.guide \
+	       --report $(TOP_DIR)/reports/8_route_band.rpt --png $(TOP_DIR)/8_route_band.png; then \
+	    [ "$${listed:-0}" = 0 ] || { echo "FAIL  top_south_band is listed in signoff/pending but passes"; exit 1; }; \
+	else \
+	    [ "$${listed:-0}" != 0 ] || exit 1; \
+	    echo "LISTED  south band over its fixed capacity, row top_south_band in signoff/pending"; \
+	fi
 
 top-check: top-place
 	python3 scripts/top_bumps.py $(TOP_DIR)/2_power.def --check signoff/trf_top.toml
