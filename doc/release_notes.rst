@@ -1,13 +1,96 @@
 .. ====================================================================
-.. release_notes.rst   Finial-TRF release 1.0 notes
+.. release_notes.rst   Finial-TRF release notes
 .. ====================================================================
 
-=============================
-Finial-TRF release 1.0 notes
-=============================
+=========================
+Finial-TRF release notes
+=========================
 
-1 Release
-=========
+1 Release 1.1
+=============
+
+Release 1.1 takes back the cells and power that layout added in release
+1.0, on the same outline, pins, port budgets and function.  Both levels
+are signed off on the locked limits from commit 272dee7 (runs
+``tile_signoff_3`` and ``top_signoff_5``), and the RTL stays frozen at
+commit f8f1efe.
+
+1.1 Changes
+-----------
+
+The changes are listed below, each with its run record.
+
+- The tile's chains are stitched by clock gate, so that the 16 flops of
+  a bank clock gate form one run; placement then keeps each gate's
+  flops in a row of about two cell rows (``runs/tile_clock_1_1.rst``).
+- Each of the tile's 256 bank clock gates stands at the centre of its
+  flops and drives them directly as a leaf of the tree.  The tree above
+  them has 78 buffers in place of 1,289.
+- Hold repair at both levels may use the kit's HB delay cells.
+- The tile's routed ECO times the extraction through a SPEF, which the
+  1.0 flow did not, and sizes setup before hold.
+- The leaves of both trees aim at a 60 ps edge at SS.
+- The top's 10 clock gates are copied once for every run of up to 12 of
+  their flops along the strip (120 gates), each driving its flops as a
+  leaf; the top's tree has leaves of at most 32 sinks, no non-default
+  rule, and runs on M5 to M7 (``runs/top_clock_1_1.rst``).
+- The top keeps seven cell-free rows below the tiles, the router's M2
+  reserve is 0.35, and setup and hold are repaired to 10 and 8 ps on the
+  routed wires.
+- The top's signal pins are placed from the 1.0 abstract, and ``make
+  pins-check`` compares both LEF abstracts with it.
+- ``make census`` counts cells, power and hold chains by kind
+  (``runs/census_1_0.rst``, ``runs/census_1_1.rst``).
+
+1.2 Figures
+-----------
+
+The figures of both releases are listed below.
+
+============================  ===============  ===============
+Figure                        1.0              1.1
+============================  ===============  ===============
+Block placed cells            145,657          106,219
+Block power, peak load        43.67 mW         39.20 mW
+Tile placed cells             16,004           11,253
+Tile clock buffers            1,289            78
+Tile hold cells               4,088            446
+Tile power / clock power      4.04 / 1.12      3.515 / 0.770
+Top's own placed cells        17,625           16,195
+Top's own power               11.32 mW         11.08 mW
+Tile setup / hold             +3.8 / +4.2      +5.3 / +6.7
+Top setup / hold              +20.9 / +0.9     +12.5 / +6.9
+Flat setup SS / hold FF       +6.2 / +2.2      +17.5 / +7.5
+Clock skew SS, tile / top     38.7 / 45.9      17.1 / 46.1
+Tile insertion at SS, mean    279 ps           206 ps
+Top insertion at SS, mean     475 ps           409 ps
+Static drop, tile / top       0.335 / 0.779    0.270 / 0.817
+South band edges over         0                1 (open)
+============================  ===============  ===============
+
+Times are in ps and drops in percent of the supply.
+
+1.3 For chip integration
+------------------------
+
+The outline, the pin shapes and the rest of both LEF abstracts equal
+those of release 1.0, and so do the port budgets.  Chip integration
+must take over the new Liberty views (insertion delay, clock-to-output
+and the input constraints all changed), the new insertion delays and
+the supply current of ``doc/integration.rst``, and balance ``clk`` to
+the new mean arrival.
+
+1.4 Open
+--------
+
+One M3 edge of the south band is one track over its fixed capacity at
+global route (``signoff/pending``), so ``signoff run --release`` cannot
+pass and was not claimed.  The other weaknesses are listed in the
+README.
+
+2 Release 1.0
+=============
+
 
 Release 1.0 of Finial-TRF is the transposing matrix-fragment register
 file in ASAP7 at 1.0 GHz: eight hardened tiles (``trf_tile``) under a
@@ -15,8 +98,8 @@ top (``trf_top``), 145,657 placed cells, full scan, with its grid fed
 from the bump array.  Both levels are signed off on the current locked
 limits from commit ad5ee14, and the RTL is frozen at commit f8f1efe.
 
-2 Contents
-==========
+2.2 Contents
+------------
 
 The release holds the items listed below.
 
@@ -41,8 +124,8 @@ Documents                  design specification, interface specification,
 Sign-off                   ``signoff/`` configuration and locked limits
 =========================  =================================================
 
-3 Runs
-======
+2.3 Runs
+--------
 
 The runs that make up the release are listed below.
 
@@ -63,8 +146,8 @@ Clean checkout rebuild      ``make release`` of commit 1294959: every run
 ``make ci``                 passes on a clean checkout
 ==========================  ==============================================
 
-4 Listed misses and known weaknesses
-====================================
+2.4 Listed misses and known weaknesses
+--------------------------------------
 
 No check fails and ``signoff/pending`` is empty.  The weaknesses that
 remain are listed below.

@@ -149,10 +149,51 @@ The design is full scan with 36 chains: four in each tile
 (``scan_in[4k+3:4k]`` for tile k) and four in the top's own logic
 (``scan_in[35:32]``).  Chains start and end at top ports, so no chain
 crosses a tile boundary and no lockup latch is needed.  Chains are
-stitched by location after the first global placement and balanced to
-within 10% in length within each level.  ASAP7 scan flops have only an
+stitched after the first global placement and balanced to within 10% in
+length within each level.  In the tile the 16 flops of each bank clock
+gate form one run of a chain, and the runs follow a serpentine over
+their centres, so that a hop launches and captures on one clock net and
+needs no hold padding.  The top's chains follow location alone.  ASAP7 scan flops have only an
 inverting output, so chains invert.  Every clock gate has its test enable
 tied to ``scan_en``.
+
+4.4 Clock distribution
+----------------------
+
+The tile's tree starts at ``clk`` on the south edge.  A root BUFx12 and
+two levels of BUFx8 and BUFx12 reach about 290 leaf drivers, which are
+the 256 bank clock gates and the leaf buffers of the 540 ungated flops
+(input, read and configuration registers).  Each bank clock gate stands
+at the centre of its 16 flops, which placement keeps within about two
+rows, and drives them directly as a leaf of the tree.  The gates are
+ICGx4 and ICGx5, since a smaller gate gives the 40 um row an edge of
+110 ps or more at SS.  The tree above the gates is balanced against
+their delay.  The design figures are listed below, with those of the
+sign-off run of release 1.1 beside them.
+
+====================================  =============  ==================
+Tile clock figure                     Design         Sign-off, 1.1
+====================================  =============  ==================
+Clock buffers                         about 90       78
+Insertion delay at SS, mean           210 to 235 ps  205.8 ps
+Skew at SS                            at most 30 ps  13.4 ps
+Slew at the flops at TT               under 60 ps    49.9 ps
+====================================  =============  ==================
+
+The top's tree is built by the tree builder from ``clk`` at the south
+centre to the top's 3,545 flops, its clock gates and the eight tile
+pins, whose insertion delay comes from the tile's Liberty
+(``max_clock_tree_path``).  Each of the top's 10 clock gates clocks 134
+to 142 flops spread along the strip, so each is copied once for every
+run of up to 12 of its flops in x, with the same enables, and every
+copy (120 in all) drives its flops directly as a leaf.  The leaves of
+the tree take at most 32 sinks and aim at a 60 ps edge at SS, and the
+tree is routed on M5 to M7 without a non-default rule.  Each tile pin
+then gets none to two BUFx4 in front of it, chosen by the hold slack at
+the tile's inputs and at the operand registers that its read data
+feeds, because the tile's read registers sit near the early end of its
+insertion range.  A hand-built H-tree from the pin to one tap under
+each tile was tried three ways and not kept (runs/top_clock_1_1.rst).
 
 5 Size
 ======
@@ -317,9 +358,12 @@ M6     8 to 9                      9, and 0 to 5 under the M6 pairs
 
 The first layout left 4 M2 edges over, all in the upper rows of the
 band, where the broadcast turns up to the tiles' pins and the repeaters
-that drive those pins were placed.  The six rows below the tiles' halo
-therefore take no cells, and the router's adjustment on M2 is 0.3, so
-that its own M2 capacity stays below the one above.  The check is
+that drive those pins were placed.  The rows below the tiles' halo
+therefore take no cells, six in release 1.0 and seven in 1.1, and the
+router's adjustment on M2 is 0.35 (0.3 in 1.0), so that its own M2
+capacity stays below the one above.  The top's clock tree is routed on
+M5 to M7 and has no non-default rule, so that it takes no track of the
+band's M2 to M4.  The check is
 ``make top-band``, and the run record of the south band lists the
 trials that led to this.
 

@@ -38,3 +38,5 @@ top_signoff_4,ad5ee14,trf_top,signoff,20.9,0.0,0.9,0,0,2576.6,17625,whole sign-o
 tile_release_1,2615530,trf_tile,signoff --release,3.8,0.0,4.2,,0,2922.6,16004,SIGNOFF PASS 29 checks; layout of ad5ee14
 top_release_1,2615530,trf_top,signoff --release,20.9,0.0,0.9,0,0,2576.6,17625,SIGNOFF PASS 31 checks; layout of ad5ee14
 release_1_0,1294959,both,make release,3.8,0.0,0.9,0,0,,145657,clean checkout and empty build; 47 min 19 s; both whole runs pass their record check; git status clean after
+tile_signoff_3,272dee7,trf_tile,signoff,5.3,0.0,6.7,,0,2432.8,11253,whole sign-off SIGNOFF PASS 28 checks with --record; release 1.1 layouts; 3.515 mW; clock 78 buffers and 256 leaf clock gates; 446 hold cells
+top_signoff_5,272dee7,trf_top,signoff,12.5,0.0,6.9,1,0,2503.5,16187,whole sign-off SIGNOFF PASS 30 checks with --record; block 39.20 mW; 120 leaf clock gate copies; south band 1 M3 edge over (listed)
