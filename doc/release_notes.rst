@@ -13,7 +13,11 @@ Release 1.1 takes back the cells and power that layout added in release
 1.0, on the same outline, pins, port budgets and function.  Both levels
 are signed off on the locked limits from commit 272dee7 (runs
 ``tile_signoff_3`` and ``top_signoff_5``), and the RTL stays frozen at
-commit f8f1efe.
+commit f8f1efe.  A clean checkout of commit 8df3a20 rebuilt every
+result with ``make release`` (50 min 31 s, both whole runs passing with
+the same figures), and ``signoff run ... --release`` passed on both
+levels of that build (runs ``tile_release_2`` and ``top_release_2``,
+``runs/release_1_1.rst``).
 
 1.1 Changes
 -----------
@@ -65,6 +69,8 @@ Clock skew SS, tile / top     38.7 / 45.9      17.1 / 46.1
 Tile insertion at SS, mean    279 ps           206 ps
 Top insertion at SS, mean     475 ps           409 ps
 Static drop, tile / top       0.335 / 0.779    0.270 / 0.817
+Block drop at 1.25 x peak     0.974 (VSS)      1.022 (VSS)
+Top Liberty against flat      3.2              1.77
 South band edges over         0                1 (open)
 ============================  ===============  ===============
 
@@ -84,9 +90,11 @@ the new mean arrival.
 --------
 
 One M3 edge of the south band is one track over its fixed capacity at
-global route (``signoff/pending``), so ``signoff run --release`` cannot
-pass and was not claimed.  The other weaknesses are listed in the
-README.
+global route (row ``top_south_band`` of ``signoff/pending``, a project
+row that the sign-off command does not judge).  ``signoff run ...
+--release`` gave ``SIGNOFF PASS`` on both levels of the clean-checkout
+build of commit 8df3a20 (``runs/release_1_1.rst``), which leaves that
+row open.  The other weaknesses are listed in the README.
 
 2 Release 1.0
 =============

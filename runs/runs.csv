@@ -40,3 +40,6 @@ top_release_1,2615530,trf_top,signoff --release,20.9,0.0,0.9,0,0,2576.6,17625,SI
 release_1_0,1294959,both,make release,3.8,0.0,0.9,0,0,,145657,clean checkout and empty build; 47 min 19 s; both whole runs pass their record check; git status clean after
 tile_signoff_3,272dee7,trf_tile,signoff,5.3,0.0,6.7,,0,2432.8,11253,whole sign-off SIGNOFF PASS 28 checks with --record; release 1.1 layouts; 3.515 mW; clock 78 buffers and 256 leaf clock gates; 446 hold cells
 top_signoff_5,272dee7,trf_top,signoff,12.5,0.0,6.9,1,0,2503.5,16187,whole sign-off SIGNOFF PASS 30 checks with --record; block 39.20 mW; 120 leaf clock gate copies; south band 1 M3 edge over (listed)
+release_1_1,8df3a20,both,make release,5.3,0.0,6.7,1,0,,106219,clean checkout and empty build; 50 min 31 s; both whole runs pass with their record check; generated tables and pictures rewritten from the 1.1 layouts
+tile_release_2,8df3a20,trf_tile,signoff --release,5.3,0.0,6.7,,0,2432.8,11253,SIGNOFF PASS 29 checks; layout of the clean-checkout build of 8df3a20
+top_release_2,8df3a20,trf_top,signoff --release,12.5,0.0,6.9,1,0,2503.5,16187,SIGNOFF PASS 31 checks; layout of the clean-checkout build of 8df3a20; project row top_south_band open

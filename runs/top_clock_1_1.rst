@@ -126,3 +126,34 @@ the flops' centre, and the 120 gates drive their flops as leaves.  Each
 tile pin has none to two BUFx4 in front of it, chosen by hold slack.
 The routed stage sizes setup to 10 ps and repairs hold to 8 ps on the
 extraction.  The figures of the whole sign-off run are in the README.
+
+5 South band at the route stage
+===============================
+
+Two more trials changed only the route stage of the kept layout, on the
+databases of the clean-checkout rebuild of commit 8df3a20 up to the
+clock tree (4 threads), so that placement, the tree and its skew stayed
+as they were.  The baseline route reproduced the listed miss: one M3
+edge at x = 361.95 um, y = 6.84 um, demand 9 against 8, and the
+router's own report had this edge as its only M3 overflow (350 edges
+over the derated capacity in all, all in the band, the rest on M2, M4
+and M6).
+
+=====  ==================================================  ===========================  ==============
+Trial  Change to the fresh global route                    Band check                   Extracted setup
+                                                                                        before repair
+=====  ==================================================  ===========================  ==============
+q0     none (kept layout)                                  1 M3 edge over (9 / 8)       +3.6 ps
+q1     at most 50 and then 100 rounds of overflow removal  1 M3 edge over, unchanged    +3.6 ps
+q2     M3 derated by 0.35 over the whole band              M3 clear, 1 M2 edge over     -0.1 ps
+                                                           (x 315.78, y 15.96, 10 / 9)
+=====  ==================================================  ===========================  ==============
+
+The router ends its rounds once every gcell edge that is over its
+derated capacity still has a free physical track, after three rounds
+here, and more rounds given on the command line did not change that
+(q1).  Derating M3 in the band (q2), as M2 already is, took the router's
+M3 capacity below the check's and cleared M3, but the nets it moved went
+to M2, where one edge came out one track over instead.  Neither trial
+was kept; the row ``top_south_band`` stays in ``signoff/pending`` with
+the kept layout's figure.

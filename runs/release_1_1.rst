@@ -1,0 +1,119 @@
+.. ====================================================================
+.. release_1_1.rst   Release 1.1 clean-checkout rebuild and release runs
+.. ====================================================================
+
+=====================================
+Release 1.1 rebuild and release runs
+=====================================
+
+1 Clean checkout
+================
+
+Commit 8df3a20 was cloned into an empty folder with an empty build
+folder, and ``make release THREADS=4`` ran on the installed tools alone:
+synthesis and layout of both levels, both whole sign-off runs (4
+threads, without ``--record``, so that each judged its record check
+against ``runs/signoff.csv``), the own checks, the hand-off views, the
+comparison of the top's Liberty with flat timing, the generated tables
+of the documents and the layout pictures.  It started at 12:38:10 UTC
+on 2026-12-23 and ended at 13:28:41 UTC, a wall time of 50 min 31 s,
+with exit status 0 and a peak resident size of 5.5 GB.  ``make
+pins-check`` and ``make census``, which ``make release`` does not run,
+were run on the same build afterwards.
+
+The results are listed below against the README, whose figures come
+from the runs ``tile_signoff_3`` and ``top_signoff_5`` of commit
+272dee7.
+
+=====================================  ========================  ====================
+Figure                                 Clean checkout            README
+=====================================  ========================  ====================
+Tile whole sign-off                    PASS, 29 checks           PASS
+Top whole sign-off                     PASS, 31 checks           PASS
+Record check, tile / top               19 of 19 / 19 of 19       (written by --record)
+Tile setup / hold                      +5.338 / +6.679 ps        +5.3 / +6.7 ps
+Top setup / hold                       +12.456 / +6.863 ps       +12.5 / +6.9 ps
+Power, tile / top                      3.515 / 39.201 mW         3.515 / 39.20 mW
+Tile clock power                       0.770 mW                  0.770 mW
+Placed cells, tile / top               11,253 / 16,187           11,253 / 16,187
+Block placed cells (census)            106,219                   106,219
+Flat setup, func SS / hold, func FF    +17.54 / +7.49 ps         +17.5 / +7.5 ps
+Clock skew, tile / top, SS             17.1 / 46.1 ps            17.1 / 46.1 ps
+Static drop, tile / top                0.270% / 0.817%           0.270% / 0.817%
+Drop at 1.25 x peak, block             VSS 1.022%                table in the README
+SLVT share                             0% at both levels         0%
+South band edges over                  1, listed                 1, listed
+Scan shift, tile / top                 5 / 37 passed             5 / 37 passed
+Pins check, tile / top                 PASS / PASS               PASS
+Hand-off files                         20, 173.5 MB              186 MB (1.0)
+Top Liberty against flat timing        1.77 ps at most           3.2 ps (1.0)
+=====================================  ========================  ====================
+
+The checks counted in a whole run include the record check, which a run
+with ``--record`` writes rather than judges: that is why the runs of
+272dee7 list 28 and 30 checks and these 29 and 31.  The scan lines also
+list the check's own bad-input cases (a broken and a cut chain), which
+fail as they must.
+
+2 What the rebuild changed
+==========================
+
+Commit 8df3a20 still carried the generated tables of the integration
+notes and the drop table (``doc/generated/``), the drop maps and the
+layout pictures of release 1.0, since they had not been regenerated
+from the 1.1 layouts before that commit.  The clean rebuild wrote them
+from the 1.1 layouts and runs, and the commit that adds this record
+takes them over unchanged.  No other committed file changed.  With
+them, the summed drop at 1.25 times the peak load is 0.742% (VDD) and
+1.022% (VSS) for the block, against 0.914% and 0.974% in 1.0: the
+top's worst VSS point rose from 0.779% to 0.817% at the peak load, and
+the limit is 3%.
+
+The GDS streams differ from build to build in their date fields, as in
+release 1.0, so the manifest's SHA-256 of each GDS changes too.
+
+3 Release runs
+==============
+
+``signoff run ... --release`` ran on both levels (8 threads, each with
+its own ``--out``) on the layouts of the clean-checkout build of commit
+8df3a20 above, after it had ended.  Both gave ``SIGNOFF PASS`` with the
+release bars, as listed below.
+
+========  =========================  ==========  ================================
+Level     Verdict                    Run time    Figures
+========  =========================  ==========  ================================
+trf_tile  SIGNOFF PASS, 29 checks    about 5 min setup +5.338 ps, hold +6.679 ps,
+                                                 3.5154 mW; record 19 of 19
+trf_top   SIGNOFF PASS, 31 checks    about 10    setup +12.456 ps, hold +6.863
+                                     min         ps, 39.201 mW; record 19 of 19
+========  =========================  ==========  ================================
+
+The release bar requires that no item of a sign-off check stand open.
+The one open row of ``signoff/pending``, ``top_south_band``, is keyed
+by a name of the project's own and not by a sign-off check, so the
+command takes it as the project's own item and the bar passed with it
+open.  The south band miss is therefore not closed by these runs: it
+stays open in ``signoff/pending``, and ``make top-band`` still reports
+it as listed (one M3 edge, demand 9 against 8).  Release 1.0 had
+found the bar passing with an empty ``signoff/pending``; the README of
+commit 8df3a20 said that the open row would keep the bar from passing,
+which these runs showed to be wrong.
+
+Lines of both release runs' output (tile first), from their logs::
+
+    PASS  slack        30 of 30 items passed, 42 s
+    PASS  power        3 of 3 items passed, 262 s
+    PASS  ir           2 of 2 items passed, 292 s
+    PASS  drc          3 of 3 items passed, 306 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS trf_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+
+    PASS  slack        36 of 36 items passed, 45 s
+    PASS  power        3 of 3 items passed, 203 s
+    PASS  ir           2 of 2 items passed, 264 s
+    PASS  drc          3 of 3 items passed, 588 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS trf_top: 31 passed; not applicable: frozen, antenna, faults
+
