@@ -117,3 +117,37 @@ Lines of both release runs' output (tile first), from their logs::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS trf_top: 31 passed; not applicable: frozen, antenna, faults
 
+4 Worst paths and pictures
+==========================
+
+The worst paths of both levels, from the whole runs of the clean
+checkout (``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``
+of each run), and of the flat timing (``make hier-flat-timing``), are
+listed below.  All are in mode ``func``.
+
+============  ======  ======  ==============================================================
+Level         Check   Slack   Path
+============  ======  ======  ==============================================================
+trf_tile      setup   +5.3    input ``wb_new_valid`` (770 ps after the port reference) through
+              SS              an inverter of fanout 45, one hold buffer and an AO32 to
+                              ``u_input.wb_data_q[58]``
+trf_tile      hold    +6.7    input ``wb_new_data[31]`` to ``u_input.wb_data_q[31]``
+              FF
+trf_top       setup   +12.5   ``u_buffer.valid_q[0]`` (clocked at 446 ps) through the steering
+              SS              logic and the broadcast's repeaters to ``g_tile[7].u_tile``
+                              pin ``wb_rep_data[0]`` (clock pin at 200 ps)
+trf_top       hold    +6.9    ``u_buffer.g_entry[3].data_q[30]`` to
+              FF              ``u_buffer.g_entry[5].data_q[30]``
+flat          setup   +17.5   ``u_buffer.valid_q[0]`` to ``g_tile[7].u_tile/u_input.wb_data_q[0]``:
+              SS              746.7 ps in the top, 57.3 ps of skew, 148.5 ps in the tile
+flat          hold    +7.5    inside tile 0, ``u_row_bank.g_row[10].g_element[5].element_q[11]``
+              FF              to ``g_row[0].g_element[5].element_q[11]``
+============  ======  ======  ==============================================================
+
+Slacks are in ps.  The flat worst setup path is the top's worst path
+with the tile's own input stage behind it; its hold is a path inside one
+tile, 0.8 ps better than the tile's own worst hold, which is a port path
+that the flat timing replaces with the top's real driver.  The layout
+pictures of this build are ``doc/figures/trf_top_final.png`` and
+``doc/figures/trf_tile_final.png`` (``make figures``), and the drop maps
+``doc/figures/trf_*_ir_*_125.png`` (``make ir-maps``).
