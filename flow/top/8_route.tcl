@@ -37,13 +37,54 @@ global_route -end_incremental
 
 # A fresh route of the repaired netlist gives the guides and the
 # overflow that stand.  The router ends once every gcell edge has free
-# tracks, so a few edges can stay over the derated capacity; make
-# top-check fails on those in the south band.
-file delete $reports_dir/8_route_congestion.rpt
-global_route -critical_nets_percentage 0 -allow_congestion -verbose \
-    -congestion_report_file $reports_dir/8_route_congestion.rpt \
-    -guide_file $results_dir/8_route.guide
-overflow_summary $reports_dir/8_route_congestion.rpt $reports_dir/8_route_congestion_summary.rpt
+# tracks, so a few edges can stay over the derated capacity, and those
+# in the south band are routed again below; make top-check fails on any
+# that are left.
+proc fresh_global_route {} {
+    global reports_dir results_dir
+    file delete $reports_dir/8_route_congestion.rpt
+    global_route -critical_nets_percentage 0 -allow_congestion -verbose \
+        -congestion_report_file $reports_dir/8_route_congestion.rpt \
+        -guide_file $results_dir/8_route.guide
+    overflow_summary $reports_dir/8_route_congestion.rpt $reports_dir/8_route_congestion_summary.rpt
+}
+fresh_global_route
+
+# Band edges over the band's fixed capacity are derated on their layer,
+# the two gcells on either side of the edge, and the whole route is run
+# again.  An edge on M2, M4 or M6 joins two gcells side by side, one on
+# M3, M5 or M7 two above each other.  The check prints each edge at the
+# right side of its left or only column and at the bottom of its lower
+# or only row.
+for {set round 1} {$round <= $band_route_rounds} {incr round} {
+    write_def $results_dir/8_route_band.def
+    set status [catch {exec python3 scripts/band_capacity.py $results_dir/8_route_band.def \
+                           $results_dir/8_route.guide} band_report]
+    if {![regexp -line {^south band rows 0 to \d+ of (\d+) nm} $band_report - gcell_nm]} {
+        error "band check did not run: $band_report"
+    }
+    set edges [regexp -all -inline -line {^over (M\d) edge x = ([0-9.]+) um y = ([0-9.]+) um} $band_report]
+    puts "band round $round: [expr {[llength $edges] / 4}] edges over the fixed capacity"
+    if {$status == 0 && [llength $edges] == 0} {
+        break
+    }
+    if {[llength $edges] == 0} {
+        error "band check failed without an edge: $band_report"
+    }
+    set g [expr {$gcell_nm / 1000.0}]
+    set e 0.01
+    foreach {- layer x y} $edges {
+        if {$layer in {M2 M4 M6}} {
+            set region [list [expr {$x - $g + $e}] [expr {$y + $e}] [expr {$x + $g - $e}] [expr {$y + $g - $e}]]
+        } else {
+            set region [list [expr {$x - $g + $e}] [expr {$y + $e}] [expr {$x - $e}] [expr {$y + 2 * $g - $e}]]
+        }
+        puts "  derate $layer by $band_edge_derate in $region"
+        set_global_routing_region_adjustment $region -layer $layer -adjustment $band_edge_derate
+    }
+    fresh_global_route
+}
+file delete $results_dir/8_route_band.def
 estimate_parasitics -global_routing
 report_stage 8_global_route
 

@@ -100,6 +100,15 @@ set layer_adjustments  { M2     0.35
                          M4     0.20
                          M6     0.20 }
 
+# The router ends its rounds once every gcell edge over its derated
+# capacity still has a free physical track, so a band edge can stay one
+# track over the band's fixed capacity.  After the route the band check
+# is run on its guides; each edge that it finds over is derated by half
+# on its layer and the whole route is run again, for at most four rounds
+# (runs/top_clock_1_1.rst, section 5).
+set band_route_rounds 4
+set band_edge_derate  0.5
+
 # --------------------------------------------------------------------
 # Final
 # --------------------------------------------------------------------
