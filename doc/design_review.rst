@@ -41,10 +41,12 @@ R4    A ``BANK_ROWS`` of 12 or 20 leaves a    serious   ``BANK_ROWS`` fixed at 1
                                                         size is corrected to the        specification.
                                                         measured one.
 R5    The broadcast was counted as 272        serious   South band of 20 um.  Six rows  Global route of the routed top
-      wires and a 12 um band.  It is                    below the tiles' halo take no   against a fixed track capacity
-      3 x 134 + 24 = 426 wires on M4 and                cells, where the broadcast      (make top-band): no edge over.
-      M6, about 17 um at 70% track use.                 turns up to the pins.           Check seen to fail on broken
-                                                                                        inputs in CI, picture committed.
+      wires and a 12 um band.  It is                    (seven in 1.1) below the        against a fixed track capacity
+      3 x 134 + 24 = 426 wires on M4 and                tiles' halo take no cells,      (make top-band): no edge over.
+      M6, about 17 um at 70% track use.                 where the broadcast turns up    Check seen to fail on broken
+                                                        to the pins.  In 1.1 edges      inputs in CI, picture committed.
+                                                        that the router leaves over
+                                                        are routed again.
 R6    The top-to-tile budget split summed     serious   Tile about 100 ps from pin to   Flat timing script across the
       to the whole cycle with nothing for               register, top about 820 ps,     hierarchy at SS and FF in both
       clock OCV.                                        about 50 ps held back.          modes, worst paths in a run record.

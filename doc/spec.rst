@@ -363,9 +363,14 @@ therefore take no cells, six in release 1.0 and seven in 1.1, and the
 router's adjustment on M2 is 0.35 (0.3 in 1.0), so that its own M2
 capacity stays below the one above.  The top's clock tree is routed on
 M5 to M7 and has no non-default rule, so that it takes no track of the
-band's M2 to M4.  The check is
-``make top-band``, and the run record of the south band lists the
-trials that led to this.
+band's M2 to M4.  The router still ends its rounds once every edge
+over its own derated capacity has a free physical track, which in 1.1
+left one M3 edge one track over the capacity above.  In 1.1 the route
+stage therefore runs the band check on its own guides, derates each
+edge that it finds over by half on that layer, in the two gcells that
+the edge joins, and routes again, for at most four rounds.  The check is
+``make top-band``, and the run records of the south band and of the
+top's clock in 1.1 list the trials that led to this.
 
 8 Power
 =======

@@ -130,7 +130,7 @@ extraction.  The figures of the whole sign-off run are in the README.
 5 South band at the route stage
 ===============================
 
-Two more trials changed only the route stage of the kept layout, on the
+Three more trials changed only the route stage of the kept layout, on the
 databases of the clean-checkout rebuild of commit 8df3a20 up to the
 clock tree (4 threads), so that placement, the tree and its skew stayed
 as they were.  The baseline route reproduced the listed miss: one M3
@@ -147,6 +147,8 @@ q0     none (kept layout)                                  1 M3 edge over (9 / 8
 q1     at most 50 and then 100 rounds of overflow removal  1 M3 edge over, unchanged    +3.6 ps
 q2     M3 derated by 0.35 over the whole band              M3 clear, 1 M2 edge over     -0.1 ps
                                                            (x 315.78, y 15.96, 10 / 9)
+q3     edges that the check finds over derated by 0.5,    none over after 3 rounds     +0.4 ps
+       route again, at most 4 rounds
 =====  ==================================================  ===========================  ==============
 
 The router ends its rounds once every gcell edge that is over its
@@ -155,5 +157,23 @@ here, and more rounds given on the command line did not change that
 (q1).  Derating M3 in the band (q2), as M2 already is, took the router's
 M3 capacity below the check's and cleared M3, but the nets it moved went
 to M2, where one edge came out one track over instead.  Neither trial
-was kept; the row ``top_south_band`` stays in ``signoff/pending`` with
-the kept layout's figure.
+was kept.
+
+A third trial (q3) took the cause, the router's stop, as given and
+worked on the edges that it leaves: after the fresh global route the
+stage runs the band check on the guides, derates each edge that the
+check finds over by half on its own layer, in the two gcells that the
+edge joins, and routes the whole top again, for at most four rounds.
+On the same databases it took three rounds: the M3 edge at x = 361.95
+um moved the miss to an M2 edge at x = 383.61 um, y = 17.10 um, that
+one to an M3 edge at x = 75.81 um, y = 15.39 um, and the fourth check
+found no edge over.  The extracted setup before the routed repair was
++0.4 ps (q0: +3.6 ps); after it the stage's own report read setup
++10.6 ps at SS and hold +8.0 ps at FF (q0: +13.9 and +8.0), with no
+detailed-route violation.  Placement and the clock tree are those of
+q0, byte for byte (the DEF of the clock tree stage has the same SHA-256).
+Sign-off's partial runs on this layout gave setup +9.0 ps, hold +6.6 ps
+and 39.207 mW for the block (q0: +12.5 ps, +6.9 ps, 39.201 mW).  Trial
+q3 is the kept route stage (``band_route_rounds`` and
+``band_edge_derate`` in ``flow/top/config.tcl``), and the row
+``top_south_band`` left ``signoff/pending``.
