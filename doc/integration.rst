@@ -30,7 +30,7 @@ of 1.0 (``make pins-check``), and so does the rest of each abstract.
 The clock trees of both levels were rebuilt, so the insertion delays
 (section 4.2), the Liberty views and the supply current changed, and
 the chip must take them over.  The tile's mean insertion delay at SS
-fell from 279 to 206 ps and the top's from 475 to 409 ps, so the chip's
+fell from 279 to 206 ps and the top's from 475 to 414 ps, so the chip's
 tree must balance ``clk`` to the new mean arrival.
 
 2 Outline and pins
@@ -182,8 +182,8 @@ The tiles' registers are clocked after the top's on purpose, so that the
 broadcast keeps its hold margin at the tile pins (Finial-TRF design
 specification, section 6.1).  Paths between the levels are judged by
 the flat timing of both levels, which passed at every mode and corner on
-the signed-off layouts of release 1.1 (commit 272dee7), with setup
-+17.5 ps in mode ``func`` at SS and hold +7.5 ps at FF (run
+the signed-off layouts of release 1.1 (commit c4ff641), with setup
++12.7 ps in mode ``func`` at SS and hold +7.5 ps at FF (run
 hier-flat-timing).
 
 The clock report times mode ``func`` only.  In mode ``shift``

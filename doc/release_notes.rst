@@ -11,13 +11,12 @@ Finial-TRF release notes
 
 Release 1.1 takes back the cells and power that layout added in release
 1.0, on the same outline, pins, port budgets and function.  Both levels
-are signed off on the locked limits from commit 272dee7 (runs
-``tile_signoff_3`` and ``top_signoff_5``), and the RTL stays frozen at
-commit f8f1efe.  A clean checkout of commit 8df3a20 rebuilt every
-result with ``make release`` (50 min 31 s, both whole runs passing with
-the same figures), and ``signoff run ... --release`` passed on both
-levels of that build (runs ``tile_release_2`` and ``top_release_2``,
-``runs/release_1_1.rst``).
+are signed off on the locked limits from commit c4ff641: a clean-checkout
+``make release`` ran both whole sign-off runs with ``--record`` (runs
+``tile_signoff_4`` and ``top_signoff_6``, both ``SIGNOFF PASS``), and
+``signoff run ... --release`` passed on both levels of that build (runs
+``tile_release_3`` and ``top_release_3``, ``runs/release_1_1.rst``).
+The RTL stays frozen at commit f8f1efe.
 
 1.1 Changes
 -----------
@@ -43,6 +42,10 @@ The changes are listed below, each with its run record.
   routed wires.
 - The top's signal pins are placed from the 1.0 abstract, and ``make
   pins-check`` compares both LEF abstracts with it.
+- The top's route stage runs the south band check on its own guides,
+  derates each band edge over the band's fixed capacity and routes
+  again, for at most four rounds (``runs/top_clock_1_1.rst``, section
+  5).
 - ``make census`` counts cells, power and hold chains by kind
   (``runs/census_1_0.rst``, ``runs/census_1_1.rst``).
 
@@ -54,24 +57,24 @@ The figures of both releases are listed below.
 ============================  ===============  ===============
 Figure                        1.0              1.1
 ============================  ===============  ===============
-Block placed cells            145,657          106,219
-Block power, peak load        43.67 mW         39.20 mW
+Block placed cells            145,657          106,207
+Block power, peak load        43.67 mW         39.21 mW
 Tile placed cells             16,004           11,253
 Tile clock buffers            1,289            78
 Tile hold cells               4,088            446
 Tile power / clock power      4.04 / 1.12      3.515 / 0.770
-Top's own placed cells        17,625           16,195
+Top's own placed cells        17,625           16,183
 Top's own power               11.32 mW         11.08 mW
 Tile setup / hold             +3.8 / +4.2      +5.3 / +6.7
-Top setup / hold              +20.9 / +0.9     +12.5 / +6.9
-Flat setup SS / hold FF       +6.2 / +2.2      +17.5 / +7.5
-Clock skew SS, tile / top     38.7 / 45.9      17.1 / 46.1
+Top setup / hold              +20.9 / +0.9     +9.0 / +6.6
+Flat setup SS / hold FF       +6.2 / +2.2      +12.7 / +7.5
+Clock skew SS, tile / top     38.7 / 45.9      17.1 / 48.2
 Tile insertion at SS, mean    279 ps           206 ps
-Top insertion at SS, mean     475 ps           409 ps
+Top insertion at SS, mean     475 ps           414 ps
 Static drop, tile / top       0.335 / 0.779    0.270 / 0.817
 Block drop at 1.25 x peak     0.974 (VSS)      1.022 (VSS)
-Top Liberty against flat      3.2              1.77
-South band edges over         0                1 (open)
+Top Liberty against flat      3.2              1.79
+South band edges over         0                0
 ============================  ===============  ===============
 
 Times are in ps and drops in percent of the supply.
@@ -89,12 +92,9 @@ the new mean arrival.
 1.4 Open
 --------
 
-One M3 edge of the south band is one track over its fixed capacity at
-global route (row ``top_south_band`` of ``signoff/pending``, a project
-row that the sign-off command does not judge).  ``signoff run ...
---release`` gave ``SIGNOFF PASS`` on both levels of the clean-checkout
-build of commit 8df3a20 (``runs/release_1_1.rst``), which leaves that
-row open.  The other weaknesses are listed in the README.
+No target is open, and ``signoff/pending`` is empty.  The margins of
+block power (0.09 mW) and of the top's register skew (1.8 ps) are thin;
+these and the other weaknesses are listed in the README.
 
 2 Release 1.0
 =============

@@ -58,3 +58,10 @@ on the tile's chains (median 17 ps) and 17 to 48 ps on the top's own.
 ``make census`` on the build of the release gives these figures in
 ``build/census``, in about 10 s.  The tile's power per kind comes from
 its own sign-off run, which the top's run counts for each tile.
+
+The figures above are those of the layout of commit 272dee7.  On the
+release build of commit c4ff641, whose top was routed again around the
+south band, ``make census`` gave 106,207 placed cells and 39.207 mW for
+the block: the tile is unchanged, and the top's own logic holds 16,183
+cells (801 hold cells, 6,026 repair buffers) for 11.084 mW
+(``runs/release_1_1.rst``).

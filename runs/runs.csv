@@ -40,6 +40,11 @@ top_release_1,2615530,trf_top,signoff --release,20.9,0.0,0.9,0,0,2576.6,17625,SI
 release_1_0,1294959,both,make release,3.8,0.0,0.9,0,0,,145657,clean checkout and empty build; 47 min 19 s; both whole runs pass their record check; git status clean after
 tile_signoff_3,272dee7,trf_tile,signoff,5.3,0.0,6.7,,0,2432.8,11253,whole sign-off SIGNOFF PASS 28 checks with --record; release 1.1 layouts; 3.515 mW; clock 78 buffers and 256 leaf clock gates; 446 hold cells
 top_signoff_5,272dee7,trf_top,signoff,12.5,0.0,6.9,1,0,2503.5,16187,whole sign-off SIGNOFF PASS 30 checks with --record; block 39.20 mW; 120 leaf clock gate copies; south band 1 M3 edge over (listed)
-release_1_1,8df3a20,both,make release,5.3,0.0,6.7,1,0,,106219,clean checkout and empty build; 50 min 31 s; both whole runs pass with their record check; generated tables and pictures rewritten from the 1.1 layouts
+rebuild_8df3a20,8df3a20,both,make release,5.3,0.0,6.7,1,0,,106219,clean checkout and empty build; 50 min 31 s; both whole runs pass with their record check; generated tables and pictures rewritten from the 1.1 layouts
 tile_release_2,8df3a20,trf_tile,signoff --release,5.3,0.0,6.7,,0,2432.8,11253,SIGNOFF PASS 29 checks; layout of the clean-checkout build of 8df3a20
 top_release_2,8df3a20,trf_top,signoff --release,12.5,0.0,6.9,1,0,2503.5,16187,SIGNOFF PASS 31 checks; layout of the clean-checkout build of 8df3a20; project row top_south_band open
+tile_signoff_4,c4ff641,trf_tile,signoff,5.3,0.0,6.7,,0,2432.8,11253,whole sign-off SIGNOFF PASS 28 checks with --record in the clean-checkout make release; layout as tile_signoff_3; 3.515 mW
+top_signoff_6,c4ff641,trf_top,signoff,9.0,0.0,6.6,0,0,2502.7,16175,whole sign-off SIGNOFF PASS 30 checks with --record in the clean-checkout make release; band re-routed in 3 rounds, no edge over; block 39.207 mW
+release_1_1,c4ff641,both,make release,5.3,0.0,6.6,0,0,,106207,clean checkout and empty build; make release THREADS=4 SIGNOFF_ARGS=--record; 54 min 13 s; both whole runs SIGNOFF PASS (tile_signoff_4 and top_signoff_6)
+tile_release_3,c4ff641,trf_tile,signoff --release,5.3,0.0,6.7,,0,2432.8,11253,SIGNOFF PASS 29 checks; layout of the clean-checkout build of c4ff641
+top_release_3,c4ff641,trf_top,signoff --release,9.0,0.0,6.6,0,0,2502.7,16175,SIGNOFF PASS 31 checks; layout of the clean-checkout build of c4ff641; signoff/pending empty

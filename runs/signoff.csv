@@ -21,15 +21,15 @@ trf_top,bench_operand_rows_per_kcycle,16000
 trf_top,bench_row_latency_cycles,4
 trf_top,bench_workload_end_ns,2041
 trf_top,bench_workload_start_ns,41
-trf_top,cell_area_um2,2503.47
+trf_top,cell_area_um2,2502.7
 trf_top,core_area_um2,51921.8
 trf_top,die_area_um2,52209.8
 trf_top,excepted_endpoints,0
 trf_top,exceptions,2
-trf_top,hold_slack_ns,0.006863
+trf_top,hold_slack_ns,0.006631
 trf_top,period_ns,1
-trf_top,power_mw,39.2013
-trf_top,setup_slack_ns,0.012456
+trf_top,power_mw,39.207
+trf_top,setup_slack_ns,0.009043
 trf_top,synth_cells,6908
 trf_top,timed_endpoints,25194
-trf_top,wire_length_um,303301
+trf_top,wire_length_um,303244

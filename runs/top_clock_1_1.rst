@@ -147,7 +147,7 @@ q0     none (kept layout)                                  1 M3 edge over (9 / 8
 q1     at most 50 and then 100 rounds of overflow removal  1 M3 edge over, unchanged    +3.6 ps
 q2     M3 derated by 0.35 over the whole band              M3 clear, 1 M2 edge over     -0.1 ps
                                                            (x 315.78, y 15.96, 10 / 9)
-q3     edges that the check finds over derated by 0.5,    none over after 3 rounds     +0.4 ps
+q3     edges over by the check derated by 0.5,             none over after 3 rounds     +0.4 ps
        route again, at most 4 rounds
 =====  ==================================================  ===========================  ==============
 
