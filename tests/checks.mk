@@ -46,7 +46,7 @@ SCAN_TILE  = $(SCAN_CHECK) tile --tile-netlist $(CHECK_TILE_NETLIST) --tile-reco
 SCAN_TOP   = $(SCAN_CHECK) top --tile-netlist $(CHECK_TILE_NETLIST) --tile-record $(CHECK_TILE_RECORD) \
              --top-netlist $(CHECK_TOP_NETLIST) --top-record $(CHECK_TOP_RECORD)
 
-.PHONY: checks check-scan-tile check-scan-top check-scan-broken \
+.PHONY: checks check-scan-tile check-scan-top check-scan-broken check-spares-tile check-spares-top check-spares-removed \
         check-reset-tile check-reset-top check-reset-rtl check-reset-short check-reset-cut
 
 check-scan-tile: $(LVT_MODELS) $(CHECK_TILE_NETLIST)
@@ -111,5 +111,27 @@ check-reset-cut: $(LVT_MODELS) $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
 	@grep -q '^reset: FAIL' $(CHECKS_DIR)/reset_cut.log
 	@echo "flop without reset failed as it must"
 
+# --------------------------------------------------------------------
+# Spare cells of the final layouts
+# --------------------------------------------------------------------
+
+# $(call spare_check,DEF,PLAN,LABEL)
+spare_check = python3 scripts/spare_check.py --def $(1) --plan $(2) --lef $(SC_LEF) --label $(3)
+
+check-spares-tile: tile-final
+	$(call spare_check,$(TILE_DIR)/9_final.def,$(TILE_DIR)/spare_plan.txt,trf_tile) | tee $(CHECKS_DIR)/spares_tile.log
+
+check-spares-top: top-final
+	$(call spare_check,$(TOP_DIR)/9_final.def,$(TOP_DIR)/spare_plan.txt,trf_top) | tee $(CHECKS_DIR)/spares_top.log
+
+# The tile with its north-west cluster taken out must fail, on count and reach
+check-spares-removed: tile-final
+	@mkdir -p $(CHECKS_DIR)
+	grep -v -E '^ +- spare_r4c0_' $(TILE_DIR)/9_final.def > $(CHECKS_DIR)/tile_cluster_removed.def
+	@! $(call spare_check,$(CHECKS_DIR)/tile_cluster_removed.def,$(TILE_DIR)/spare_plan.txt,tile_cluster_removed) \
+	    > $(CHECKS_DIR)/spares_removed.log || { cat $(CHECKS_DIR)/spares_removed.log; echo "spare check passed a removed cluster"; exit 1; }
+	@grep -E 'FAIL' $(CHECKS_DIR)/spares_removed.log
+	@echo "removed cluster failed as it must"
+
 checks: check-scan-tile check-scan-top check-scan-broken check-reset-tile check-reset-top check-reset-rtl \
-        check-reset-short check-reset-cut
+        check-reset-short check-reset-cut check-spares-tile check-spares-top check-spares-removed

@@ -43,6 +43,20 @@ export PLACE_DENSITY      = 0.62
 export SETUP_SLACK_MARGIN = 0
 export SCAN_CHAINS        = 4
 
+# Spare clusters in three columns and five rows (fractions of the core):
+# one just north of the input registers, three over the bank rows and
+# one among the read registers.  A first row among the input registers
+# (0.06) moved them and their tree leaves, and their port paths then
+# missed setup by 2 ps.  The kit has no MUX2 cell, so an AO22 with an
+# inverter serves as one.
+export SPARE_COLUMNS      = 0.1667 0.5 0.8333
+export SPARE_ROWS         = 0.12 0.34 0.56 0.78 0.94
+export SPARE_KIT          = INVx2_ASAP7_75t_R 2 BUFx4_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 2 \
+                            NOR2x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1 \
+                            AO21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 OA22x2_ASAP7_75t_R 1 \
+                            XOR2x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 1
+export SPARE_MAX_DISTANCE = 22
+
 # --------------------------------------------------------------------
 # Clock tree
 # --------------------------------------------------------------------

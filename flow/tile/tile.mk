@@ -37,7 +37,7 @@ tile-scan-stitch: tile-global-place
 	$(call tile_stage,5_scan_stitch,$(TILE_DIR)/4_global_place.odb,$(TILE_DIR)/5_scan_stitch.v)
 
 tile-place: tile-scan-stitch
-	$(call tile_stage,6_place,$(TILE_DIR)/5_scan_stitch.odb)
+	$(call tile_stage,6_place,$(TILE_DIR)/5_scan_stitch.odb flow/common/spares.tcl,$(TILE_DIR)/spare_plan.txt)
 	$(call run_if_changed,$(TILE_DIR)/6_place_picture.sha,$(TILE_DIR)/6_place.def flow/common/picture.tcl,\
 	    DEF_FILE=$(TILE_DIR)/6_place.def IMAGE=$(TILE_DIR)/6_place.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) flow/common/picture.tcl > $(TILE_DIR)/logs/6_place_picture.log 2>&1,$(TILE_DIR)/6_place.png)

@@ -37,6 +37,50 @@ global_placement -timing_driven -routability_driven -density $place_density \
     -routability_target_rc_metric $routability_target \
     -routability_inflation_ratio_coef $inflation_exponent
 
+# --------------------------------------------------------------------
+# Spare clusters
+# --------------------------------------------------------------------
+
+source flow/common/spares.tcl
+set core      [$block getCoreArea]
+set dbu       [[ord::get_db_tech] getDbUnitsPerMicron]
+set row_um    0.27
+set clock_net [[$block findBTerm clk] getNet]
+set tiles     [tile_instances]
+set tile_low  [[[dict get $tiles 0] getBBox] yMin]
+set tile_high [[[dict get $tiles 0] getBBox] yMax]
+
+set south_low  [$core yMin]
+set south_high [expr {$tile_low - round(($tile_halo_rows + $turn_up_rows) * $row_um * $dbu)}]
+set north_low  [expr {$tile_high + round($tile_halo_rows * $row_um * $dbu)}]
+set north_high [$core yMax]
+
+set clusters {}
+set column 0
+for {set x [expr {[$core xMin] + round($spare_pitch_um * $dbu / 2)}]} {$x < [$core xMax]} \
+        {set x [expr {$x + round($spare_pitch_um * $dbu)}]} {
+    set control [expr {$x >= [lindex $spare_control_um 0] * $dbu && $x <= [lindex $spare_control_um 1] * $dbu}]
+    set rows [expr {$control ? $spare_south_rows : [list $spare_south_row]}]
+    set row 0
+    foreach fraction $rows {
+        set y [expr {round($south_low + $fraction * ($south_high - $south_low))}]
+        set name spare_s${column}_${row}
+        insert_spare_cluster $name $x $y $spare_kit $clock_net
+        lappend clusters [list $name $x $y]
+        incr row
+    }
+    incr column
+}
+dict for {index tile} $tiles {
+    set box [$tile getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {($north_low + $north_high) / 2}]
+    set name spare_n${index}
+    insert_spare_cluster $name $x $y $spare_kit $clock_net [$block findGroup operands_$index]
+    lappend clusters [list $name $x $y]
+}
+write_spare_plan $results_dir/spare_plan.txt $clusters $spare_kit $spare_max_distance
+
 # Slew, load and fanout, then setup
 estimate_parasitics -placement
 repair_design

@@ -48,6 +48,20 @@ set scan_chains         4
 set first_scan_chain    32
 set scan_band_um        5.4
 
+# Spare clusters every half tile along the south band, in two rows over
+# the port registers and the collision buffer's control (x from 68 to
+# 272 um) and in one row elsewhere, and one cluster in the north band
+# above each tile, inside that tile's operand fence, which keeps other
+# cells out.  Rows are fractions of the band's placeable height.
+set spare_pitch_um      27.216
+set spare_control_um    {68 272}
+set spare_south_rows    {0.3 0.75}
+set spare_south_row     0.5
+set spare_kit           {INVx2_ASAP7_75t_R 1 BUFx4_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 1
+                         NOR2x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 1
+                         AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 1}
+set spare_max_distance  35
+
 # --------------------------------------------------------------------
 # Clock tree and repair
 # --------------------------------------------------------------------

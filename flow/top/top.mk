@@ -50,7 +50,7 @@ top-scan-stitch: top-global-place
 	$(call top_stage,5_scan_stitch,$(TOP_DIR)/4_global_place.odb,$(TOP_DIR)/5_scan_stitch.v)
 
 top-place: top-scan-stitch
-	$(call top_stage,6_place,$(TOP_DIR)/5_scan_stitch.odb,$(TOP_DIR)/reports/6_place_congestion.rpt)
+	$(call top_stage,6_place,$(TOP_DIR)/5_scan_stitch.odb flow/common/spares.tcl,$(TOP_DIR)/reports/6_place_congestion.rpt $(TOP_DIR)/spare_plan.txt)
 	$(call top_picture,6_place,HIDE_SUPPLY=1)
 	$(call run_if_changed,$(TOP_DIR)/6_congestion_picture.sha,\
 	    $(TOP_DIR)/6_place.def $(TILE_LEF) $(TOP_DIR)/reports/6_place_congestion.rpt $(TOP_DIR)/6_place.guide \
