@@ -40,7 +40,11 @@ def main():
         if cell.cell_index() != top.cell_index():
             cell.delete()
 
-    layout.write(gds_file)
+    # Date fields are written as zero, so that two builds of one layout
+    # give the same bytes
+    save_options = pya.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(gds_file, save_options)
     print(f"def2gds: wrote {gds_file} with top cell {top.name}")
 
 
