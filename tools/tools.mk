@@ -17,6 +17,16 @@ OPENROAD = openroad -exit -no_splash -threads $(THREADS)
 KLAYOUT  = klayout
 SIGNOFF  = signoff
 
+# Checks across the hierarchy (scripts/hier.mk), on their own thread
+# count HIER_THREADS: laypnr times them flat and reports the clock, and
+# OpenROAD estimates the top's parasitics where the top is not routed
+HIER_PNR      = laypnr -exit -no_splash -no_init -threads $(HIER_THREADS)
+HIER_OPENROAD = openroad -no_splash -no_init -threads $(HIER_THREADS) -exit
+
+# Procedures that the checks across the hierarchy call where the timer
+# needs laypnr's own options
+export HIER_HOOKS = tools/timer_hooks.tcl
+
 # --------------------------------------------------------------------
 # Synthesis
 # --------------------------------------------------------------------
