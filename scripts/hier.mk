@@ -5,8 +5,10 @@
 BUILD_DIR    ?= build
 HIER_DIR      = $(BUILD_DIR)/hier
 HIER_THREADS ?= 2
-HIER_STA      = sta -no_splash -no_init -threads $(HIER_THREADS) -exit
-HIER_OPENROAD = openroad -no_splash -no_init -threads $(HIER_THREADS) -exit
+
+# Timer of the flat timing and the clock report; its command, and that of
+# the top's estimate (HIER_OPENROAD), are set in tools/tools.mk
+HIER_STA      = $(HIER_PNR)
 
 HIER_CORNERS ?= SS FF
 HIER_MODES   ?= func shift

@@ -21,6 +21,9 @@ foreach name {HIER_TOP_NETLIST HIER_TOP_SPEF HIER_TILE_NETLIST HIER_TILE_SPEF} {
     if {[info exists ::env($name)] && [file exists $::env($name)]} { set input($name) [dated $::env($name)] }
 }
 
+# Options of the timer, set in tools/timer_hooks.tcl
+source $::env(HIER_HOOKS)
+
 foreach lib $::env(HIER_LIBS) { read_liberty $lib }
 read_verilog $::env(HIER_TILE_NETLIST)
 if {$level eq "tile"} {
@@ -38,6 +41,7 @@ if {$level eq "tile"} {
     }
     foreach tile $tiles { read_spef -path $tile $::env(HIER_TILE_SPEF) }
 }
+time_inputs_one_by_one
 
 set ::clock_tree_built 1
 read_sdc constraints/$::env(HIER_DESIGN).sdc

@@ -18,10 +18,14 @@ foreach name {HIER_TOP_NETLIST HIER_TOP_SPEF HIER_TILE_NETLIST HIER_TILE_SPEF} {
     if {[info exists ::env($name)] && [file exists $::env($name)]} { set input($name) [dated $::env($name)] }
 }
 
+# Options of the timer, set in tools/timer_hooks.tcl
+source $::env(HIER_HOOKS)
+
 foreach lib $::env(HIER_LIBS) { read_liberty $lib }
 read_verilog $::env(HIER_TILE_NETLIST)
 read_verilog $::env(HIER_TOP_NETLIST)
 link_design trf_top
+time_inputs_one_by_one
 
 set tiles [lsort [lmap cell [get_cells -filter "ref_name == trf_tile"] { get_full_name $cell }]]
 if {[llength $tiles] != 8} {
