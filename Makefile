@@ -75,6 +75,7 @@ include tests/checks.mk
 include scripts/hier.mk
 include scripts/census.mk
 include flow/handoff/handoff.mk
+include flow/eco/eco.mk
 
 # --------------------------------------------------------------------
 # Figures of the README, from the final layouts
@@ -99,7 +100,8 @@ figures:
 signoff:
 	$(MAKE) tile-signoff
 	$(MAKE) top-signoff
-	$(MAKE) -k checks hier-checks tile-targets top-check
+	$(MAKE) eco-signoff
+	$(MAKE) -k checks hier-checks tile-targets top-check eco-masks eco-masks-moved
 
 # Drop maps of both levels at 1.25 times the peak-load power, from the
 # drop of their whole sign-off runs at the peak-load workload and the SS

@@ -1,0 +1,103 @@
+# ====================================================================
+# eco.mk   Release 1.2.1, the broadcast packet as a metal-only change
+# ====================================================================
+
+ECO_DIR      = $(BUILD_DIR)/eco
+ECO_SOURCE   = $(ECO_DIR)/source
+ECO_TOP_DIR  = $(ECO_DIR)/trf_top
+ECO_PATCH    = eco/broadcast.patch
+ECO_CELLS    = eco/broadcast_cells.tcl
+ECO_SIGNOFF  = signoff/trf_top_eco1.toml
+ECO_NETLIST  = $(ECO_DIR)/synth/trf_top/trf_top.v
+
+.PHONY: eco-source eco-synth eco-layout eco-gds eco-handoff eco-views eco-signoff eco-masks eco-masks-moved eco
+
+# --------------------------------------------------------------------
+# Patched copy of the RTL, model, testbench and interface text
+# --------------------------------------------------------------------
+
+ECO_COPIED = rtl model tb doc/interface.rst design.json
+
+eco-source:
+	$(call run_if_changed,$(ECO_DIR)/source.sha,$(ECO_PATCH) flow/eco/eco.mk $(call design_files,design.json) \
+	    model/trf_ref_model.sv tb/trf_tb.sv doc/interface.rst design.json,\
+	    rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/doc && \
+	    cp -r rtl model tb $(ECO_SOURCE)/ && cp doc/interface.rst $(ECO_SOURCE)/doc/ && cp design.json $(ECO_SOURCE)/ && \
+	    patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $(ECO_PATCH) > $(ECO_DIR)/patch.log && \
+	    python3 scripts/eco_design.py $(ECO_SOURCE)/design.json $(ECO_SOURCE) > $(ECO_DIR)/design.json,\
+	    $(ECO_DIR)/design.json)
+
+# --------------------------------------------------------------------
+# Resynthesis of the patched top, as the reference of equivalence
+# --------------------------------------------------------------------
+
+eco-synth: eco-source
+	@mkdir -p $(ECO_DIR)/synth/trf_top
+	$(call run_if_changed,$(ECO_DIR)/synth.sha,$(SYNTH_INPUTS) constraints/trf_top.sdc $(ECO_DIR)/design.json \
+	    $(call design_files,$(ECO_DIR)/design.json),\
+	    $(call synthesize,trf_top,$(call design_files,$(ECO_DIR)/design.json),trf_tile,constraints/trf_top.sdc,$(ECO_DIR)/synth/trf_top),\
+	    $(ECO_NETLIST))
+	@python3 scripts/cell_counts.py $(ECO_NETLIST) trf_top_eco1
+
+# --------------------------------------------------------------------
+# The change on the routed 1.2 top
+# --------------------------------------------------------------------
+
+eco-layout: top-final eco-synth
+	@mkdir -p $(ECO_TOP_DIR)/logs
+	$(call run_if_changed,$(ECO_DIR)/layout.sha,flow/eco/eco_spares.tcl $(ECO_CELLS) $(TOP_COMMON) \
+	    $(TOP_DIR)/9_final.odb,\
+	    $(top_env) RESULTS_DIR=$(ECO_TOP_DIR) REPORTS_DIR=$(ECO_TOP_DIR)/reports TIMING_MODE=merged \
+	    ECO_START=$(TOP_DIR)/9_final.odb ECO_PATCH=$(ECO_CELLS) \
+	    $(call layout_stage,flow/eco/eco_spares.tcl,$(ECO_TOP_DIR)/logs/eco_spares.log),\
+	    $(ECO_TOP_DIR)/9_final.odb $(ECO_TOP_DIR)/9_final.def $(ECO_TOP_DIR)/trf_top.v $(ECO_TOP_DIR)/trf_top.spef)
+
+eco-gds: eco-layout top-gds
+	$(call run_if_changed,$(ECO_DIR)/gds.sha,$(ECO_TOP_DIR)/9_final.def $(TILE_LEF) $(TILE_GDS) flow/top/gds_merge.py,\
+	    LEF_FILES="$(TECH_LEF) $(SC_LEF) $(abspath $(TILE_LEF))" TILE_GDS="$(TILE_GDS)" \
+	    $(KLAYOUT) -zz -rd def_file=$(ECO_TOP_DIR)/9_final.def -rd gds_file=$(ECO_TOP_DIR)/trf_top.gds \
+	    -rd tech_file=$(KLAYOUT_TECH_FILE) -r flow/top/gds_merge.py > $(ECO_TOP_DIR)/logs/9_gds.log 2>&1,\
+	    $(ECO_TOP_DIR)/trf_top.gds)
+
+# --------------------------------------------------------------------
+# Hand-off views of the changed top, and their committed copies
+# --------------------------------------------------------------------
+
+eco-handoff: eco-gds
+	$(MAKE) --no-print-directory handoff-top TOP_DIR=$(ECO_TOP_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff \
+	    HANDOFF_WORK=$(ECO_DIR)/h_handoff HANDOFF_LEVELS=
+
+eco-views:
+	@files="$$(ls $(ECO_DIR)/handoff/trf_top/*.lef $(ECO_DIR)/handoff/trf_top/*.lib 2> /dev/null)"; \
+	[ $$(echo $$files | wc -w) = 4 ] || { echo "FAIL  $(ECO_DIR)/handoff/trf_top lacks its LEF and three Liberty views"; exit 1; }; \
+	mkdir -p views/trf_top_eco1 && cp $$files views/trf_top_eco1/ && ls -l views/trf_top_eco1
+
+# --------------------------------------------------------------------
+# Masks that the change touches
+# --------------------------------------------------------------------
+
+# GDS layers of wells, fins, gates, gate cut, diffusion, implants, local
+# interconnect, V0, threshold marks and cell boundaries
+ECO_BASE_LAYERS = 1 2 7 8 10 11 12 13 16 17 18 88 97 98 99 100 110
+
+eco-masks: eco-gds
+	$(PYTHON_EXE) scripts/gds_layer_xor.py --before $(TOP_DIR)/trf_top.gds --after $(ECO_TOP_DIR)/trf_top.gds \
+	    --base $(ECO_BASE_LAYERS) --report $(ECO_DIR)/masks.rpt
+
+# The 1.2 stream with one spare NAND2 moved by a site must fail
+eco-masks-moved: top-gds
+	$(PYTHON_EXE) scripts/gds_move_one.py $(TOP_DIR)/trf_top.gds $(ECO_DIR)/moved.gds NAND2x1
+	@! $(PYTHON_EXE) scripts/gds_layer_xor.py --before $(TOP_DIR)/trf_top.gds --after $(ECO_DIR)/moved.gds \
+	    --base $(ECO_BASE_LAYERS) --report $(ECO_DIR)/masks_moved.rpt > /dev/null \
+	    || { echo "layer check passed a moved cell"; exit 1; }
+	@grep '^FAIL' $(ECO_DIR)/masks_moved.rpt
+	@echo "moved cell failed as it must"
+
+# --------------------------------------------------------------------
+# Sign-off of the change
+# --------------------------------------------------------------------
+
+eco-signoff: eco-handoff
+	$(SIGNOFF) run -j $(THREADS) $(ECO_SIGNOFF) $(SIGNOFF_ARGS) --out $(ECO_DIR)/signoff
+
+eco: eco-masks eco-masks-moved eco-handoff
