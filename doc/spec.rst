@@ -721,3 +721,143 @@ buffer with idle ports (section 5.4).  A tile that wrote the writeback
 instead of the load, while the top also held it, would leave the same
 final contents as the stated outcome (case T1), so the testbench checks
 every row at the edges of interface section 4.3, not only at the end.
+
+11 Spare cells and metal-only changes
+=====================================
+
+From release 1.2 both levels carry spare cells, so that a change of
+function after the base masks are made needs new metal and via masks
+only.  The spares are placed in clusters, each with its own tie cell,
+on a grid that follows the level's data flow.
+
+11.1 Mix
+--------
+
+The kinds follow the cell usage of each level's final netlist in
+release 1.1.  The tile is mostly scan flops (4,521 SDFHx1), write
+selects (1,023 OA332x1, 319 OA211x2, 256 OA22x2) and NAND2x1 (1,013),
+with BUFx2 to BUFx12 and INVx1 to INVx4 beside them.  The top's own
+logic is mostly buffers and inverters (about 9,000 of its 16,000
+placed cells), with OAI21, OA22, OA222, OA332, OR2, AND2 and NAND2
+from the port decode and the collision buffer.  The kit has no MUX2
+cell, so an AO22 with an inverter serves as one.  Each cluster holds
+the cells listed below, all RVT, which is the threshold of the
+registers and of most logic at both levels.
+
+=============  =========  ========  ============================================
+Kind           Tile       Top       Use
+=============  =========  ========  ============================================
+TIELOx1        1          1         Holds every spare input low
+INVx2          2          1         Inversion, MUX2 with an AO22
+BUFx4          1          1         Repeater for a new net of up to 100 um
+NAND2x1        2          1         Decode
+NOR2x1         1          1         Decode
+AOI22x1        1          1         Write select, or NAND2 with B1, B2 low
+OAI22x1        1          none      Write select (tile)
+AO21x1         1          1         OR into a next state, or AND2 with B low
+AO22x1         1          1         Write select, MUX2, OR or AND2
+OA22x2         1          none      Write select (tile)
+XOR2x1         1          1         Parity, compare or count
+SDFHx1         1          1         A new register
+=============  =========  ========  ============================================
+
+The tile has 15 clusters of 14 cells (210, 1.9% of its 11,226 other
+placed cells) and the top 32 clusters of 10 (320, 1.9% of 16,597).  The
+tie cells and flops are counted in the share.
+
+11.2 Distribution
+-----------------
+
+The tile's clusters stand in three columns at one sixth, one half and
+five sixths of the core width, and five rows at 0.12, 0.34, 0.56, 0.78
+and 0.94 of its height.  The first row lies just north of the input
+registers along the south edge, three rows cover the bank rows and the
+last lies among the read registers on the north edge.  A first row at
+0.06, among the input registers, moved them and their tree leaves, and
+their port paths then missed setup by 2 ps.
+
+The top's south band carries a cluster every half tile (27.216 um),
+16 columns in all.  Over the port registers and the collision buffer's
+control, from x = 68 to 272 um, each column holds two clusters, at 0.3
+and 0.75 of the band's placeable height, and elsewhere one at its
+middle.  The north band holds one cluster above the centre of each
+tile, inside that tile's operand fence, since the fence keeps other
+cells out.
+
+The design figure is the greatest distance, centre to centre, from any
+standard cell to the nearest spare of each kind.  It follows from half
+the grid's pitch in x and y, the distance from the core's edge to the
+outer row and a cluster's own width of about 3.5 um.
+
+=========  =====================================  ========  ================
+Level      Geometry                               Figure    Release 1.2
+=========  =====================================  ========  ================
+Tile       8.2 um in x, 10.8 um from the south    22 um     20.3 um
+           edge to the first row
+Top        27.2 um to the north band's cluster    35 um     30.6 um
+           in x, 2.7 um in y, at the east end
+=========  =====================================  ========  ================
+
+The check (``make check-spares-tile`` and ``check-spares-top``) counts
+the spares of each kind and measures that distance on the final
+layout.  A tile with its north-west cluster taken out fails it on both
+count and reach (``make check-spares-removed``).
+
+11.3 Tying
+----------
+
+Every spare input is tied low by the cluster's TIELOx1, and every
+output is left open.  The gates and the tie nets are dont_touch, so
+that no repair removes or resizes them.  The spare flops take the root
+clock net as their clock and stay outside the scan chains.  On the
+clock tree, a spare flop can be used with no change to the tree's cells
+and sinks, which a metal-only change must keep.  Outside the chains, a
+used flop changes no chain length or order, at the cost of its own scan
+coverage.  The flops are left free of dont_touch, since the tree
+builder stops on a sink that it may not touch.
+
+Leakage at SS of the spares, from the Liberty averages, is 13.4 nW a
+tile cluster and 9.7 nW a top cluster, or 1.9 uW for the block.  The
+spare flops' clock pins add to the tree's load.  The block's power at
+the peak-load workload moved from 39.207 mW in release 1.1 to 39.213 mW
+in release 1.2, and the tile's from 3.515 to 3.490 mW, within the
+run-to-run spread of the repairs.
+
+11.4 Metal-only change procedure
+--------------------------------
+
+A change starts from the routed database of the released top.  Its RTL,
+model, testbench and interface text are a patch in eco/, which make
+applies to a copy in the build folder, so that the release's own files
+and databases are untouched.  The patched RTL is synthesized again
+with the release's script and is the reference of the change's
+equivalence.
+
+No tool computes the gate patch.  It is written by hand in eco/ as a
+list of cells, each given by its function (NAND2, NOR2, AND2, OR2 or
+BUF) and its pins, in terms of ports, register outputs, the present
+next-state nets of registers and new nets.  The change's stage
+(``make eco-layout``) maps each cell, in the patch's order, to the
+nearest free spare of a kind that gives the function, aimed at the
+placed cells and already mapped patch cells that share its nets.
+Unused spare pins stay on the tie net, so an AO21 with B low is an
+AND2.  The stage then moves the spares' pins and the registers' D pins,
+removes the wires of every touched net, and routes those nets again by
+incremental global and detailed routing.  It fails if any cell was
+added, removed, moved or resized.  Fill cells stay as they are, since
+no cell moves.  Extraction, the GDS, the hand-off views and the change's
+own sign-off follow as for the top.
+
+Only the metal and via layers may change: M1 to M7 and V1 to V6, which
+carry signal routing.  The wells, fins, gates, gate cut, diffusion,
+implants, local interconnect, V0, threshold marks and cell boundaries
+may not, and neither may the cells' own layers.  ``make eco-masks``
+compares the two streams layer by layer and fails if any of these
+differs.  It fails on a copy of the 1.2 stream with one spare NAND2
+moved by a site (``make eco-masks-moved``).
+
+Timing can be repaired with spares only: a spare buffer on a long new
+net, or a nearer spare.  No cell is added, resized or moved.  The
+change's sign-off configuration holds the top's limits and a [frozen]
+table with the 1.2 top as its start, keeping its base layers, placement,
+clock tree, pins, pin order, outline and ports.
