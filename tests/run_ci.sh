@@ -35,6 +35,12 @@ step elab_bank_rows tclsh tests/elab/bank_rows.tcl
 step top_function  signoff run signoff/trf_top.toml  --only lock,design,bench,coverage,mutants --out "$out/top_function"
 step tile_function signoff run signoff/trf_tile.toml --only lock,design,bench,coverage,mutants --out "$out/tile_function"
 
+# Function of the 1.2.1 change on its patched copy, and its generated
+# sign-off configuration against its generator
+step eco_source make eco-source
+step eco_function signoff run signoff/trf_top_eco1.toml --only lock,design,bench,coverage,mutants --out "$out/eco_function"
+step eco_config bash -c 'python3 scripts/eco_config.py signoff/trf_top.toml "$0" && diff -u signoff/trf_top_eco1.toml "$0"' "$out/trf_top_eco1.toml"
+
 # Tile flow through global placement and scan stitching
 step tile_flow make tile-scan-stitch
 
