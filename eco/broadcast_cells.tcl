@@ -11,7 +11,7 @@
 # tile.  Each cell is given by its function and its pins, and cells are
 # mapped in this order, each next to the cells mapped before it that it
 # shares a net with.  Signals are port:NAME (the net behind the port's
-# first buffer), qn:REGISTER (the register's QN net), d:REGISTER (the
+# first cell, its input buffer or a hold buffer), qn:REGISTER (the register's QN net), d:REGISTER (the
 # net now on the register's D pin) or net:NAME (a new net).  Each pair
 # in eco_registers moves a register's D pin to a net.
 
@@ -24,6 +24,8 @@ set eco_functions {
     AND2   {AO21x1  {A A1 B A2 Y Y}        AO22x1  {A A1 B A2 Y Y}}
     OR2    {AO21x1  {A {A1 A2} B B Y Y}    AO22x1  {A {A1 A2} B {B1 B2} Y Y}}
     BUF    {BUFx4   {A A Y Y}}
+    INV    {INVx2   {A A Y Y}}
+    XOR2   {XOR2x1  {A A B B Y Y}}
 }
 
 set eco_cells {}

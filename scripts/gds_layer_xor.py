@@ -13,8 +13,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
-    parser.add_argument("--base", nargs="+", type=int, required=True,
-                        help="GDS layer numbers that must not differ")
+    parser.add_argument("--allowed", nargs="+", type=int, required=True,
+                        help="GDS layer numbers that may differ; every other layer must not")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -49,12 +49,12 @@ def main():
         if not difference.is_empty():
             changed.append(f"{layer}/{datatype}")
             verdict = "differs"
-            if layer in args.base:
-                verdict = "FAIL base layer differs"
+            if layer not in args.allowed:
+                verdict = "FAIL layer may not change"
                 failed = True
         lines.append(f"{layer:>4d}/{datatype:<3d}{regions[0].count():>13d} {regions[1].count():>13d} {area:>13.4f}  {verdict}")
     lines.append("changed layers: " + (" ".join(changed) if changed else "none"))
-    lines.append(("FAIL" if failed else "PASS") + "  base layers " + " ".join(str(layer) for layer in args.base))
+    lines.append(("FAIL" if failed else "PASS") + "  only layers " + " ".join(str(layer) for layer in args.allowed) + " may change")
     with open(args.report, "w") as stream:
         stream.write("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -10,7 +10,7 @@ ECO_CELLS    = eco/broadcast_cells.tcl
 ECO_SIGNOFF  = signoff/trf_top_eco1.toml
 ECO_NETLIST  = $(ECO_DIR)/synth/trf_top/trf_top.v
 
-.PHONY: eco-source eco-synth eco-layout eco-gds eco-handoff eco-views eco-signoff eco-masks eco-masks-moved eco
+.PHONY: eco-band eco-source eco-start eco-synth eco-layout eco-gds eco-handoff eco-views eco-signoff eco-masks eco-masks-moved eco
 
 # --------------------------------------------------------------------
 # Patched copy of the RTL, model, testbench and interface text
@@ -43,14 +43,35 @@ eco-synth: eco-source
 # The change on the routed 1.2 top
 # --------------------------------------------------------------------
 
-eco-layout: top-final eco-synth
+# The change is made on the released 1.2 top alone: its database and
+# stream must have the checksums recorded at release
+ECO_START_SUMS = eco/release_1_2.sha256
+
+eco-start: top-gds
+	@cd $(BUILD_DIR) && sha256sum --check --strict $(abspath $(ECO_START_SUMS)) \
+	    || { echo "FAIL  the 1.2 top in $(BUILD_DIR) is not the released one"; exit 1; }
+
+eco-layout: eco-start eco-synth
 	@mkdir -p $(ECO_TOP_DIR)/logs
 	$(call run_if_changed,$(ECO_DIR)/layout.sha,flow/eco/eco_spares.tcl $(ECO_CELLS) $(TOP_COMMON) \
 	    $(TOP_DIR)/9_final.odb,\
 	    $(top_env) RESULTS_DIR=$(ECO_TOP_DIR) REPORTS_DIR=$(ECO_TOP_DIR)/reports TIMING_MODE=merged \
 	    ECO_START=$(TOP_DIR)/9_final.odb ECO_PATCH=$(ECO_CELLS) \
 	    $(call layout_stage,flow/eco/eco_spares.tcl,$(ECO_TOP_DIR)/logs/eco_spares.log),\
-	    $(ECO_TOP_DIR)/9_final.odb $(ECO_TOP_DIR)/9_final.def $(ECO_TOP_DIR)/trf_top.v $(ECO_TOP_DIR)/trf_top.spef)
+	    $(ECO_TOP_DIR)/9_final.odb $(ECO_TOP_DIR)/9_final.def $(ECO_TOP_DIR)/trf_top.v $(ECO_TOP_DIR)/trf_top.spef \
+	    $(ECO_TOP_DIR)/eco.guide)
+
+# The south band on the change's global routes, against its fixed
+# capacity
+eco-band: eco-layout
+	@listed=$$(grep -sc '^eco_south_band ' signoff/pending || true); \
+	if python3 scripts/band_capacity.py $(ECO_TOP_DIR)/9_final.def $(ECO_TOP_DIR)/eco.guide \
+	       --report $(ECO_TOP_DIR)/reports/eco_band.rpt --png $(ECO_TOP_DIR)/eco_band.png; then \
+	    [ "$${listed:-0}" = 0 ] || { echo "FAIL  eco_south_band is listed in signoff/pending but passes"; exit 1; }; \
+	else \
+	    [ "$${listed:-0}" != 0 ] || exit 1; \
+	    echo "LISTED  south band over its fixed capacity after the change, row eco_south_band in signoff/pending"; \
+	fi
 
 eco-gds: eco-layout top-gds
 	$(call run_if_changed,$(ECO_DIR)/gds.sha,$(ECO_TOP_DIR)/9_final.def $(TILE_LEF) $(TILE_GDS) flow/top/gds_merge.py,\
@@ -76,19 +97,20 @@ eco-views:
 # Masks that the change touches
 # --------------------------------------------------------------------
 
-# GDS layers of wells, fins, gates, gate cut, diffusion, implants, local
-# interconnect, V0, threshold marks and cell boundaries
-ECO_BASE_LAYERS = 1 2 7 8 10 11 12 13 16 17 18 88 97 98 99 100 110
+# GDS layers that a change may touch: M2 to M7 and V1 to V6, which carry
+# the signal routing.  Every other layer, M1 and the supply layers among
+# them, must stay as it is.
+ECO_LAYERS = 20 21 25 30 35 40 45 50 55 60 65 70
 
 eco-masks: eco-gds
 	$(PYTHON_EXE) scripts/gds_layer_xor.py --before $(TOP_DIR)/trf_top.gds --after $(ECO_TOP_DIR)/trf_top.gds \
-	    --base $(ECO_BASE_LAYERS) --report $(ECO_DIR)/masks.rpt
+	    --allowed $(ECO_LAYERS) --report $(ECO_DIR)/masks.rpt
 
 # The 1.2 stream with one spare NAND2 moved by a site must fail
 eco-masks-moved: top-gds
 	$(PYTHON_EXE) scripts/gds_move_one.py $(TOP_DIR)/trf_top.gds $(ECO_DIR)/moved.gds NAND2x1
 	@! $(PYTHON_EXE) scripts/gds_layer_xor.py --before $(TOP_DIR)/trf_top.gds --after $(ECO_DIR)/moved.gds \
-	    --base $(ECO_BASE_LAYERS) --report $(ECO_DIR)/masks_moved.rpt > /dev/null \
+	    --allowed $(ECO_LAYERS) --report $(ECO_DIR)/masks_moved.rpt > /dev/null \
 	    || { echo "layer check passed a moved cell"; exit 1; }
 	@grep '^FAIL' $(ECO_DIR)/masks_moved.rpt
 	@echo "moved cell failed as it must"
@@ -100,4 +122,4 @@ eco-masks-moved: top-gds
 eco-signoff: eco-handoff
 	$(SIGNOFF) run -j $(THREADS) $(ECO_SIGNOFF) $(SIGNOFF_ARGS) --out $(ECO_DIR)/signoff
 
-eco: eco-masks eco-masks-moved eco-handoff
+eco: eco-masks eco-masks-moved eco-band eco-signoff

@@ -46,7 +46,8 @@ proc register_inst {name} {
     return [dict get $::registers $name]
 }
 
-# Net behind an input port's first buffer, ahead of any hold buffers
+# Net behind an input port's first cell, its input buffer or, where
+# hold repair put one first, a hold buffer
 proc port_net {name} {
     set bterm [$::block findBTerm $name]
     if {$bterm eq "NULL"} { error "eco: no port $name" }
@@ -218,6 +219,7 @@ dict for {name net} $touched {
     }
 }
 global_route -end_incremental
+write_guides $results_dir/eco.guide
 detailed_route -output_drc $reports_dir/eco.drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER)
