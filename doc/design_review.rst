@@ -83,3 +83,83 @@ S1    A steady stream of loads to one tile    serious   The top counts the cycle
       later is overwritten when the loads               the interface specification.
       pause, and no bound exists.
 ====  ======================================  ========  ==============================  ==================================
+
+3 Findings on release 1.1
+=========================
+
+The release 1.1 documents and layouts were read for faults that a
+user of the block would meet.  Each was fixed or judged again in
+release 1.2.
+
+=====  ====================================  ========  ==============================  ==================================
+#      Failing case                          Severity  Fix                             Covered by
+=====  ====================================  ========  ==============================  ==================================
+R11-1  The GDS date fields change the        serious   Both levels' streams are        Two clean builds of one commit:
+       SHA-256 of both streams between                 written with zero date fields.  equal SHA-256 of both streams
+       builds, so two builds of one commit                                             (release record of 1.2).
+       cannot be compared by their masks.
+R11-2  Flat timing and the clock report      minor     Both run on the layout tool,    runs/hier_laypnr_1_1.rst: every
+       ran on an open timer with no                    whose timer is set to time      figure within 0.5 ps of the open
+       failure of the team's layout tool               each gate input alone, as       timer's but shift SS setup
+       recorded.                                       sign-off does.                  (0.503 ps, another reference
+                                                                                       register).
+R11-3  Block power was 0.09 mW under its     minor     None needed: both are judged    Whole sign-off runs and flat
+       target and the top's register skew              again on 1.2 and 1.2.1.         checks of release 1.2, in its
+       1.8 ps under its limit.                                                         release record.
+=====  ====================================  ========  ==============================  ==================================
+
+4 Findings on the spare and metal-only change plan
+==================================================
+
+The plan of specification section 11 was read for failure cases,
+worked through with the 1.2.1 layout.  The table gives each finding,
+its fix or the reason for none, and what covers it.
+
+=====  ====================================  ========  ==============================  ==================================
+#      Failing case                          Severity  Fix                             Covered by
+=====  ====================================  ========  ==============================  ==================================
+E1     The broadcast's new term misses       serious   None within a metal-only        runs/eco_1_2_1.rst, trials 1 to
+       setup at SS on all 16 registers: it             change of this RTL patch.  A    4; signoff/pending row
+       has 392 ps from the port, and seven             form that acts in the steering  trf_top_eco1:slack.
+       x1 spare levels and the port's hold             cycle from the port registers
+       buffer take 570 ps.                             would meet the budgets
+                                                       (section 11.5).
+E2     An OR in front of the load-hit        serious   As E1.  The plan now states     runs/eco_1_2_1.rst, trial 4: 40
+       registers costs more than their                 that a gate cannot go in        ps of room asked of the 1.2
+       4 to 15 ps of slack, so no mapping              series with a path whose slack  repair left them at 4 to 15 ps.
+       of the next state onto spares can               is below one spare delay.
+       close.
+E3     The change stage reported -197.7 ps   minor     ``make eco`` runs the change's  Change's sign-off (slack fails,
+       and passed, and ``make eco`` ran no             sign-off, and the miss is in    listed).
+       sign-off.                                       signoff/pending, the
+                                                       specification and its record.
+E4     The change's global routes put 16     serious   Listed.  The change stage       ``make eco-band``, signoff/pending
+       edges of the south band over its                writes its guides and ``make    row eco_south_band.
+       fixed capacity.                                 eco-band`` checks them.  The
+                                                       changed nets' own share was not
+                                                       separated.
+E5     The start database and the mask       serious   The change runs only on a 1.2   ``make eco-start``, seen to pass
+       reference are rebuilt by make, so a             top whose database and stream   on the release build; the
+       changed top flow would map the                  match the checksums recorded    stream's checksum equals that of
+       change onto another placement and               at release.                     a second clean build.
+       compare with that stream.
+E6     The mask check skipped M1 and the     minor     Every layer is compared, and    ``make eco-masks`` and
+       supply layers.                                  only M2 to M7 and V1 to V6 may  ``eco-masks-moved`` (a moved
+                                                       differ.                         cell fails on 13 layers).
+E7     The patch could not ask for an        minor     INV and XOR2 added.  A flop     Specification section 11.4.
+       inverter, an XOR or a flop.                     and internal nets are still
+                                                       named by hand.
+E8     The port tap comment said hold        minor     Comment corrected; the tap      Change stage's map report.
+       buffers were skipped, which they                takes the port's first cell.
+       are not.
+E9     Cluster sizes and shares were         minor     Corrected to 14 and 10 cells,   ``make check-spares-tile`` and
+       wrong (15 and 11 cells).                        1.9% at both levels.            ``check-spares-top``.
+E10    The distance derivation did not       minor     Restated from the farthest      Same checks: 20.3 and 30.6 um.
+       give the stated figures.                        corner.
+E11    The block power hid a rise of         minor     Stated, with the tiles' fall.   Whole sign-off of both levels.
+       0.21 mW in the top's own logic.
+E12    The reason for keeping spare flops    minor     Restated: the cost is the flop  Specification section 11.3.
+       out of the chains understated the               and the logic only it feeds,
+       cost in test coverage.                          and a used flop can be spliced
+                                                       onto a chain by metal.
+=====  ====================================  ========  ==============================  ==================================

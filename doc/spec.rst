@@ -785,17 +785,20 @@ tile, inside that tile's operand fence, since the fence keeps other
 cells out.
 
 The design figure is the greatest distance, centre to centre, from any
-standard cell to the nearest spare of each kind.  It follows from half
-the grid's pitch in x and y, the distance from the core's edge to the
-outer row and a cluster's own width of about 3.5 um.
+standard cell to the nearest spare of each kind.  It is the farthest
+corner of the core from its nearest cluster point, plus half a
+cluster's width of about 1.7 um for the kind's place in the cluster.
 
 =========  =====================================  ========  ================
-Level      Geometry                               Figure    Release 1.2
+Level      Farthest corner                        Figure    Release 1.2
 =========  =====================================  ========  ================
-Tile       8.2 um in x, 10.8 um from the south    22 um     20.3 um
-           edge to the first row
-Top        27.2 um to the north band's cluster    35 um     30.6 um
-           in x, 2.7 um in y, at the east end
+Tile       South-west corner: 8.2 um in x and     22 um     20.3 um
+           10.8 um in y to the first cluster,
+           19.0 um, plus 1.7 um
+Top        North-east corner of the north band:   35 um     30.6 um
+           28.5 um in x and 3.0 um in y to the
+           cluster above tile 7, 31.5 um, plus
+           1.7 um
 =========  =====================================  ========  ================
 
 The check (``make check-spares-tile`` and ``check-spares-top``) counts
@@ -811,17 +814,24 @@ output is left open.  The gates and the tie nets are dont_touch, so
 that no repair removes or resizes them.  The spare flops take the root
 clock net as their clock and stay outside the scan chains.  On the
 clock tree, a spare flop can be used with no change to the tree's cells
-and sinks, which a metal-only change must keep.  Outside the chains, a
-used flop changes no chain length or order, at the cost of its own scan
-coverage.  The flops are left free of dont_touch, since the tree
+and sinks, which a metal-only change must keep.  Their scan enable is
+tied low, so in shift a used spare flop keeps loading its D input, and
+neither it nor the logic that only it feeds is tested by the chains.
+Where that matters, a change can splice a used flop onto the end of a
+chain by metal, tying its scan enable to ``scan_en``, at a cost of one
+flop in 886 to that chain's length.  No spare flop has a reset, so a
+new register with one needs an AND in front of it.  The flops are left free of dont_touch, since the tree
 builder stops on a sink that it may not touch.
 
 Leakage at SS of the spares, from the Liberty averages, is 13.4 nW a
-tile cluster and 9.7 nW a top cluster, or 1.9 uW for the block.  The
-spare flops' clock pins add to the tree's load.  The block's power at
-the peak-load workload moved from 39.207 mW in release 1.1 to 39.213 mW
-in release 1.2, and the tile's from 3.515 to 3.490 mW, within the
-run-to-run spread of the repairs.
+tile cluster and 9.7 nW a top cluster, or 1.9 uW for the block, 0.5%
+of the block's leakage.  The spare flops' clock pins add to the tree's
+load.  At the peak-load workload the block's power moved from 39.207 mW
+in release 1.1 to 39.213 mW in release 1.2.  The tile's fell from 3.515
+to 3.490 mW and the top's own logic rose from 11.087 to 11.293 mW
+(+1.9%), more than the spares' leakage and clock load explain.  The
+layouts moved around the clusters, and the top's repairs and hold
+buffers with them.  No spread of power between layouts was measured.
 
 11.4 Metal-only change procedure
 --------------------------------
@@ -834,8 +844,8 @@ with the release's script and is the reference of the change's
 equivalence.
 
 No tool computes the gate patch.  It is written by hand in eco/ as a
-list of cells, each given by its function (NAND2, NOR2, AND2, OR2 or
-BUF) and its pins, in terms of ports, register outputs, the present
+list of cells, each given by its function (NAND2, NOR2, AND2, OR2, INV,
+XOR2 or BUF) and its pins, in terms of ports, register outputs, the present
 next-state nets of registers and new nets.  The change's stage
 (``make eco-layout``) maps each cell, in the patch's order, to the
 nearest free spare of a kind that gives the function, aimed at the
@@ -848,16 +858,40 @@ added, removed, moved or resized.  Fill cells stay as they are, since
 no cell moves.  Extraction, the GDS, the hand-off views and the change's
 own sign-off follow as for the top.
 
-Only the metal and via layers may change: M1 to M7 and V1 to V6, which
-carry signal routing.  The wells, fins, gates, gate cut, diffusion,
-implants, local interconnect, V0, threshold marks and cell boundaries
-may not, and neither may the cells' own layers.  ``make eco-masks``
-compares the two streams layer by layer and fails if any of these
-differs.  It fails on a copy of the 1.2 stream with one spare NAND2
+Only the signal routing layers may change: M2 to M7 and V1 to V6.  The
+wells, fins, gates, gate cut, diffusion, implants, local interconnect,
+V0, threshold marks and cell boundaries may not, nor M1, which holds the
+cells' own pins and rails, nor the supply layers M8, M9, V7 and V8.  The
+change is made only on the released 1.2 top, whose database and stream
+must match the checksums in eco/release_1_2.sha256.  ``make eco-masks``
+compares the two streams layer by layer and fails if any layer outside
+the routing layers differs.  It fails on a copy of the 1.2 stream with one spare NAND2
 moved by a site (``make eco-masks-moved``).
 
 Timing can be repaired with spares only: a spare buffer on a long new
-net, or a nearer spare.  No cell is added, resized or moved.  The
+net, or a nearer spare.  No cell is added, resized or moved.  A spare
+gate in series with an existing path costs 30 to 90 ps at SS, so a
+patch must not put one in front of a register whose next state closes
+with less, and must reach such a register from the other side of it.  The
 change's sign-off configuration holds the top's limits and a [frozen]
 table with the 1.2 top as its start, keeping its base layers, placement,
 clock tree, pins, pin order, outline and ports.
+
+11.5 Release 1.2.1
+------------------
+
+The broadcast packet (interface specification, sections 4.2 and 5.4)
+was carried onto the 1.2 top with 27 spares and 62 rerouted nets, and
+proved equal to the resynthesized patched RTL, with its base layers,
+placement and clock tree unchanged.  It misses setup at SS by 161 ps on
+16 registers.  The change adds its term to the next state of the load
+port's tile targets and the buffer's load-hit registers, which the load
+port's inputs reach within their 450 ps input delay.  Seven levels of
+x1 spares take 477 ps there, and the load-hit registers close at 4 to
+15 ps, less than one spare OR2.  A form of the change that acts in the
+steering cycle, from the port registers, would meet the budgets: the
+nets it touches there (tile load and replay valids, the buffer's valid
+and count registers, both ready registers) have 89 to 484 ps of slack.
+Its RTL differs at the registers, so it needs its own patch.  The run
+record of 1.2.1 gives the trials.
+

@@ -48,3 +48,14 @@ top_signoff_6,c4ff641,trf_top,signoff,9.0,0.0,6.6,0,0,2502.7,16175,whole sign-of
 release_1_1,c4ff641,both,make release,5.3,0.0,6.6,0,0,,106207,clean checkout and empty build; make release THREADS=4 SIGNOFF_ARGS=--record; 54 min 13 s; both whole runs SIGNOFF PASS (tile_signoff_4 and top_signoff_6)
 tile_release_3,c4ff641,trf_tile,signoff --release,5.3,0.0,6.7,,0,2432.8,11253,SIGNOFF PASS 29 checks; layout of the clean-checkout build of c4ff641
 top_release_3,c4ff641,trf_top,signoff --release,9.0,0.0,6.6,0,0,2502.7,16175,SIGNOFF PASS 31 checks; layout of the clean-checkout build of c4ff641; signoff/pending empty
+tile_spares_0,1dfad66,trf_tile,final,-2.1,-5.1,-0.3,,,,,flow timing; spare rows at 0.06 to 0.94 among the input registers; port paths short by 2.1 ps after hold buffers (runs/spares_1_2.rst)
+tile_spares_C,1dfad66,trf_tile,final,5.4,0.0,4.1,,,,11436,flow timing; spare rows at 0.12 to 0.94; kept
+top_spares_1,1dfad66+uncommitted,trf_top,final,9.7,0.0,8.0,,,,,flow timing; north clusters pushed out of the operand fences; reach 55.6 um against 35
+top_spares_2,1dfad66,trf_top,final,11.1,0.0,4.8,0,,,16917,flow timing; north clusters in the fences; reach 30.6 um; band 0 edges over
+tile_signoff_5,1dfad66,trf_tile,signoff,6.8,0.0,5.1,,0,2457.1,11436,whole sign-off SIGNOFF PASS 29 checks on the layout of tile_spares_C; 3.490 mW
+top_signoff_7,1dfad66,trf_top,signoff,17.8,0.0,4.6,0,0,2515.2,16917,whole sign-off SIGNOFF PASS 31 checks on the layout of top_spares_2; block 39.213 mW
+eco_trial_1,3d2abe4+uncommitted,trf_top_eco1,eco,-534.6,-6453.2,4.9,,,,16917,decode from the ports on the nearest spare of each exact kind (runs/eco_1_2_1.rst)
+eco_trial_2,3d2abe4,trf_top_eco1,eco,-197.7,-2645.8,4.9,,,,16917,cells by function, register OR cells first, buffer tree; kept
+eco_trial_3,3d2abe4+uncommitted,trf_top_eco1,eco,-344.3,-4976.1,4.9,,,,16917,decode from the shared target-valid net
+eco_trial_4,3d2abe4+uncommitted,trf_top_eco1,eco,-194.8,-2337.5,8.2,,,,16917,trial 2 on a 1.2 top with 40 ps setup room at both register groups; 1.2 setup fell to +4.0 ps; not kept
+eco_signoff_1,3d2abe4,trf_top_eco1,signoff,-161.0,-2066.0,4.6,,0,2515.2,16917,whole sign-off SIGNOFF FAIL: slack (16 endpoints) and record (no row yet); frozen 7/7 with 0 cells added and 62 nets rerouted; equiv and rtl pass; 39.219 mW
