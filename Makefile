@@ -89,6 +89,10 @@ figures:
 	DEF_FILE=$(BUILD_DIR)/trf_tile/9_final.def WIDTH=300 \
 	    IMAGE=doc/figures/trf_tile_final.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) flow/common/figure.tcl > $(BUILD_DIR)/figures_tile.log 2>&1
+	python3 scripts/spare_picture.py --def $(BUILD_DIR)/trf_tile/9_final.def --lef $(SC_LEF) \
+	    --image doc/figures/trf_tile_spares.png --scale 5
+	python3 scripts/spare_picture.py --def $(ECO_TOP_DIR)/9_final.def --lef $(SC_LEF) $(TILE_LEF) \
+	    --used $(ECO_TOP_DIR)/reports/eco_map.rpt --image doc/figures/trf_top_eco1_spares.png --scale 2.5
 
 # --------------------------------------------------------------------
 # Whole sign-off of both levels and the project's own checks

@@ -151,6 +151,17 @@ M1 and the layers above M7 did not change.  The check failed, as it
 must, on a copy of the 1.2 stream with one spare NAND2 moved by a site
 (13 layers differ, 12 of them base layers).
 
+The change's global routes, written by the change stage, put 16 gcell
+edges of the south band one track over the band's fixed capacity (6 on
+M2, 1 on M4, 9 on M6, ``make eco-band``), against none in 1.2.  They are
+a fresh global route of every net, without the rounds of the 1.2 route
+stage that derate the band's over edges, so they do not separate the
+changed nets' own share.  A count on guides rebuilt from the routed
+wires gave one M4 edge over (demand 10, capacity 9, at x = 140.8 um),
+on the old next-state nets of two load-hit registers that now run to
+their spare.  Detailed routing of the change is clean.  The row
+``eco_south_band`` of signoff/pending lists it.
+
 The other sign-off checks of the change pass: routing (6 of 6), DRC (0
 violations in the sampled windows), LVS, grid, drop, power (39.219 mW at
 the peak-load workload, against 39.213 mW for 1.2), hold (+4.56 ps at
