@@ -41,7 +41,7 @@ $(LVT_MODELS): $(KIT_RVT_LOGIC)
 # Scan shift
 # --------------------------------------------------------------------
 
-SCAN_CHECK = $(CHECK_ENV) python3 tests/scan/scan_check.py
+SCAN_CHECK = $(CHECK_ENV) python3 tests/scan/scan_check.py --spare-prefix spare_
 SCAN_TILE  = $(SCAN_CHECK) tile --tile-netlist $(CHECK_TILE_NETLIST) --tile-record $(CHECK_TILE_RECORD)
 SCAN_TOP   = $(SCAN_CHECK) top --tile-netlist $(CHECK_TILE_NETLIST) --tile-record $(CHECK_TILE_RECORD) \
              --top-netlist $(CHECK_TOP_NETLIST) --top-record $(CHECK_TOP_RECORD)

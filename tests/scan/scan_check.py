@@ -229,6 +229,8 @@ def main():
     parser.add_argument("--break", dest="damage", choices=["swap", "cut"],
                         help="check a copy of the level's netlist with one chain damaged")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spare-prefix", default="",
+                        help="name prefix of spare flops, which stay off the chains")
     args = parser.parse_args()
 
     start = time.time()
@@ -274,6 +276,13 @@ def main():
             for flop in chain.flops:
                 counts[flop] = counts.get(flop, 0) + 1
         flops = tracer.scan_flops()
+        spares = [flop for flop in flops if args.spare_prefix and flop.startswith(args.spare_prefix)]
+        on_chain = [flop for flop in spares if flop in counts]
+        if on_chain:
+            problems.append(f"{where}: spare flop {on_chain[0]} is on a chain")
+        if spares:
+            print(f"{where}: {len(spares)} spare flops left off the chains")
+        flops = [flop for flop in flops if flop not in spares]
         missing = [flop for flop in flops if flop not in counts]
         doubled = [flop for flop, count in counts.items() if count > 1]
         if missing:
