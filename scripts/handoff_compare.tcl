@@ -56,12 +56,8 @@ set_output_delay 0 -clock clk [all_outputs]
 read_spef $::env(COMPARE_TOP_SPEF)
 foreach tile $tiles { read_spef -path $tile $::env(COMPARE_TILE_SPEF) }
 
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found 0 unannotated drivers} $annotation]} {
-    puts $annotation
-    puts "FAIL  some drivers have no parasitics"
-    exit 1
-}
+source scripts/annotation_check.tcl
+check_annotation
 
 # --------------------------------------------------------------------
 # Port figures
