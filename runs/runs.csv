@@ -59,3 +59,8 @@ eco_trial_2,3d2abe4,trf_top_eco1,eco,-197.7,-2645.8,4.9,,,,16917,cells by functi
 eco_trial_3,3d2abe4+uncommitted,trf_top_eco1,eco,-344.3,-4976.1,4.9,,,,16917,decode from the shared target-valid net
 eco_trial_4,3d2abe4+uncommitted,trf_top_eco1,eco,-194.8,-2337.5,8.2,,,,16917,trial 2 on a 1.2 top with 40 ps setup room at both register groups; 1.2 setup fell to +4.0 ps; not kept
 eco_signoff_1,3d2abe4,trf_top_eco1,signoff,-161.0,-2066.0,4.6,,0,2515.2,16917,whole sign-off SIGNOFF FAIL: slack (16 endpoints) and record (no row yet); frozen 7/7 with 0 cells added and 62 nets rerouted; equiv and rtl pass; 39.219 mW
+tile_signoff_6,c56e7d9,trf_tile,signoff,6.8,0.0,5.1,,0,2457.1,11436,whole sign-off SIGNOFF PASS 27 checks with --record in the clean-checkout make release of c56e7d9; layout equal to tile_signoff_5; 3.490 mW; clock 0.748 mW
+top_signoff_8,c56e7d9,trf_top,signoff,17.8,0.0,4.6,0,0,2515.2,16917,whole sign-off SIGNOFF PASS 29 checks with --record in the clean-checkout make release of c56e7d9; layout equal to top_signoff_7; block 39.213 mW
+eco_signoff_2,c56e7d9,trf_top_eco1,signoff,-161.0,-2066.0,4.6,,0,2515.2,16917,whole sign-off SIGNOFF OPEN 29 checks with --record in the clean-checkout make release; slack listed; frozen with 0 cells added and 62 nets rerouted; 39.219 mW
+release_1_2,c56e7d9,both,make release,6.8,0.0,4.6,0,0,,108413,clean checkout and empty build; make release THREADS=8 SIGNOFF_ARGS=--record; sign-off runs in 54 min 26 s (tile_signoff_6 PASS; top_signoff_8 PASS; eco_signoff_2 OPEN); own checks stopped on spare outputs and spare flops, fixed in f4b8486, 93ac3e1 and 888456d and run on the same build (runs/release_1_2.rst)
+eco_1_2_1,c56e7d9,trf_top_eco1,make release,-161.0,-2066.0,4.6,16,0,2515.2,16917,1.2.1 on the release build: SIGNOFF OPEN on slack; masks M2 to M7 and V1 to V6 only; south band 16 edges over on the change's global routes (listed)
