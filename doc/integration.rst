@@ -24,14 +24,24 @@ that depend on the layouts are generated from the final layouts and
 their sign-off runs by ``make integration-tables``, and each names the
 run that it comes from.
 
-Release 1.1 keeps the outline, the pins and the port budgets of release
-1.0: the PIN sections, SIZE and ORIGIN of both LEF abstracts equal those
-of 1.0 (``make pins-check``), and so does the rest of each abstract.
-The clock trees of both levels were rebuilt, so the insertion delays
-(section 4.2), the Liberty views and the supply current changed, and
-the chip must take them over.  The tile's mean insertion delay at SS
-fell from 279 to 206 ps and the top's from 475 to 414 ps, so the chip's
-tree must balance ``clk`` to the new mean arrival.
+Release 1.2 keeps the outline, the pins and the port budgets of
+release 1.0: the PIN sections, SIZE and ORIGIN of both LEF abstracts
+equal those of 1.0 (``make pins-check``), and so does the rest of each
+abstract.  It adds spare cells to both levels (design specification,
+section 11), so the cells, the clock trees, the insertion delays
+(section 4.2), the Liberty views, the supply current and the GDS
+changed, and the chip must take them over.  The top's registers are
+now clocked 432 ps after ``clk`` at SS on average, and the chip's tree
+must balance ``clk`` to the mean arrival of section 4.2.
+
+Release 1.2.1 changes the top by metal alone: the masks of M2 to M7 and
+V1 to V6.  Its LEF abstract equals 1.2's and the tile is unchanged.  Its
+Liberty views are in ``views/trf_top_eco1/``, and its GDS, netlist,
+SPEF and constraints come from ``make eco-handoff``.  It is not signed
+off: setup misses by 161 ps at SS on 16 of the top's registers (the
+release notes list the open items).  A configuration packet with
+``ld_data`` bit 16 set now configures every tile, so a matrix engine
+built for 1.2 must keep that bit clear on one-tile packets.
 
 2 Outline and pins
 ==================

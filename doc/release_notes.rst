@@ -6,7 +6,84 @@
 Finial-TRF release notes
 =========================
 
-1 Release 1.1
+1 Release 1.2 and 1.2.1
+=======================
+
+Release 1.2 adds spare cells to both levels on the outline, pins, port
+budgets and function of release 1.1.  Both levels are signed off on the
+locked limits from commit c56e7d9: a clean-checkout ``make release`` ran
+their whole sign-off runs with ``--record`` (runs ``tile_signoff_6`` and
+``top_signoff_8``, both ``SIGNOFF PASS``), and ``signoff run ...
+--release`` passed on both levels of that build (runs
+``tile_release_4`` and ``top_release_4``, ``runs/release_1_2.rst``).
+Release 1.2.1 makes a configuration packet with ``ld_data`` bit 16 set
+configure every tile, as a metal-only change of the 1.2 top.  It is
+proved equal to its RTL and keeps every base layer, but misses setup
+and is not signed off (run ``eco_signoff_2``, ``SIGNOFF OPEN``).
+
+1.1 Changes
+-----------
+
+The changes are listed below, each with its run record.
+
+- Each tile holds 15 clusters of 14 spare cells on a grid of three
+  columns and five rows, and the top 32 clusters of 10, along the south
+  band and in each operand fence (specification section 11,
+  ``runs/spares_1_2.rst``).  Spare inputs are tied low, outputs open, and
+  spare flops are sinks of the clock tree outside the scan chains.
+- Both levels' GDS is written with zero date fields, so two clean
+  builds of one commit give the same bytes (``runs/release_1_2.rst``,
+  section 3).
+- Flat timing and the clock report run on the layout tool
+  (``runs/hier_laypnr_1_1.rst``).
+- Release 1.2.1: the patch ``eco/broadcast.patch`` (RTL, model,
+  testbench, interface text), the gate patch mapped onto 27 spares by
+  ``make eco-layout``, and its own sign-off configuration
+  ``signoff/trf_top_eco1.toml`` with a [frozen] table on the 1.2 top
+  (``runs/eco_1_2_1.rst``).
+
+1.2 Figures
+-----------
+
+The figures of releases 1.1, 1.2 and 1.2.1 are listed below.
+
+============================  ===============  ===============  ===============
+Figure                        1.1              1.2              1.2.1
+============================  ===============  ===============  ===============
+Tile setup / hold (ps)        +5.3 / +6.7      +6.8 / +5.1      as 1.2
+Top setup / hold (ps)         +9.0 / +6.6      +17.8 / +4.6     -161 / +4.6
+Flat setup SS / hold FF (ps)  +12.7 / +7.5     +17.4 / +6.8     not run
+Register skew SS, tile / top  17.1 / 48.2 ps   19.0 / 38.9 ps   as 1.2
+Block power                   39.207 mW        39.213 mW        39.219 mW
+Tile power / clock power      3.515 / 0.770    3.490 / 0.748    as 1.2
+Block placed cells            106,207          108,413          108,413
+Spares, tile / top            none             210 / 320        210 / 293 free
+Drop at 1.25 x peak, worst    1.022%           0.921%           0.921%
+South band, edges over        0                0                16 (global)
+Hand-off files                173.3 MB         174.9 MB         top rebuilt
+============================  ===============  ===============  ===============
+
+1.3 For chip integration
+------------------------
+
+Release 1.2 keeps the outline and pins of 1.0 (``make pins-check``) and
+both LEF abstracts.  Its cells, clock trees, Liberty views, netlists,
+SPEF and GDS are new, and the chip must take them over.  The top's mean
+clock insertion at SS is now 432 ps for its own registers (integration
+notes, section 4.2).  Release 1.2.1 changes the top's metal and via
+masks M2 to M7 and V1 to V6 only; its LEF equals 1.2's, and its Liberty
+views are in ``views/trf_top_eco1/``.  The tile is unchanged by 1.2.1.
+
+1.4 Open
+--------
+
+Release 1.2.1's setup (-161 ps at SS on 16 registers) and its south band
+(16 edges over on its global routes) are open and listed in
+``signoff/pending``.  The locked testbench fails on the 1.2.1 RTL,
+since it sends random data in bit 16 of one-tile packets; the patched
+testbench keeps it clear.
+
+2 Release 1.1
 =============
 
 Release 1.1 takes back the cells and power that layout added in release
@@ -18,7 +95,7 @@ are signed off on the locked limits from commit c4ff641: a clean-checkout
 ``tile_release_3`` and ``top_release_3``, ``runs/release_1_1.rst``).
 The RTL stays frozen at commit f8f1efe.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes are listed below, each with its run record.
@@ -49,7 +126,7 @@ The changes are listed below, each with its run record.
 - ``make census`` counts cells, power and hold chains by kind
   (``runs/census_1_0.rst``, ``runs/census_1_1.rst``).
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The figures of both releases are listed below.
@@ -79,7 +156,7 @@ South band edges over         0                0
 
 Times are in ps and drops in percent of the supply.
 
-1.3 For chip integration
+2.3 For chip integration
 ------------------------
 
 The outline, the pin shapes and the rest of both LEF abstracts equal
@@ -89,14 +166,14 @@ and the input constraints all changed), the new insertion delays and
 the supply current of ``doc/integration.rst``, and balance ``clk`` to
 the new mean arrival.
 
-1.4 Open
+2.4 Open
 --------
 
 No target is open, and ``signoff/pending`` is empty.  The margins of
 block power (0.09 mW) and of the top's register skew (1.8 ps) are thin;
 these and the other weaknesses are listed in the README.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 
@@ -106,7 +183,7 @@ top (``trf_top``), 145,657 placed cells, full scan, with its grid fed
 from the bump array.  Both levels are signed off on the current locked
 limits from commit ad5ee14, and the RTL is frozen at commit f8f1efe.
 
-2.2 Contents
+3.2 Contents
 ------------
 
 The release holds the items listed below.
@@ -132,7 +209,7 @@ Documents                  design specification, interface specification,
 Sign-off                   ``signoff/`` configuration and locked limits
 =========================  =================================================
 
-2.3 Runs
+3.3 Runs
 --------
 
 The runs that make up the release are listed below.
@@ -154,7 +231,7 @@ Clean checkout rebuild      ``make release`` of commit 1294959: every run
 ``make ci``                 passes on a clean checkout
 ==========================  ==============================================
 
-2.4 Listed misses and known weaknesses
+3.4 Listed misses and known weaknesses
 --------------------------------------
 
 No check fails and ``signoff/pending`` is empty.  The weaknesses that

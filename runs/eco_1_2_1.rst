@@ -103,8 +103,24 @@ shows that the flow's repair cannot widen that: with 40 ps of room
 asked, the load-hit registers still closed at 4 to 15 ps, and the top's
 own setup fell from +11.1 to +4.0 ps, so the room was not kept in 1.2.
 
-Hold on the new paths is not at risk: the new term's paths have 72 to
-115 ps of hold slack at FF.
+Hold on the new paths is not at risk.  The worst hold path through a
+used spare at FF, from the change's own timing after extraction, has
+71.7 ps of slack:
+
+.. code-block:: text
+
+      0.0  220.4 ^ input external delay
+     15.0  238.9 ^ input137/Y (BUFx3_ASAP7_75t_L)
+     17.4  256.3 ^ rebuffer8472/Y (BUFx3_ASAP7_75t_L)
+     14.9  271.2 ^ _10073_/Y (OR3x1_ASAP7_75t_L)
+     21.9  293.0 ^ rebuffer5191/Y (BUFx2_ASAP7_75t_L)
+     15.7  308.8 v _10074_/Y (NOR2x1_ASAP7_75t_R)
+      9.2  318.0 v spare_s3_0_AO22x1_7/Y (AO22x1_ASAP7_75t_R)
+           318.1   data arrival time
+     71.7   slack (MET), u_load_port.target_q[3]
+
+Sign-off's worst hold of the changed top is +4.56 ps at FF, on a path
+that does not pass through the change.
 
 3 Finding against the plan
 ==========================
