@@ -55,6 +55,12 @@ The lock check had nothing to judge in the clone, which has no lock
 folder beside it, and the record check none under ``--record``.  The
 runs wrote runs/signoff.csv, which is committed.
 
+``signoff run ... --release`` then ran on both levels of the same build
+at commit 888456d.  The tile gave ``SIGNOFF PASS`` with 28 checks (run
+``tile_release_4``) and the top ``SIGNOFF PASS`` with 30 (run
+``top_release_4``), each with its record check judged.  The rows of
+signoff/pending belong to 1.2.1 and do not name either level.
+
 2 Own checks
 ============
 

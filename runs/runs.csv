@@ -64,3 +64,5 @@ top_signoff_8,c56e7d9,trf_top,signoff,17.8,0.0,4.6,0,0,2515.2,16917,whole sign-o
 eco_signoff_2,c56e7d9,trf_top_eco1,signoff,-161.0,-2066.0,4.6,,0,2515.2,16917,whole sign-off SIGNOFF OPEN 29 checks with --record in the clean-checkout make release; slack listed; frozen with 0 cells added and 62 nets rerouted; 39.219 mW
 release_1_2,c56e7d9,both,make release,6.8,0.0,4.6,0,0,,108413,clean checkout and empty build; make release THREADS=8 SIGNOFF_ARGS=--record; sign-off runs in 54 min 26 s (tile_signoff_6 PASS; top_signoff_8 PASS; eco_signoff_2 OPEN); own checks stopped on spare outputs and spare flops, fixed in f4b8486, 93ac3e1 and 888456d and run on the same build (runs/release_1_2.rst)
 eco_1_2_1,c56e7d9,trf_top_eco1,make release,-161.0,-2066.0,4.6,16,0,2515.2,16917,1.2.1 on the release build: SIGNOFF OPEN on slack; masks M2 to M7 and V1 to V6 only; south band 16 edges over on the change's global routes (listed)
+tile_release_4,c56e7d9,trf_tile,signoff --release,6.8,0.0,5.1,,0,2457.1,11436,SIGNOFF PASS 28 checks; layout of the clean-checkout build of c56e7d9
+top_release_4,c56e7d9,trf_top,signoff --release,17.8,0.0,4.6,0,0,2515.2,16917,SIGNOFF PASS 30 checks; layout of the clean-checkout build of c56e7d9; pending rows of 1.2.1 are not the top's
