@@ -77,7 +77,7 @@ top-final: top-route
 
 # Stream of the routed top with the cells' and the tile's layouts
 TILE_GDS = $(TILE_DIR)/trf_tile.gds
-top-gds: top-final
+top-gds: top-final tile-gds
 	$(call run_if_changed,$(TOP_DIR)/gds.sha,$(TOP_DIR)/9_final.def $(TILE_LEF) $(TILE_GDS) flow/top/gds_merge.py,\
 	    LEF_FILES="$(TECH_LEF) $(SC_LEF) $(abspath $(TILE_LEF))" TILE_GDS="$(TILE_GDS)" \
 	    $(KLAYOUT) -zz -rd def_file=$(TOP_DIR)/9_final.def -rd gds_file=$(TOP_DIR)/trf_top.gds \
