@@ -105,7 +105,7 @@ signoff:
 	$(MAKE) tile-signoff
 	$(MAKE) top-signoff
 	$(MAKE) eco-signoff
-	$(MAKE) -k checks hier-checks tile-targets top-check eco-masks eco-masks-moved eco-band
+	$(MAKE) -k checks hier-checks tile-targets top-check eco-masks eco-masks-moved eco-band eco-hier eco-release
 
 # Drop maps of both levels at 1.25 times the peak-load power, from the
 # drop of their whole sign-off runs at the peak-load workload and the SS

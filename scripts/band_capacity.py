@@ -201,6 +201,8 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--png")
     parser.add_argument("--gcell", type=int, default=0, help="gcell size in nm (default: from the guides)")
+    parser.add_argument("--base", help="guides of the layout that a change starts from; the change's nets are "
+                                       "those whose guides differ, and only edges that they cross count as over")
     arguments = parser.parse_args()
 
     die, band_top, tracks, supply, ndr_nets, placement_rows, blockages = read_def(arguments.def_file)
@@ -235,8 +237,15 @@ def main():
                 pins = (i, j) in placeable or ((i + 1, j) if direction == "H" else (i, j + 1)) in placeable
                 capacity[(layer, i, j)] = int(free * (1 - (PIN_ACCESS[layer] if pins else 0)))
 
+    # Nets of a change: new, or routed on other guides than at its start
+    changed = set()
+    if arguments.base:
+        base = read_guides(arguments.base)
+        changed = {net for net, boxes in guides.items() if sorted(base.get(net, [])) != sorted(boxes)}
+
     # Demand from the guides, once a net an edge
     demand = defaultdict(int)
+    change_nets = defaultdict(list)
     for net, boxes in guides.items():
         weight = NDR_TRACKS if net in ndr_nets else 1
         crossed = set()
@@ -255,6 +264,8 @@ def main():
                             crossed.add((layer, i, j))
         for edge in crossed:
             demand[edge] += weight
+            if net in changed:
+                change_nets[edge].append(net)
 
     over = []
     totals = defaultdict(lambda: [0, 0, 0])
@@ -284,9 +295,15 @@ def main():
         lines.append(f"{j * gcell / 1000:>7.2f}" + "".join(f"{c:>10}" for c in cells))
     lines.append("")
     for excess, (layer, i, j), used, free in sorted(over, reverse=True)[:40]:
+        share = change_nets.get((layer, i, j), [])
+        note = f"  change {len(share)}: {' '.join(sorted(share))}" if share else ""
         lines.append(f"over {layer} edge x = {i * gcell / 1000 + gcell / 1000:.3f} um y = {j * gcell / 1000:.3f} um"
-                     f"  demand {used} capacity {free}")
+                     f"  demand {used} capacity {free}{note}")
     lines.append(f"edges_over {len(over)}")
+    if arguments.base:
+        by_change = [edge for _, edge, _, _ in over if change_nets.get(edge)]
+        lines.append(f"changed_nets {len(changed)}")
+        lines.append(f"edges_over_crossed_by_change {len(by_change)}")
     if arguments.png:
         ratio = {}
         for (layer, i, j), free in capacity.items():
@@ -301,6 +318,8 @@ def main():
     print(text, end="")
     if arguments.report:
         open(arguments.report, "w").write(text)
+    if arguments.base:
+        return 1 if by_change else 0
     return 1 if over else 0
 
 

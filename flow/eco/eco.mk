@@ -10,7 +10,8 @@ ECO_CELLS    = eco/broadcast_cells.tcl
 ECO_SIGNOFF  = signoff/trf_top_eco1.toml
 ECO_NETLIST  = $(ECO_DIR)/synth/trf_top/trf_top.v
 
-.PHONY: eco-band eco-source eco-start eco-synth eco-layout eco-gds eco-handoff eco-views eco-signoff eco-masks eco-masks-moved eco
+.PHONY: eco-band eco-source eco-start eco-synth eco-layout eco-gds eco-handoff eco-views eco-signoff eco-release \
+        eco-hier eco-masks eco-masks-moved eco
 
 # --------------------------------------------------------------------
 # Patched copy of the RTL, model, testbench and interface text
@@ -54,18 +55,20 @@ eco-start: top-gds
 eco-layout: eco-start eco-synth
 	@mkdir -p $(ECO_TOP_DIR)/logs
 	$(call run_if_changed,$(ECO_DIR)/layout.sha,flow/eco/eco_spares.tcl $(ECO_CELLS) $(TOP_COMMON) \
-	    $(TOP_DIR)/9_final.odb,\
+	    $(TOP_DIR)/9_final.odb $(TOP_DIR)/trf_top.spef,\
 	    $(top_env) RESULTS_DIR=$(ECO_TOP_DIR) REPORTS_DIR=$(ECO_TOP_DIR)/reports TIMING_MODE=merged \
-	    ECO_START=$(TOP_DIR)/9_final.odb ECO_PATCH=$(ECO_CELLS) \
+	    ECO_START=$(TOP_DIR)/9_final.odb ECO_START_SPEF=$(TOP_DIR)/trf_top.spef ECO_PATCH=$(ECO_CELLS) \
 	    $(call layout_stage,flow/eco/eco_spares.tcl,$(ECO_TOP_DIR)/logs/eco_spares.log),\
 	    $(ECO_TOP_DIR)/9_final.odb $(ECO_TOP_DIR)/9_final.def $(ECO_TOP_DIR)/trf_top.v $(ECO_TOP_DIR)/trf_top.spef \
-	    $(ECO_TOP_DIR)/eco.guide)
+	    $(ECO_TOP_DIR)/eco.guide $(ECO_TOP_DIR)/start.guide)
 
 # The south band on the change's global routes, against its fixed
-# capacity
+# capacity.  The stage routes only the touched nets on the 1.2 guides,
+# so an edge counts as over only where the change's nets cross it.
 eco-band: eco-layout
 	@listed=$$(grep -sc '^eco_south_band ' signoff/pending || true); \
 	if python3 scripts/band_capacity.py $(ECO_TOP_DIR)/9_final.def $(ECO_TOP_DIR)/eco.guide \
+	       --base $(ECO_TOP_DIR)/start.guide \
 	       --report $(ECO_TOP_DIR)/reports/eco_band.rpt --png $(ECO_TOP_DIR)/eco_band.png; then \
 	    [ "$${listed:-0}" = 0 ] || { echo "FAIL  eco_south_band is listed in signoff/pending but passes"; exit 1; }; \
 	else \
@@ -121,5 +124,14 @@ eco-masks-moved: top-gds
 
 eco-signoff: eco-handoff
 	$(SIGNOFF) run -j $(THREADS) $(ECO_SIGNOFF) $(SIGNOFF_ARGS) --out $(ECO_DIR)/signoff
+
+# The release bars on the changed top
+eco-release: eco-handoff
+	$(SIGNOFF) run -j $(THREADS) $(ECO_SIGNOFF) --release --out $(ECO_DIR)/release
+
+# Flat timing and the clock across the hierarchy of the changed top with
+# its eight 1.2 tiles
+eco-hier: eco-layout
+	$(MAKE) --no-print-directory hier-flat-timing hier-clock HIER_TOP_DIR=$(ECO_TOP_DIR) HIER_DIR=$(ECO_DIR)/hier
 
 eco: eco-masks eco-masks-moved eco-band eco-signoff

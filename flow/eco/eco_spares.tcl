@@ -14,7 +14,9 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+foreach list {eco_cells eco_registers eco_moves eco_pin_moves eco_next_state_cells eco_path_cells} { set $list {} }
 source $::env(ECO_PATCH)
+read_spef -corner slow $::env(ECO_START_SPEF)
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -64,13 +66,110 @@ proc port_net {name} {
     return $net
 }
 
+# Cell that drives a register's D pin
+proc next_state_cell {name} {
+    set net [[[register_inst $name] findITerm D] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    error "eco: the D pin of $name has no driving cell"
+}
+
+proc next_state_input {name pin} {
+    set iterm [[next_state_cell $name] findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: the cell before $name has no connected pin $pin"
+    }
+    return [$iterm getNet]
+}
+
+# Of a net and its copies behind buffers, the one with the most setup
+# slack in the start layout, so that a new load there slows no critical
+# path.  Slacks are read once, before any change.
+proc driver_slack {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set pin [get_pins -quiet "[get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]"]
+            return [get_property $pin slack_max]
+        }
+    }
+    error "eco: net [$net getName] has no driver"
+}
+
+proc slackest_copy {net} {
+    if {[dict exists $::copies [$net getName]]} { return [dict get $::copies [$net getName]] }
+    set best $net
+    set best_slack [driver_slack $net]
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                set copy [$output getNet]
+                lappend queue $copy
+                set slack [driver_slack $copy]
+                if {$slack > $best_slack} {
+                    set best $copy
+                    set best_slack $slack
+                }
+            }
+        }
+    }
+    dict set ::copies [$net getName] $best
+    return $best
+}
+set copies [dict create]
+set via_nets [dict create]
+
+proc port_bterm {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} { error "eco: no port $name" }
+    return $bterm
+}
+
+proc port_point {name} {
+    set box [[port_bterm $name] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A pin reached from a register's D pin: REGISTER/PIN/.../PIN follows
+# each pin but the last to the cell that drives it, and names the last
+# pin of the cell reached
+proc path_pin {path} {
+    set pins [lassign [split $path /] register]
+    set inst [next_state_cell $register]
+    foreach pin [lrange $pins 0 end-1] {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no connected pin $pin on the way $path" }
+        set inst ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} { set inst [$other getInst] }
+        }
+        if {$inst eq ""} { error "eco: pin $pin on the way $path has no driving cell" }
+    }
+    set iterm [$inst findITerm [lindex $pins end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no connected pin at the end of $path" }
+    return $iterm
+}
+
 set new_nets [dict create]
 proc signal_net {signal} {
-    lassign [split $signal :] kind name
+    lassign [split $signal :] kind name pin
     switch $kind {
         port { return [port_net $name] }
+        pin  { return [[port_bterm $name] getNet] }
         qn   { return [[[register_inst $name] findITerm QN] getNet] }
+        qncopy { return [slackest_copy [[[register_inst $name] findITerm QN] getNet]] }
         d    { return [[[register_inst $name] findITerm D] getNet] }
+        din  { return [next_state_input $name $pin] }
+        via  {
+            if {![dict exists $::via_nets $name]} { dict set ::via_nets $name [[path_pin $name] getNet] }
+            return [dict get $::via_nets $name]
+        }
         net {
             if {![dict exists $::new_nets $name]} {
                 dict set ::new_nets $name [odb::dbNet_create $::block eco_$name]
@@ -79,6 +178,28 @@ proc signal_net {signal} {
         }
     }
     error "eco: signal $signal has no known kind"
+}
+
+# The patch names the cell before a register by its pins, so the kind of
+# that cell is checked first: the polarity of its inputs follows from it
+foreach {register pattern} $eco_next_state_cells {
+    set master [[[next_state_cell $register] getMaster] getName]
+    if {![string match $pattern $master]} {
+        error "eco: the cell before $register is $master, not $pattern"
+    }
+}
+foreach {path pattern} $eco_path_cells {
+    set master [[[[path_pin $path] getInst] getMaster] getName]
+    if {![string match $pattern $master]} {
+        error "eco: the cell at $path is $master, not $pattern"
+    }
+}
+
+# Copies are chosen on the start layout's timing, before any change
+foreach {kind name pins} $eco_cells {
+    foreach {pin signal} $pins {
+        if {[string match qncopy:* $signal]} { signal_net $signal }
+    }
 }
 
 # --------------------------------------------------------------------
@@ -110,15 +231,32 @@ proc center {inst} {
 # to and of the patch cells mapped before it that share a net with it
 # --------------------------------------------------------------------
 
+# Loads that a moved net hands over: every input but scan inputs, which
+# keep the chains as they are, and the patch's own cells
+proc moved_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^spare_} [$inst getName]]} continue
+        if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] in {SI SE}} continue
+        lappend loads $iterm
+    }
+    return $loads
+}
+
 set placed_on [dict create]
 set net_users [dict create]
 foreach {kind name pins} $eco_cells {
     foreach {pin signal} $pins {
-        if {[string match net:* $signal]} { dict lappend net_users $signal $name }
+        if {$pin ne "aim" && [string match net:* $signal]} { dict lappend net_users $signal $name }
     }
 }
 foreach {register signal} $eco_registers {
     dict lappend net_users $signal register:$register
+}
+foreach {source signal} $eco_moves {
+    dict lappend net_users $signal moved:$source
 }
 
 set used {}
@@ -127,15 +265,39 @@ set touched [dict create]
 set lines {}
 foreach {kind name pins} $eco_cells {
     set points {}
+    set aims {}
     foreach {pin signal} $pins {
         lassign [split $signal :] source key
+        if {$pin eq "aim"} {
+            if {$source eq "pin"} {
+                lappend aims [port_point $key]
+            } elseif {$source eq "at"} {
+                lassign [split $key /] x y
+                lappend aims [list [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]]
+            } elseif {$source eq "cell"} {
+                set inst [$::block findInst $key]
+                if {$inst eq "NULL"} { error "eco: no cell $key to aim at" }
+                lappend aims [center $inst]
+            } else {
+                lappend aims [center [register_inst $key]]
+            }
+            continue
+        }
         switch $source {
             port { lappend points [center [net_driver [port_net $key]]] }
+            pin  { lappend points [port_point $key] }
             qn - d { lappend points [center [register_inst $key]] }
+            qncopy { lappend points [center [net_driver [signal_net $signal]]] }
+            din    { lappend points [center [next_state_cell [lindex [split $signal :] 1]]] }
+            via    { lappend points [center [[path_pin $key] getInst]] }
             net {
                 foreach user [dict get $net_users $signal] {
                     if {[string match register:* $user]} {
                         lappend points [center [register_inst [string range $user 9 end]]]
+                    } elseif {[string match moved:* $user]} {
+                        foreach load [moved_loads [signal_net [string range $user 6 end]]] {
+                            lappend points [center [$load getInst]]
+                        }
                     } elseif {[dict exists $placed_on $user]} {
                         lappend points [center [dict get $placed_on $user]]
                     }
@@ -143,6 +305,8 @@ foreach {kind name pins} $eco_cells {
             }
         }
     }
+    # A cell that the patch aims is placed by its aims alone
+    if {[llength $aims] > 0} { set points $aims }
     if {[llength $points] == 0} { error "eco: cell $name reaches no placed cell" }
     set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
     set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
@@ -172,6 +336,7 @@ foreach {kind name pins} $eco_cells {
     # tie net's for as long as its pins are moved
     $best setDoNotTouch 0
     foreach {pin signal} $pins {
+        if {$pin eq "aim"} continue
         set targets [dict get $best_map $pin]
         foreach target $targets {
             set iterm [$best findITerm $target]
@@ -203,6 +368,36 @@ foreach {register signal} $eco_registers {
     dict set touched [$net getName] $net
 }
 
+# Loads of existing nets that move onto the patch's nets.  They are
+# collected before any move, since a patch net can feed a moved net.
+set moves {}
+foreach {source signal} $eco_moves {
+    lappend moves [signal_net $source] [moved_loads [signal_net $source]] [signal_net $signal]
+}
+foreach {old loads net} $moves {
+    if {[llength $loads] == 0} { error "eco: net [$old getName] has no load to move" }
+    dict set touched [$old getName] $old
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    dict set touched [$net getName] $net
+    lappend lines [format "%-16s moved %d loads from %s" [$net getName] [llength $loads] [$old getName]]
+}
+
+# Single pins that move onto the patch's nets
+foreach {path signal} $eco_pin_moves {
+    set iterm [path_pin $path]
+    set old [$iterm getNet]
+    set net [signal_net $signal]
+    dict set touched [$old getName] $old
+    $iterm disconnect
+    $iterm connect $net
+    dict set touched [$net getName] $net
+    lappend lines [format "%-16s takes pin %s/%s from %s" [$net getName] [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$old getName]]
+}
+
 foreach net [lsort -unique $tie_nets] {
     $net setDoNotTouch 1
 }
@@ -211,7 +406,10 @@ foreach net [lsort -unique $tie_nets] {
 # Route the touched nets alone
 # --------------------------------------------------------------------
 
+# The 1.2 guides, which the incremental route keeps for every net that
+# the change does not touch
 global_route -start_incremental
+write_guides $results_dir/start.guide
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

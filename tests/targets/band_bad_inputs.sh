@@ -41,6 +41,28 @@ for k in $(seq 12); do
 done
 expect_fail crowded_m2 $cases/small.def "$work/crowded.guide" "^over M2"
 
+# Judged against a start, the crowded band passes while no changed net
+# crosses an over edge, and fails once one does
+if python3 scripts/band_capacity.py $cases/small.def "$work/crowded.guide" --base "$work/crowded.guide" > "$work/log" 2>&1; then
+    echo "PASS  unchanged crowded band against its start: $(grep edges_over_crossed "$work/log")"
+else
+    echo "FAIL  unchanged crowded band against its start"
+    cat "$work/log"
+    status=1
+fi
+cp "$work/crowded.guide" "$work/changed.guide"
+printf 'changed_net\n(\n0 570 3420 1140 M2\n)\n' >> "$work/changed.guide"
+if python3 scripts/band_capacity.py $cases/small.def "$work/changed.guide" --base "$work/crowded.guide" > "$work/log" 2>&1; then
+    echo "FAIL  changed_net: the check passed a change across an over edge"
+    status=1
+elif grep -q "change 1: changed_net" "$work/log"; then
+    echo "PASS  changed_net: $(grep -m1 "change 1" "$work/log")"
+else
+    echo "FAIL  changed_net: expected 'change 1: changed_net'"
+    cat "$work/log"
+    status=1
+fi
+
 # A wide M4 strap over the third row takes its tracks
 sed 's|^      NEW M5 120 |      NEW M4 570 + SHAPE STRIPE ( 0 1425 ) ( 5700 1425 )\n&|' $cases/small.def > "$work/strap.def"
 expect_fail strap_m4 "$work/strap.def" $cases/small.guide "^over M4"
