@@ -218,43 +218,65 @@ index 52ceb32..7b530d4 100644
    // Collision buffer
    localparam int BUFFER_ENTRIES  = 8;
 diff --git a/rtl/trf_top.sv b/rtl/trf_top.sv
-index 4bf12fc..0ce5adb 100644
+index 4bf12fc..2e1765d 100644
 --- a/rtl/trf_top.sv
 +++ b/rtl/trf_top.sv
-@@ -39,6 +39,7 @@ module trf_top
-   logic                           reset_n_q;
+@@ -40,6 +40,8 @@ module trf_top
    logic                           ld_ready_next;
    logic                           ld_target_valid_next;
-+  logic                           ld_broadcast;
    logic [TILES-1:0]               ld_target_q;
++  logic                           ld_broadcast;
++  logic [TILES-1:0]               ld_steer_target;
    logic [ROW_BITS-1:0]            ld_data_q;
    logic [ROW_INDEX_BITS-1:0]      ld_row_q;
-@@ -82,6 +83,7 @@ module trf_top
+   logic                           ld_layout_q;
+@@ -82,6 +84,7 @@ module trf_top
      .ready_next        (ld_ready_next),
      .ready_q           (ld_ready),
      .target_valid_next (ld_target_valid_next),
-+    .broadcast         (ld_broadcast),
++    .broadcast_q       (ld_broadcast),
      .target_q          (ld_target_q),
      .data_q            (ld_data_q),
      .row_q             (ld_row_q),
-@@ -105,6 +107,7 @@ module trf_top
+@@ -105,6 +108,7 @@ module trf_top
      .ready_q           (wb_ready),
      /* verilator lint_off PINCONNECTEMPTY */
      .target_valid_next (),
-+    .broadcast         (),
++    .broadcast_q       (),
      /* verilator lint_on PINCONNECTEMPTY */
      .target_q          (wb_target_q),
      .data_q            (wb_data_q),
-@@ -119,6 +122,7 @@ module trf_top
+@@ -113,14 +117,18 @@ module trf_top
+     .row_error_q       (wb_row_error)
+   );
+ 
++  // A broadcast counts as a load to every tile
++  assign ld_steer_target = ld_target_q | {TILES{ld_broadcast}};
++
+   // Collision buffer
+   trf_top_buffer u_buffer (
+     .clk                  (clk),
      .reset_n_q            (reset_n_q),
      .scan_en              (scan_en),
      .ld_target_valid_next (ld_target_valid_next),
 +    .ld_broadcast         (ld_broadcast),
      .ld_tile              (ld_tile),
-     .ld_target            (ld_target_q),
+-    .ld_target            (ld_target_q),
++    .ld_target            (ld_steer_target),
      .wb_target            (wb_target_q),
+     .wb_data              (wb_data_q),
+     .wb_row               (wb_row_q),
+@@ -137,7 +145,7 @@ module trf_top
+   // Steering
+   trf_top_steer u_steer (
+     .reset_n_q      (reset_n_q),
+-    .ld_target      (ld_target_q),
++    .ld_target      (ld_steer_target),
+     .wb_target      (wb_target_q),
+     .held_tiles     (held_tiles),
+     .replay_tiles   (replay_tiles),
 diff --git a/rtl/trf_top_buffer.sv b/rtl/trf_top_buffer.sv
-index 9540e57..d2bef00 100644
+index 9540e57..73e29b3 100644
 --- a/rtl/trf_top_buffer.sv
 +++ b/rtl/trf_top_buffer.sv
 @@ -10,6 +10,7 @@ module trf_top_buffer
@@ -265,55 +287,59 @@ index 9540e57..d2bef00 100644
    input  logic [TILE_BITS-1:0]      ld_tile,
    input  logic [TILES-1:0]          ld_target,
    input  logic [TILES-1:0]          wb_target,
-@@ -74,12 +75,13 @@ module trf_top_buffer
-   // Load match vector
-   // Each entry is compared with the load as the load is accepted, against
-   // the entry as it will be after that edge, so that the replay select in
--  // the steering cycle starts from a register.
-+  // the steering cycle starts from a register.  A broadcast hits every
-+  // entry.
-   for (genvar i = 0; i < ENTRIES; i++) begin : g_match
-     logic [TILES-1:0] tile_next;
- 
-     assign tile_next         = insert_hot[i] ? wb_target : entry_tile[i];
--    assign load_hits_next[i] = ld_target_valid_next & tile_next[ld_tile];
-+    assign load_hits_next[i] = ld_target_valid_next & (tile_next[ld_tile] | ld_broadcast);
+@@ -118,8 +119,10 @@ module trf_top_buffer
+     assign free_hot[i] = !valid_q[i] & (&valid_q[i-1:0]);
    end
+ 
++  // A broadcast replays no entry.  Every tile takes the packet and drops
++  // a replay in that cycle, so each entry stays.
+   assign insert_hot = {ENTRIES{hold}} & free_hot;
+-  assign valid_next = (valid_q & ~replay_hot) | insert_hot;
++  assign valid_next = (valid_q & ~replay_hot) | insert_hot | (valid_q & {ENTRIES{ld_broadcast}});
+ 
+   for (genvar i = 0; i < ENTRIES; i++) begin : g_order_row
+     for (genvar j = i + 1; j < ENTRIES; j++) begin : g_order_column
+@@ -128,8 +131,9 @@ module trf_top_buffer
+   end
+ 
+   // Starvation count
+-  // The oldest entry is passed over whenever the load targets its tile.
+-  assign passed_over     = |(oldest_hot & load_hits_q);
++  // The oldest entry is passed over whenever the load targets its tile,
++  // and by every broadcast.
++  assign passed_over     = |(oldest_hot & load_hits_q) | (ld_broadcast & (|valid_q));
+   assign pass_count_next = passed_over ? pass_count_q + 1'b1 : '0;
  
    always_ff @(posedge clk) begin
 diff --git a/rtl/trf_top_port.sv b/rtl/trf_top_port.sv
-index d0bf545..3da79b2 100644
+index d0bf545..953e680 100644
 --- a/rtl/trf_top_port.sv
 +++ b/rtl/trf_top_port.sv
 @@ -21,6 +21,7 @@ module trf_top_port
  
    output logic                      ready_q,
    output logic                      target_valid_next,
-+  output logic                      broadcast,
++  output logic                      broadcast_q,
    output logic [TILES-1:0]          target_q,
    output logic [ROW_BITS-1:0]       data_q,
    output logic [ROW_INDEX_BITS-1:0] row_q,
-@@ -41,6 +42,9 @@ module trf_top_port
-   // Every other row is out of range and only raises the error pulse.
-   assign targets_tile = (row < ROW_INDEX_BITS'(BANK_ROWS)) | (CONFIG_PACKETS & (row == ROW_INDEX_BITS'(CONFIG_ROW)));
- 
-+  // A configuration packet with the broadcast bit set targets every tile
-+  assign broadcast = CONFIG_PACKETS & (row == ROW_INDEX_BITS'(CONFIG_ROW)) & data[BROADCAST_BIT];
-+
-   for (genvar k = 0; k < TILES; k++) begin : g_tile_hot
-     assign tile_hot[k] = (tile == TILE_BITS'(k));
-   end
-@@ -52,7 +56,7 @@ module trf_top_port
- 
-   always_ff @(posedge clk) begin
-     ready_q  <= rst_n & ready_next;
--    target_q <= {TILES{target_valid_next}} & tile_hot;
-+    target_q <= {TILES{target_valid_next}} & (tile_hot | {TILES{broadcast}});
+@@ -56,6 +57,14 @@ module trf_top_port
      error_q  <= rst_n & accept & !targets_tile;
    end
  
++  // Broadcast register
++  // A configuration packet with the broadcast bit is registered here and
++  // acts in the steering cycle, so that nothing is added to the next
++  // state of the tile targets.
++  always_ff @(posedge clk) begin
++    broadcast_q <= target_valid_next & CONFIG_PACKETS & (row == ROW_INDEX_BITS'(CONFIG_ROW)) & data[BROADCAST_BIT];
++  end
++
+   // Error pulse
+   always_ff @(posedge clk) begin
+     if (!reset_n_q) begin
 diff --git a/tb/trf_tb.sv b/tb/trf_tb.sv
-index 8458ab4..09d3ba2 100644
+index 8458ab4..8e66541 100644
 --- a/tb/trf_tb.sv
 +++ b/tb/trf_tb.sv
 @@ -15,6 +15,15 @@ module trf_tb;
@@ -514,7 +540,7 @@ index 8458ab4..09d3ba2 100644
      if (model.max_oldest_wait > 10 || model.max_hold_wait > 80)
        fail($sformatf("hold time %0d / %0d cycles exceeds the bound", model.max_oldest_wait, model.max_hold_wait));
      sweep();
-@@ -1547,6 +1654,270 @@ module trf_tb;
+@@ -1547,6 +1654,391 @@ module trf_tb;
      sweep();
    endtask
  
@@ -782,10 +808,131 @@ index 8458ab4..09d3ba2 100644
 +    sweep();
 +  endtask
 +
++  // ==================================================================
++  // Broadcasts beside held writebacks of several tiles
++  // ==================================================================
++
++  // A broadcast and a writeback are accepted at one edge while writebacks of
++  // two or three tiles are held. The new writeback must be held, and no held
++  // writeback may be replayed in the broadcast's steering cycle. The bench
++  // allows 12 runs, so this case also follows the run broadcast.
++  task automatic test_broadcast_collide();
++    int           rounds;
++    int           target;
++    int           qualified;
++    int           holds;
++    int           passes;
++    int           extra;
++    int           home_pairs;
++    int           tile;
++    int           wb_target;
++    int           new_row;
++    logic         new_layout;
++    int           due;
++    setting_t     value;
++    logic         stream;
++    int           mix_total;
++    int           oldest_tile;
++    int           oldest_row;
++    logic         oldest_layout;
++    int           tiles [3];
++    logic [255:0] mixes;
++
++    configure_all(1'b1, 1'b1, 1'b0, 1'b0);
++    prefill();
++
++    rounds    = 12;
++    target    = rounds;
++    qualified = 0;
++    mixes     = '0;
++    holds     = model.broadcast_holds;
++    passes    = model.broadcast_passes;
++    for (int round = 0; round < rounds; round++) begin
++      // Tile mix
++      extra      = 1 + below(2);
++      home_pairs = extra + 1 + below(2);
++      tiles[0]   = below(8);
++      tiles[1]   = (tiles[0] + 1 + below(7)) % 8;
++      do
++        tiles[2] = below(8);
++      while (tiles[2] == tiles[0] || tiles[2] == tiles[1]);
++      // Writeback tile, held already in every fourth round
++      if (round % 4 == 3) begin
++        wb_target = tiles[below(extra + 1)];
++      end else begin
++        do
++          wb_target = below(8);
++        while (wb_target == tiles[0] || wb_target == tiles[1] || (extra == 2 && wb_target == tiles[2]));
++      end
++      stream = round % 2 == 1;
++      while (!broadcast_allowed())
++        tick();
++
++      // Held writebacks of the home tile, then one of each other tile.
++      // The pair of each other tile replays one home entry, and home_pairs
++      // leaves at least one.
++      for (int i = 0; i < home_pairs + extra; i++) begin
++        tile = i < home_pairs ? tiles[0] : tiles[i - home_pairs + 1];
++        put_load(tile, below(BANK_ROWS), below(2), random_data());
++        put_wb(tile, below(BANK_ROWS), below(2), random_data());
++        send_pair();
++      end
++
++      // Broadcast and writeback at one edge
++      if (!broadcast_allowed())
++        setup_fail("broadcast not allowed at its planned edge");
++      new_row    = below(BANK_ROWS);
++      new_layout = below(2);
++      value      = random_setting();
++      put_setting(0, 1'b1, value);
++      put_wb(wb_target, new_row, new_layout, random_data());
++      send_pair();
++      due = phase_zero_edge(edge_now, int'(model.op_phase));
++      if (model.load_port.valid && model.load_port.row == CONFIG_ROW && model.load_port.data[BROADCAST_BIT]
++          && model.wb_port.valid && model.wb_port.row < BANK_ROWS && $countones(model.held_tiles) >= 2) begin
++        qualified++;
++        mixes[model.held_tiles] = 1'b1;
++      end
++      oldest_tile   = model.held[0].tile;
++      oldest_row    = model.held[0].row;
++      oldest_layout = model.held[0].layout;
++
++      // Loads to the rows of the oldest entry and of the new writeback are
++      // accepted while both are held. The held writebacks are written after
++      // them and must win.
++      send_load(oldest_tile, oldest_row, oldest_layout, random_data());
++      if (stream) begin
++        // Oldest tile up to the hold limit
++        for (int i = 0; i < 10; i++)
++          send_load(oldest_tile, below(BANK_ROWS), below(2), random_data());
++      end else begin
++        send_load(wb_target, new_row, new_layout, random_data());
++      end
++      if (edge_now < due)
++        wait_edge(due);
++      for (int t = 0; t < TILES; t++)
++        check_setting(t, value, 1'b0, "broadcast beside held writebacks");
++      sweep();
++    end
++
++    mix_total = $countones(mixes);
++    $display("broadcast and writeback beside two or more held tiles at %0d edges, %0d tile mixes",
++             qualified, mix_total);
++    $display("broadcasts %0d: %0d passed held writebacks, %0d writebacks held beside them",
++             model.broadcast_total, model.broadcast_passes - passes, model.broadcast_holds - holds);
++    if (qualified < target)
++      setup_fail($sformatf("broadcast met a writeback and two held tiles at %0d edges, expected %0d",
++                           qualified, target));
++    if (model.broadcast_holds - holds < target || model.broadcast_passes - passes < target)
++      setup_fail("too few writebacks held or passed over by a broadcast");
++    if (model.max_oldest_wait > 10 || model.max_hold_wait > 80)
++      fail($sformatf("hold time %0d / %0d cycles exceeds the bound", model.max_oldest_wait, model.max_hold_wait));
++  endtask
++
    // ==================================================================
    // Traces kept from the collision buffer model checker
    // ==================================================================
-@@ -1856,6 +2227,7 @@ module trf_tb;
+@@ -1856,6 +2348,7 @@ module trf_tb;
            last_touch[t][b][r] = 0;
      for (int i = 0; i < WATCH_SLOTS; i++)
        watch_live[i] = 1'b0;
@@ -793,11 +940,37 @@ index 8458ab4..09d3ba2 100644
      for (int k = 0; k <= WATCH_SPAN; k++) begin
        new_seen[k] = 0;
        old_seen[k] = 0;
-@@ -1878,6 +2250,7 @@ module trf_tb;
-       "reset":       test_reset();
-       "starve":      test_starve();
-       "model_cases": test_model_cases();
-+      "broadcast":   test_broadcast();
-       default:       setup_fail($sformatf("unknown test %s", test_name));
+@@ -1868,17 +2361,22 @@ module trf_tb;
+ 
+     power_up_reset();
+     case (test_name)
+-      "workload":    test_workload();
+-      "burst":       test_burst();
+-      "random":      test_random();
+-      "fill":        test_fill();
+-      "meeting":     test_meeting();
+-      "config":      test_config();
+-      "range":       test_range();
+-      "reset":       test_reset();
+-      "starve":      test_starve();
+-      "model_cases": test_model_cases();
+-      default:       setup_fail($sformatf("unknown test %s", test_name));
++      "workload":          test_workload();
++      "burst":             test_burst();
++      "random":            test_random();
++      "fill":              test_fill();
++      "meeting":           test_meeting();
++      "config":            test_config();
++      "range":             test_range();
++      "reset":             test_reset();
++      "starve":            test_starve();
++      "model_cases":       test_model_cases();
++      "broadcast": begin
++        test_broadcast();
++        test_broadcast_collide();
++      end
++      "broadcast_collide": test_broadcast_collide();
++      default:             setup_fail($sformatf("unknown test %s", test_name));
      endcase
  
+     if (measured_latency() != 0 && old_seen_from(measured_latency()) != 0)
