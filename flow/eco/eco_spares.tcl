@@ -125,6 +125,20 @@ proc slackest_copy {net} {
 set copies [dict create]
 set via_nets [dict create]
 
+# Net at the end of a port's chain of single buffers
+proc port_end_net {name} {
+    set net [[port_bterm $name] getNet]
+    while 1 {
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] != 1} { return $net }
+        set inst [[lindex $loads 0] getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return $net }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+        }
+    }
+}
+
 proc port_bterm {name} {
     set bterm [$::block findBTerm $name]
     if {$bterm eq "NULL"} { error "eco: no port $name" }
@@ -162,6 +176,13 @@ proc signal_net {signal} {
     switch $kind {
         port { return [port_net $name] }
         pin  { return [[port_bterm $name] getNet] }
+        portend { return [port_end_net $name] }
+        inpin {
+            lassign [split $name /] cell cell_pin
+            set inst [$::block findInst $cell]
+            if {$inst eq "NULL" || [$inst findITerm $cell_pin] eq "NULL"} { error "eco: no pin $name" }
+            return [[$inst findITerm $cell_pin] getNet]
+        }
         qn   { return [[[register_inst $name] findITerm QN] getNet] }
         qncopy { return [slackest_copy [[[register_inst $name] findITerm QN] getNet]] }
         d    { return [[[register_inst $name] findITerm D] getNet] }
@@ -286,6 +307,7 @@ foreach {kind name pins} $eco_cells {
         switch $source {
             port { lappend points [center [net_driver [port_net $key]]] }
             pin  { lappend points [port_point $key] }
+            portend - inpin { lappend points [center [net_driver [signal_net $signal]]] }
             qn - d { lappend points [center [register_inst $key]] }
             qncopy { lappend points [center [net_driver [signal_net $signal]]] }
             din    { lappend points [center [next_state_cell [lindex [split $signal :] 1]]] }
