@@ -312,7 +312,7 @@ index 9540e57..73e29b3 100644
  
    always_ff @(posedge clk) begin
 diff --git a/rtl/trf_top_port.sv b/rtl/trf_top_port.sv
-index d0bf545..953e680 100644
+index d0bf545..f177465 100644
 --- a/rtl/trf_top_port.sv
 +++ b/rtl/trf_top_port.sv
 @@ -21,6 +21,7 @@ module trf_top_port
@@ -323,16 +323,17 @@ index d0bf545..953e680 100644
    output logic [TILES-1:0]          target_q,
    output logic [ROW_BITS-1:0]       data_q,
    output logic [ROW_INDEX_BITS-1:0] row_q,
-@@ -56,6 +57,14 @@ module trf_top_port
+@@ -56,6 +57,15 @@ module trf_top_port
      error_q  <= rst_n & accept & !targets_tile;
    end
  
 +  // Broadcast register
 +  // A configuration packet with the broadcast bit is registered here and
 +  // acts in the steering cycle, so that nothing is added to the next
-+  // state of the tile targets.
++  // state of the tile targets.  The raw reset is left out: all that the
++  // register drives in the steering cycle is gated by the reset register.
 +  always_ff @(posedge clk) begin
-+    broadcast_q <= target_valid_next & CONFIG_PACKETS & (row == ROW_INDEX_BITS'(CONFIG_ROW)) & data[BROADCAST_BIT];
++    broadcast_q <= accept & CONFIG_PACKETS & (row == ROW_INDEX_BITS'(CONFIG_ROW)) & data[BROADCAST_BIT];
 +  end
 +
    // Error pulse

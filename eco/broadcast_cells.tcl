@@ -5,7 +5,7 @@
 # The patched RTL registers a broadcast packet at the load port and acts
 # on it in the steering cycle:
 #
-#   broadcast_q' = rst_n & ld_valid & ready_q & (ld_row == 31) & ld_data[16]
+#   broadcast_q' = ld_valid & ready_q & (ld_row == 31) & ld_data[16]
 #   steer target = target_q | broadcast_q     (tile load valids, hold)
 #   valid_next'  = valid_next | (valid_q & broadcast_q)
 #   passed_over' = passed_over | (broadcast_q & |valid_q)
@@ -114,35 +114,30 @@ lappend eco_cells {*}{
     FLOP   broadcast_v   {D net:broadcast_next QN net:broadcast_n_v}
 }
 
-# The decode sits in two groups.  The low row bits and bit 16 are taken
-# behind their input buffers, west of the pins, where their nets reach
-# the row registers; routed again from their pins, they crossed the
-# pins' crowded band edges.  The reset, the valid and row bit 4 are
-# taken at their pins, east of those edges, since a load on the reset's
-# hold buffer slowed its paths into the load-hit registers by 40 ps.  A
-# buffer drives the long net to the copies.
+# The decode takes the load port's inputs behind their input buffers,
+# since sign-off wants a buffer between a port and its logic, and sits
+# west of the pins' crowded band edges (x = 187 to 195 um), where the
+# inputs' nets reach the row registers, so that no input net that
+# crosses those edges is routed again.  Row bit 4 is read at its
+# register's D pin, and the accept where it enables the row registers'
+# clock gates.  A buffer drives the long net to the copies.
 lappend eco_cells {*}{
     BUF    next_buffer   {A net:broadcast_next_weak Y net:broadcast_next aim at:177.120/5.616}
-    NOR2   accepted      {A net:west_n B net:east_n Y net:broadcast_next_weak aim at:177.120/5.616}
+    NAND2  east          {A d:u_load_port.row_q[4] B inpin:u_load_port.u_capture_gate.u_icg/ENA Y net:east_n
+                          aim at:177.120/13.635}
     NAND2  west          {A net:row_0_3 B port:ld_data[16] Y net:west_n aim at:177.120/5.616}
-    NOR2   row_0_3       {A net:row_01_n B net:row_23_n Y net:row_0_3 aim at:177.120/5.616}
     NAND2  row_01        {A port:ld_row[0] B port:ld_row[1] Y net:row_01_n aim at:177.120/5.616}
     NAND2  row_23        {A port:ld_row[2] B port:ld_row[3] Y net:row_23_n aim at:177.120/13.635}
-    NAND2  east          {A net:offered B pin:rst_n Y net:east_n aim at:204.336/5.616}
-    NOR2   offered       {A net:row_4_valid_n B qn:u_load_port.ready_q Y net:offered aim at:204.336/5.616}
-    NAND2  row_4_valid   {A pin:ld_row[4] B pin:ld_valid Y net:row_4_valid_n aim at:204.336/5.616}
+    NOR2   row_0_3       {A net:row_01_n B net:row_23_n Y net:row_0_3 aim at:177.120/5.616}
+    NOR2   accepted      {A net:west_n B net:east_n Y net:broadcast_next_weak aim at:177.120/13.635}
 }
 
 # --------------------------------------------------------------------
 # Oldest entry passed over
 # --------------------------------------------------------------------
 
-# Any entry held, read by the clusters next to the entries' registers,
-# ahead of the rest.  Entries 4 to 7 are read from the copy of their
-# register with the most slack: their QN nets start the replay select,
-# and a load there cost the path into tile 7 9 ps.  Copies of entries 0
-# to 3 run across the band's crowded edge at x = 140.8 um, so those are
-# read at the registers.
+# Any entry held.  The registers' QN nets start the replay select, so
+# each pair is read by a cluster next to the registers, ahead of the rest.
 lappend eco_cells {*}{
     NAND2  held_01     {A qn:u_buffer.valid_q[0] B qn:u_buffer.valid_q[1] Y net:held_01 aim at:149.904/5.616}
     NAND2  held_45     {A qncopy:u_buffer.valid_q[4] B qncopy:u_buffer.valid_q[5] Y net:held_45 aim at:149.904/5.616}
