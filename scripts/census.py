@@ -22,7 +22,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 TILE = "trf_tile"
-KINDS = ("logic", "scan_flop", "clock_gate", "clock_tree", "hold", "repair", "port_buffer", "tile", "other")
+KINDS = ("logic", "scan_flop", "clock_gate", "clock_tree", "hold", "repair", "port_buffer", "spare", "tile", "other")
 HOPS = ("register", "port", "tile")
 HOP_LABELS = {"register": "register to register", "port": "to or from a port", "tile": "at a tile's clk pin"}
 POWER_COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
@@ -31,6 +31,7 @@ SKEW_BIN_PS = 5.0
 # Instance names of the cells that the layout adds
 HOLD_NAME = re.compile(r"hold\d+")
 NAME_KINDS = (
+    ("spare", re.compile(r"spare_\S+")),
     ("hold", HOLD_NAME),
     ("clock_tree", re.compile(r"clkbuf_\S+|clkload\S*|tile_clock_delay_\d+")),
     ("repair", re.compile(r"(rebuffer|split|remap|wire|max_cap|max_length|load_slew)\d+")),
