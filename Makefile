@@ -148,11 +148,12 @@ integration-tables: ir-maps $(filter $(HIER_LIB_DIR)/%,$(call hier_libs,$(LIB_FI
 # Every result from the committed files
 # --------------------------------------------------------------------
 
-# Layouts, both whole sign-off runs, the own checks, the hand-off views
-# and the generated tables and pictures of the documents.  A clean
+# Layouts, the whole sign-off runs, the own checks, the hand-off views,
+# the generated tables and pictures of the documents, the pin check and
+# the census.  A clean
 # checkout that runs it leaves git status clean if nothing moved.
 .PHONY: release
 release:
 	$(MAKE) signoff
-	$(MAKE) handoff handoff-compare
-	$(MAKE) integration-tables figures
+	$(MAKE) handoff handoff-compare eco-handoff-compare
+	$(MAKE) integration-tables figures pins-check census

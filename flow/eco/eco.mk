@@ -11,7 +11,7 @@ ECO_SIGNOFF  = signoff/trf_top_eco1.toml
 ECO_NETLIST  = $(ECO_DIR)/synth/trf_top/trf_top.v
 
 .PHONY: eco-band eco-source eco-start eco-synth eco-layout eco-gds eco-handoff eco-views eco-signoff eco-release \
-        eco-hier eco-masks eco-masks-moved eco
+        eco-hier eco-handoff-compare eco-masks eco-masks-moved eco
 
 # --------------------------------------------------------------------
 # Patched copy of the RTL, model, testbench and interface text
@@ -90,6 +90,12 @@ eco-gds: eco-layout top-gds
 eco-handoff: eco-gds
 	$(MAKE) --no-print-directory handoff-top TOP_DIR=$(ECO_TOP_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff \
 	    HANDOFF_WORK=$(ECO_DIR)/h_handoff HANDOFF_LEVELS=
+
+# The changed top's Liberty views against flat timing of its hand-off
+# netlist and parasitics with the 1.2 tiles
+eco-handoff-compare: eco-handoff
+	$(MAKE) --no-print-directory handoff-compare HANDOFF_TOP=$(ECO_DIR)/handoff/trf_top \
+	    HANDOFF_WORK=$(ECO_DIR)/h_handoff
 
 eco-views:
 	@files="$$(ls $(ECO_DIR)/handoff/trf_top/*.lef $(ECO_DIR)/handoff/trf_top/*.lib 2> /dev/null)"; \
