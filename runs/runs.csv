@@ -63,6 +63,11 @@ tile_signoff_6,c56e7d9,trf_tile,signoff,6.8,0.0,5.1,,0,2457.1,11436,whole sign-o
 top_signoff_8,c56e7d9,trf_top,signoff,17.8,0.0,4.6,0,0,2515.2,16917,whole sign-off SIGNOFF PASS 29 checks with --record in the clean-checkout make release of c56e7d9; layout equal to top_signoff_7; block 39.213 mW
 eco_signoff_2,c56e7d9,trf_top_eco1,signoff,-161.0,-2066.0,4.6,,0,2515.2,16917,whole sign-off SIGNOFF OPEN 29 checks with --record in the clean-checkout make release; slack listed; frozen with 0 cells added and 62 nets rerouted; 39.219 mW
 release_1_2,c56e7d9,both,make release,6.8,0.0,4.6,0,0,,108413,clean checkout and empty build; make release THREADS=8 SIGNOFF_ARGS=--record; sign-off runs in 54 min 26 s (tile_signoff_6 PASS; top_signoff_8 PASS; eco_signoff_2 OPEN); own checks stopped on spare outputs and spare flops, fixed in f4b8486, 93ac3e1 and 888456d and run on the same build (runs/release_1_2.rst)
-eco_1_2_1,c56e7d9,trf_top_eco1,make release,-161.0,-2066.0,4.6,16,0,2515.2,16917,1.2.1 on the release build: SIGNOFF OPEN on slack; masks M2 to M7 and V1 to V6 only; south band 16 edges over on the change's global routes (listed)
+eco_1_2_1_first,c56e7d9,trf_top_eco1,make release,-161.0,-2066.0,4.6,16,0,2515.2,16917,1.2.1 on the release build: SIGNOFF OPEN on slack; masks M2 to M7 and V1 to V6 only; south band 16 edges over on the change's global routes (listed)
 tile_release_4,c56e7d9,trf_tile,signoff --release,6.8,0.0,5.1,,0,2457.1,11436,SIGNOFF PASS 28 checks; layout of the clean-checkout build of c56e7d9
 top_release_4,c56e7d9,trf_top,signoff --release,17.8,0.0,4.6,0,0,2515.2,16917,SIGNOFF PASS 30 checks; layout of the clean-checkout build of c56e7d9; pending rows of 1.2.1 are not the top's
+tile_signoff_7,da4ad5a,trf_tile,signoff,6.8,0.0,5.1,,0,2457.1,11436,whole sign-off SIGNOFF PASS 27 checks with --record in the clean-checkout make release of da4ad5a; stream equal to tile_signoff_6; 3.490 mW; clock 0.748 mW
+top_signoff_9,da4ad5a,trf_top,signoff,17.8,0.0,4.6,0,0,2515.2,16917,whole sign-off SIGNOFF PASS 29 checks with --record in the clean-checkout make release of da4ad5a; stream equal to top_signoff_8; block 39.213 mW
+eco_signoff_3,da4ad5a,trf_top_eco1,signoff,12.1,0.0,4.5,0,0,2515.2,16917,whole sign-off SIGNOFF PASS 30 checks with --record in the clean-checkout make release of da4ad5a; second form; frozen with 0 cells added removed resized or moved and 85 nets rerouted; 39 spares; block 39.219 mW
+eco_release_1,da4ad5a,trf_top_eco1,signoff --release,12.1,0.0,4.5,0,0,2515.2,16917,SIGNOFF PASS 31 checks within the clean-checkout make release of da4ad5a (make eco-release)
+eco_1_2_1,da4ad5a,both,make release,12.1,0.0,4.5,0,0,,108413,clean checkout and empty build; make release THREADS=8 SIGNOFF_ARGS=--record; exit 0 in 56 min 16 s; tile_signoff_7 PASS; top_signoff_9 PASS; eco_signoff_3 PASS; eco_release_1 PASS; band: 0 edges over crossed by the change (16 over on the 1.2 guides); flat func SS +11.16 ps and FF hold +6.78 ps on 1.2.1 (runs/release_1_2_1.rst)

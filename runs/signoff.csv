@@ -43,10 +43,10 @@ trf_top_eco1,core_area_um2,51921.8
 trf_top_eco1,die_area_um2,52209.8
 trf_top_eco1,excepted_endpoints,0
 trf_top_eco1,exceptions,2
-trf_top_eco1,hold_slack_ns,0.00456
+trf_top_eco1,hold_slack_ns,0.004549
 trf_top_eco1,period_ns,1
-trf_top_eco1,power_mw,39.2187
-trf_top_eco1,setup_slack_ns,-0.161001
-trf_top_eco1,synth_cells,6909
-trf_top_eco1,timed_endpoints,25194
-trf_top_eco1,wire_length_um,306013
+trf_top_eco1,power_mw,39.2185
+trf_top_eco1,setup_slack_ns,0.012103
+trf_top_eco1,synth_cells,6916
+trf_top_eco1,timed_endpoints,25204
+trf_top_eco1,wire_length_um,306278
