@@ -118,26 +118,29 @@ its fix or the reason for none, and what covers it.
 =====  ====================================  ========  ==============================  ==================================
 #      Failing case                          Severity  Fix                             Covered by
 =====  ====================================  ========  ==============================  ==================================
-E1     The broadcast's new term misses       serious   None within a metal-only        runs/eco_1_2_1.rst, trials 1 to
-       setup at SS on all 16 registers: it             change of this RTL patch.  A    4; signoff/pending row
-       has 392 ps from the port, and seven             form that acts in the steering  trf_top_eco1:slack.
-       x1 spare levels and the port's hold             cycle from the port registers
-       buffer take 570 ps.                             would meet the budgets
-                                                       (section 11.5).
-E2     An OR in front of the load-hit        serious   As E1.  The plan now states     runs/eco_1_2_1.rst, trial 4: 40
-       registers costs more than their                 that a gate cannot go in        ps of room asked of the 1.2
-       4 to 15 ps of slack, so no mapping              series with a path whose slack  repair left them at 4 to 15 ps.
-       of the next state onto spares can               is below one spare delay.
-       close.
-E3     The change stage reported -197.7 ps   minor     ``make eco`` runs the change's  Change's sign-off (slack fails,
-       and passed, and ``make eco`` ran no             sign-off, and the miss is in    listed).
+E1     The broadcast's new term misses       serious   The second form registers the   runs/eco_1_2_1.rst, sections 1.2
+       setup at SS on all 16 registers: it             broadcast at the load port in   and 2.3; sign-off of 1.2.1:
+       has 392 ps from the port, and seven             spare flops and acts on it in   setup +12.1 ps at SS.
+       x1 spare levels and the port's hold             the steering cycle, so nothing
+       buffer take 570 ps.                             follows the port's input delay
+                                                       but the decode into the flops.
+E2     An OR in front of the load-hit        serious   None needed: the second form    Sign-off of 1.2.1; specification
+       registers costs more than their                 adds nothing in front of them.  section 11.4 states the rule.
+       4 to 15 ps of slack, so no mapping              A cell in series after a next-
+       of the next state onto spares can               state cell costs 60 to 150 ps;
+       close.                                          the change acts at an early
+                                                       input of that cell instead.
+E3     The change stage reported -197.7 ps   minor     ``make eco`` runs the change's  Change's sign-off, which now
+       and passed, and ``make eco`` ran no             sign-off, and the miss is in    passes.
        sign-off.                                       signoff/pending, the
                                                        specification and its record.
-E4     The change's global routes put 16     serious   Listed.  The change stage       ``make eco-band``, signoff/pending
-       edges of the south band over its                writes its guides and ``make    row eco_south_band.
-       fixed capacity.                                 eco-band`` checks them.  The
-                                                       changed nets' own share was not
-                                                       separated.
+E4     The change's global routes put 16     serious   The 16 edges are the 1.2        ``make eco-band`` (fails on a
+       edges of the south band over its                top's own final guides, which   changed net across an over edge);
+       fixed capacity.                                 the change stage keeps for      R12-2 below.
+                                                       every untouched net.  The band
+                                                       is judged on the change's
+                                                       nets, and none crosses an over
+                                                       edge.
 E5     The start database and the mask       serious   The change runs only on a 1.2   ``make eco-start``, seen to pass
        reference are rebuilt by make, so a             top whose database and stream   on the release build; the
        changed top flow would map the                  match the checksums recorded    stream's checksum equals that of
@@ -163,3 +166,34 @@ E12    The reason for keeping spare flops    minor     Restated: the cost is the
        cost in test coverage.                          and a used flop can be spliced
                                                        onto a chain by metal.
 =====  ====================================  ========  ==============================  ==================================
+
+5 Findings on release 1.2 and the first form of 1.2.1
+=====================================================
+
+Release 1.2 and the first form of 1.2.1 were read again before 1.2.1
+was closed.  The table gives each finding, its fix and what covers it.
+
+=====  ====================================  ========  ==============================  ==================================
+#      Failing case                          Severity  Fix                             Covered by
+=====  ====================================  ========  ==============================  ==================================
+R12-1  Only one form of the change was       serious   The steering-cycle form was     runs/eco_1_2_1.rst, section 2;
+       mapped, and E1 and E2 were judged               mapped (trials 1 and 2, -637    E1 and E2 restated.
+       from it.                                        and -501 ps), then with its
+                                                       decode registered in spare
+                                                       flops, which closes.
+R12-2  The band check of the change read     serious   The change stage writes its     ``make eco-band`` with the start
+       a route that no layout uses, and                start guides, and the check     guides; band test case
+       the 1.2 band check read the guides              counts only edges that the      changed_net.  The 1.2 final
+       of its route stage before the                   change's nets cross.  The 1.2   guides' 16 edges are listed in
+       routed repair, not its final ones.              check is kept as released.      the README.
+R12-3  --release, flat timing and the        minor     ``make signoff`` runs           runs/release_1_2_1.rst.
+       clock report were not run on the                ``eco-release`` and
+       changed top.                                    ``eco-hier``.
+R12-4  Release 1.2 was recorded from two     minor     1.2.1 is recorded from one      runs/release_1_2_1.rst and the
+       commits, its sign-off from one and              clean-checkout release run of   row eco_1_2_1 of runs/runs.csv.
+       its own checks from another.                    one commit.
+R12-5  The top's own logic rose by 0.21      minor     Explained from the census of    runs/release_1_2_1.rst, section
+       mW in 1.2, which the plan said the              1.1 and 1.2, with the change's  on block power.
+       spares do not explain.                          own share.
+=====  ====================================  ========  ==============================  ==================================
+

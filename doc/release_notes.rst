@@ -6,8 +6,77 @@
 Finial-TRF release notes
 =========================
 
-1 Release 1.2 and 1.2.1
-=======================
+1 Release 1.2.1
+===============
+
+Release 1.2.1 makes a configuration packet with ``ld_data`` bit 16 set
+configure every tile (interface specification, sections 4.2 and 5.4),
+as a metal-only change of the released 1.2 top.  It is signed off on
+the locked limits from commit da4ad5a: a clean-checkout ``make
+release`` ran its whole sign-off with ``--record`` (run ``eco_signoff_3``,
+``SIGNOFF PASS``) and ``signoff run ... --release`` on the same build
+(run ``eco_release_1``, ``SIGNOFF PASS``), ``runs/release_1_2_1.rst``.
+
+1.1 Changes
+-----------
+
+The changes are listed below, each with its run record.
+
+- The broadcast is registered at the load port, in five copies held by
+  spare flops, and acts in the steering cycle: the tile targets and the
+  hold decision take it next to the target registers, every entry of
+  the collision buffer stays, and the pass-over count advances.  The
+  gate patch maps onto 39 spares, adds, removes, moves and resizes no
+  cell, and reroutes 85 nets (``runs/eco_1_2_1.rst``, section 2).  It
+  replaces the first form of the change, which missed setup by 161 ps.
+- The change stage keeps the 1.2 guides of every untouched net, and the
+  south band is judged on the change's own nets.
+- ``make signoff`` also runs the release bars and the flat timing and
+  clock report on the changed top (``eco-release``, ``eco-hier``).
+- The run ``broadcast`` ends with a directed case of a broadcast
+  accepted beside a writeback while two or three tiles are held.
+
+1.2 Figures
+-----------
+
+The figures of release 1.2, the first form of 1.2.1 and release 1.2.1
+are listed below.
+
+============================  ===============  ===============  ===============
+Figure                        1.2              1.2.1 first      1.2.1
+============================  ===============  ===============  ===============
+Top setup / hold (ps)         +17.8 / +4.6     -161 / +4.6      +12.1 / +4.5
+Flat setup SS / hold FF (ps)  +17.4 / +6.8     not run          +11.2 / +6.8
+Register skew SS, tile / top  19.0 / 38.9 ps   not run          19.0 / 38.9 ps
+Block power                   39.213 mW        39.219 mW        39.219 mW
+Spares used                   none             27               39
+Nets rerouted                 none             62               85
+Masks changed                 none             M2-M7, V1-V6     M2-M7, V1-V6
+South band, edges over        0 (route stage)  16 (all nets)    0 of its nets
+============================  ===============  ===============  ===============
+
+1.3 For chip integration
+------------------------
+
+The LEF abstract of 1.2.1 equals 1.2's, and the tile is unchanged.  The
+top's Liberty views are in ``views/trf_top_eco1/``, and its GDS,
+netlist, SPEF and constraints come from ``make eco-handoff``.  A matrix
+engine built for 1.2 must keep bit 16 clear on one-tile packets.  The
+five spare flops that hold the broadcast register are off the scan
+chains, whose order and lengths are those of 1.2.
+
+1.4 Open
+--------
+
+Nothing of 1.2.1 is open in ``signoff/pending``.  The 1.2 top's own
+final guides put 16 edges of the south band one track over its fixed
+capacity, which the 1.2 band check, reading the route stage's guides
+before its routed repair, did not show; detailed routing is clean.  The
+locked testbench fails on the 1.2.1 RTL, since it sends random data in
+bit 16 of one-tile packets.
+
+2 Release 1.2 and the first form of 1.2.1
+=========================================
 
 Release 1.2 adds spare cells to both levels on the outline, pins, port
 budgets and function of release 1.1.  Both levels are signed off on the
@@ -21,7 +90,7 @@ configure every tile, as a metal-only change of the 1.2 top.  It is
 proved equal to its RTL and keeps every base layer, but misses setup
 and is not signed off (run ``eco_signoff_2``, ``SIGNOFF OPEN``).
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes are listed below, each with its run record.
@@ -42,7 +111,7 @@ The changes are listed below, each with its run record.
   ``signoff/trf_top_eco1.toml`` with a [frozen] table on the 1.2 top
   (``runs/eco_1_2_1.rst``).
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The figures of releases 1.1, 1.2 and 1.2.1 are listed below.
@@ -63,7 +132,7 @@ South band, edges over        0                0                16 (global)
 Hand-off files                173.3 MB         174.9 MB         top rebuilt
 ============================  ===============  ===============  ===============
 
-1.3 For chip integration
+2.3 For chip integration
 ------------------------
 
 Release 1.2 keeps the outline and pins of 1.0 (``make pins-check``) and
@@ -74,7 +143,7 @@ notes, section 4.2).  Release 1.2.1 changes the top's metal and via
 masks M2 to M7 and V1 to V6 only; its LEF equals 1.2's, and its Liberty
 views are in ``views/trf_top_eco1/``.  The tile is unchanged by 1.2.1.
 
-1.4 Open
+2.4 Open
 --------
 
 Release 1.2.1's setup (-161 ps at SS on 16 registers) and its south band
@@ -83,7 +152,7 @@ Release 1.2.1's setup (-161 ps at SS on 16 registers) and its south band
 since it sends random data in bit 16 of one-tile packets; the patched
 testbench keeps it clear.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 takes back the cells and power that layout added in release
@@ -95,7 +164,7 @@ are signed off on the locked limits from commit c4ff641: a clean-checkout
 ``tile_release_3`` and ``top_release_3``, ``runs/release_1_1.rst``).
 The RTL stays frozen at commit f8f1efe.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes are listed below, each with its run record.
@@ -126,7 +195,7 @@ The changes are listed below, each with its run record.
 - ``make census`` counts cells, power and hold chains by kind
   (``runs/census_1_0.rst``, ``runs/census_1_1.rst``).
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The figures of both releases are listed below.
@@ -156,7 +225,7 @@ South band edges over         0                0
 
 Times are in ps and drops in percent of the supply.
 
-2.3 For chip integration
+3.3 For chip integration
 ------------------------
 
 The outline, the pin shapes and the rest of both LEF abstracts equal
@@ -166,16 +235,15 @@ and the input constraints all changed), the new insertion delays and
 the supply current of ``doc/integration.rst``, and balance ``clk`` to
 the new mean arrival.
 
-2.4 Open
+3.4 Open
 --------
 
 No target is open, and ``signoff/pending`` is empty.  The margins of
 block power (0.09 mW) and of the top's register skew (1.8 ps) are thin;
 these and the other weaknesses are listed in the README.
 
-3 Release 1.0
+4 Release 1.0
 =============
-
 
 Release 1.0 of Finial-TRF is the transposing matrix-fragment register
 file in ASAP7 at 1.0 GHz: eight hardened tiles (``trf_tile``) under a
@@ -183,7 +251,7 @@ top (``trf_top``), 145,657 placed cells, full scan, with its grid fed
 from the bump array.  Both levels are signed off on the current locked
 limits from commit ad5ee14, and the RTL is frozen at commit f8f1efe.
 
-3.2 Contents
+4.1 Contents
 ------------
 
 The release holds the items listed below.
@@ -209,7 +277,7 @@ Documents                  design specification, interface specification,
 Sign-off                   ``signoff/`` configuration and locked limits
 =========================  =================================================
 
-3.3 Runs
+4.2 Runs
 --------
 
 The runs that make up the release are listed below.
@@ -231,7 +299,7 @@ Clean checkout rebuild      ``make release`` of commit 1294959: every run
 ``make ci``                 passes on a clean checkout
 ==========================  ==============================================
 
-3.4 Listed misses and known weaknesses
+4.3 Listed misses and known weaknesses
 --------------------------------------
 
 No check fails and ``signoff/pending`` is empty.  The weaknesses that

@@ -825,13 +825,13 @@ builder stops on a sink that it may not touch.
 
 Leakage at SS of the spares, from the Liberty averages, is 13.4 nW a
 tile cluster and 9.7 nW a top cluster, or 1.9 uW for the block, 0.5%
-of the block's leakage.  The spare flops' clock pins add to the tree's
-load.  At the peak-load workload the block's power moved from 39.207 mW
-in release 1.1 to 39.213 mW in release 1.2.  The tile's fell from 3.515
-to 3.490 mW and the top's own logic rose from 11.087 to 11.293 mW
-(+1.9%), more than the spares' leakage and clock load explain.  The
-layouts moved around the clusters, and the top's repairs and hold
-buffers with them.  No spread of power between layouts was measured.
+of the block's leakage.  At the peak-load workload the block's power
+moved from 39.207 mW in release 1.1 to 39.213 mW in release 1.2.  The
+tile's fell from 3.515 to 3.490 mW and the top's own logic rose by 0.213
+mW, most of it from the spare flops: their clock pins draw 31 uW, and
+the clock tree that reaches them at 32 sites grew by 21 buffers and 174
+uW.  The hold buffers added 18 uW, and the repair buffers' leakage fell
+by 16 uW (run record of release 1.2.1, section 4).
 
 11.4 Metal-only change procedure
 --------------------------------
@@ -844,16 +844,20 @@ with the release's script and is the reference of the change's
 equivalence.
 
 No tool computes the gate patch.  It is written by hand in eco/ as a
-list of cells, each given by its function (NAND2, NOR2, AND2, OR2, INV,
-XOR2 or BUF) and its pins, in terms of ports, register outputs, the present
-next-state nets of registers and new nets.  The change's stage
-(``make eco-layout``) maps each cell, in the patch's order, to the
-nearest free spare of a kind that gives the function, aimed at the
-placed cells and already mapped patch cells that share its nets.
-Unused spare pins stay on the tie net, so an AO21 with B low is an
-AND2.  The stage then moves the spares' pins and the registers' D pins,
-removes the wires of every touched net, and routes those nets again by
-incremental global and detailed routing.  It fails if any cell was
+list of cells, each given by its function (NAND2, NOR2, AND2, OR2, AO21,
+AO22, INV, XOR2, BUF or a flop) and its pins, in terms of ports,
+register outputs and their buffered copies, the nets at the pins of the
+cells that compute a register's next state, and new nets.  A patch can
+also hand every load of a net, or a single pin, to one of its new nets;
+scan inputs keep their nets.  The change's stage (``make eco-layout``)
+checks the kinds of the cells that the patch names by position, then
+maps each cell, in the patch's order, to the nearest free spare of a
+kind that gives the function, aimed at the placed cells and already
+mapped patch cells that share its nets, or at a point that the patch
+gives.  Unused spare pins stay on the tie net, so an AO21 with B low is
+an AND2.  The stage then moves the pins, removes the wires of every
+touched net, and routes those nets again by incremental global and
+detailed routing, which keeps the guides and wires of every other net.  It fails if any cell was
 added, removed, moved or resized.  Fill cells stay as they are, since
 no cell moves.  Extraction, the GDS, the hand-off views and the change's
 own sign-off follow as for the top.
@@ -869,10 +873,15 @@ the routing layers differs.  It fails on a copy of the 1.2 stream with one spare
 moved by a site (``make eco-masks-moved``).
 
 Timing can be repaired with spares only: a spare buffer on a long new
-net, or a nearer spare.  No cell is added, resized or moved.  A spare
-gate in series with an existing path costs 30 to 90 ps at SS, so a
-patch must not put one in front of a register whose next state closes
-with less, and must reach such a register from the other side of it.  The
+net, a nearer spare, or a copy of a spare flop for each group of loads.
+No cell is added, resized or moved.  A spare gate in series with an
+existing path costs 30 to 150 ps at SS, by its wire, so a patch must not
+put one in front of a register whose next state closes with less.  It
+acts instead at an input of that register's next-state cell that
+arrives early, or a cycle ahead, in a spare flop that takes the same
+edge as the register.  The south band is judged on the change's own
+nets: ``make eco-band`` fails where one of them crosses an edge over
+the band's fixed capacity.  The
 change's sign-off configuration holds the top's limits and a [frozen]
 table with the 1.2 top as its start, keeping its base layers, placement,
 clock tree, pins, pin order, outline and ports.
@@ -881,17 +890,20 @@ clock tree, pins, pin order, outline and ports.
 ------------------
 
 The broadcast packet (interface specification, sections 4.2 and 5.4)
-was carried onto the 1.2 top with 27 spares and 62 rerouted nets, and
+is carried onto the 1.2 top with 39 spares and 85 rerouted nets, and
 proved equal to the resynthesized patched RTL, with its base layers,
-placement and clock tree unchanged.  It misses setup at SS by 161 ps on
-16 registers.  The change adds its term to the next state of the load
-port's tile targets and the buffer's load-hit registers, which the load
-port's inputs reach within their 450 ps input delay.  Seven levels of
-x1 spares take 477 ps there, and the load-hit registers close at 4 to
-15 ps, less than one spare OR2.  A form of the change that acts in the
-steering cycle, from the port registers, would meet the budgets: the
-nets it touches there (tile load and replay valids, the buffer's valid
-and count registers, both ready registers) have 89 to 484 ps of slack.
-Its RTL differs at the registers, so it needs its own patch.  The run
-record of 1.2.1 gives the trials.
+placement and clock tree unchanged.  The load port registers a
+broadcast packet at the edge that accepts it, in five copies held by
+spare flops, and the steering cycle acts on it: the tile targets and
+the hold decision take it next to the target registers, each entry of
+the collision buffer stays through one pin of its next-state cell that
+the replay select drives early, and the pass-over count advances.  Setup
+at SS is +12.1 ps and hold at FF +4.55 ps, against +17.8 and +4.56 ps
+for 1.2.
 
+Two earlier forms missed.  The first put the broadcast into the next
+state of the tile targets and the load-hit registers, behind the load
+port's input delay, and missed by 161 ps.  A decode in the steering
+cycle from the load port's registers, without a register, missed by 501
+ps, since the row registers stand 90 um from the targets.  The run
+record of 1.2.1 gives the trials.
