@@ -1,0 +1,81 @@
+# ------------------------------------------------------------------
+# trf_tile_1g15.toml   Sign-off configuration of one Finial-TRF tile
+#                      in the 1.15 GHz grade
+# ------------------------------------------------------------------
+
+include = "signoff/trf_tile_1g15.limits.toml"
+design  = "designs/trf_tile_1g15.json"
+
+[files]
+synth = "build/1g15/synth/trf_tile/trf_tile.v"
+def   = "build/1g15/trf_tile/9_final.def"
+gds   = "build/1g15/trf_tile/trf_tile.gds"
+
+# Both modes read one file, which picks the mode from TIMING_MODE and
+# the period and port budgets from TRF_GRADE
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/trf_tile.sdc"]
+vars = { TIMING_MODE = "func", TRF_GRADE = "1g15" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/trf_tile.sdc"]
+vars = { TIMING_MODE = "shift", TRF_GRADE = "1g15" }
+
+# Scan flops are swapped in after the floorplan and chained after the
+# first global placement
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added in layout; the RTL ties scan_out low"
+
+# Port budgets from the hierarchical split (constraints/trf_tile.sdc)
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.541]
+output_ns = [0.0, 0.541]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+# The replay bus keeps 40 ps after the mean clock arrival, which the
+# top's replay select gives, so that the tile needs no hold buffer on it
+
+[[timing.port]]
+name      = "wb_rep_*"
+modes     = ["func", "shift"]
+input_ns  = [0.04, 0.639]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.639]
+output_ns = [0.0, 0.639]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.65]
+output_ns = [0.0, 4.65]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+# Hand-off views, built by make handoff and copied here by make
+# handoff-views
+
+[[rebuilt]]
+committed = "views/trf_tile_1g15/*.lef"
+built     = "build/1g15/handoff/trf_tile/*.lef"
+
+[[rebuilt]]
+committed = "views/trf_tile_1g15/*.lib"
+built     = "build/1g15/handoff/trf_tile/*.lib"
