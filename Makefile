@@ -51,7 +51,7 @@ TILE_RTL     ?= $(call design_files,$(TILE_DESIGN))
 TOP_RTL      ?= $(call design_files,$(TOP_DESIGN))
 TILE_NETLIST  = $(SYNTH_DIR)/trf_tile/trf_tile.v
 TOP_NETLIST   = $(SYNTH_DIR)/trf_top/trf_top.v
-SYNTH_INPUTS  = tools/synth.tcl tools/tools.mk flow/common/platform.mk
+SYNTH_INPUTS  = tools/synth.tcl tools/tools.mk flow/common/platform.mk $(GRADE_INPUTS)
 
 synth-tile:
 	@mkdir -p $(SYNTH_DIR)/trf_tile
@@ -76,6 +76,7 @@ include scripts/hier.mk
 include scripts/census.mk
 include flow/handoff/handoff.mk
 include flow/eco/eco.mk
+include flow/grade/grade.mk
 
 # --------------------------------------------------------------------
 # Figures of the README, from the final layouts

@@ -5,7 +5,13 @@
 # Mode
 set timing_mode func
 if {[info exists ::env(TIMING_MODE)]} { set timing_mode $::env(TIMING_MODE) }
-set clock_period [dict get {func 1000 shift 10000 merged 1000} $timing_mode]
+
+# Grade: TRF_GRADE names the speed grade, 1g0 (1.0 GHz, the default) or
+# 1g15 (1.15 GHz).  It sets the func period and the port budgets below.
+set grade 1g0
+if {[info exists ::env(TRF_GRADE)]} { set grade $::env(TRF_GRADE) }
+set func_period_ps [dict get {1g0 1000 1g15 869} $grade]
+set clock_period [dict get [list func $func_period_ps shift 10000 merged $func_period_ps] $timing_mode]
 
 # ====================================================================
 # Clock clk (times in ps, loads in fF)
@@ -88,16 +94,30 @@ set scan_outputs     [get_ports scan_out*]
 # Hold
 #   The top keeps its earliest arrival at a tile pin after the tile's mean
 #   clock edge, so every tile input and output has a minimum delay of 0.
+# The 1.15 GHz grade (869 ps) keeps the tile's 200 ps from pin to input
+# register and from read register to pin, and the 50 ps for skew, so the
+# top's steering budget falls from 720 to 589 ps:
+#   broadcast and read budgets = 869 - 30 - 200 = 639 ps
+#   scan = 391 top port budget + 100 top buffering + 50 skew = 541 ps,
+#   leaving the tile 869 - 541 - 30 = 298 ps
 if {$timing_mode eq "shift"} {
     set broadcast_ps 4650
     set scan_ps      4650
 } else {
-    set broadcast_ps 770
-    set scan_ps      600
+    set broadcast_ps [dict get {1g0 770 1g15 639} $grade]
+    set scan_ps      [dict get {1g0 600 1g15 541} $grade]
 }
 
 set_input_delay  {*}$outside -max $broadcast_ps $broadcast_inputs
 set_input_delay  {*}$outside -min 0             $broadcast_inputs
+# In the 1.15 GHz grade the replay bus keeps a minimum of 40 ps, which the
+# top's replay select gives (entry register and select gates), so that
+# the tile adds no hold buffer on the replay bus's setup-critical path.
+# The top's own timing holds it at the tile's view, and flat timing
+# checks hold at FF across the edge.
+if {$grade eq "1g15"} {
+    set_input_delay {*}$outside -min 40 [get_ports {wb_rep_*}]
+}
 set_input_delay  {*}$outside -max $scan_ps      $scan_inputs
 set_input_delay  {*}$outside -min 0             $scan_inputs
 set_output_delay {*}$outside -max $broadcast_ps $read_outputs

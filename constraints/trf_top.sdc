@@ -5,7 +5,13 @@
 # Mode
 set timing_mode func
 if {[info exists ::env(TIMING_MODE)]} { set timing_mode $::env(TIMING_MODE) }
-set clock_period [dict get {func 1000 shift 10000 merged 1000} $timing_mode]
+
+# Grade: TRF_GRADE names the speed grade, 1g0 (1.0 GHz, the default) or
+# 1g15 (1.15 GHz).  It sets the func period and the port budgets below.
+set grade 1g0
+if {[info exists ::env(TRF_GRADE)]} { set grade $::env(TRF_GRADE) }
+set func_period_ps [dict get {1g0 1000 1g15 869} $grade]
+set clock_period [dict get [list func $func_period_ps shift 10000 merged $func_period_ps] $timing_mode]
 
 # ====================================================================
 # Clock clk (times in ps, loads in fF)
@@ -71,8 +77,10 @@ if {$timing_mode eq "shift"} {
     set edge_ps    4500
     set operand_ps 3500
 } else {
-    set edge_ps    450
-    set operand_ps 350
+    # 45% and 35% of the period: 450 and 350 ps at 1.0 GHz, 391 and
+    # 304 ps at 1.15 GHz
+    set edge_ps    [dict get {1g0 450 1g15 391} $grade]
+    set operand_ps [dict get {1g0 350 1g15 304} $grade]
 }
 
 set_input_delay  {*}$outside -max $edge_ps    $data_inputs

@@ -30,12 +30,20 @@ KIT_RVT_LOGIC  = $(foreach group,AO INVBUF OA SIMPLE,$(KIT_MODEL_DIR)/asap7sc7p5
                  $(KIT_MODEL_DIR)/empty.v
 KIT_RVT_MODELS = $(KIT_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT_RVT_LOGIC)
 LVT_MODELS     = $(CHECK_CELLS)/asap7sc7p5t_LVT.v
-CHECK_ENV      = THREADS=$(CHECK_THREADS) SIM_CELLS="$(KIT_RVT_MODELS) $(LVT_MODELS)"
+SLVT_MODELS    = $(CHECK_CELLS)/asap7sc7p5t_SLVT.v
+# SLVT models where the grade uses SLVT cells (FLOW_VTS)
+VT_MODELS      = $(LVT_MODELS) $(if $(filter SL,$(FLOW_VTS)),$(SLVT_MODELS))
+CHECK_ENV      = THREADS=$(CHECK_THREADS) SIM_CELLS="$(KIT_RVT_MODELS) $(VT_MODELS)"
 
 $(LVT_MODELS): $(KIT_RVT_LOGIC)
 	@mkdir -p $(dir $@)
 	awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' $^ \
 	    | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' > $@.tmp && mv $@.tmp $@
+
+$(SLVT_MODELS): $(KIT_RVT_LOGIC)
+	@mkdir -p $(dir $@)
+	awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' $^ \
+	    | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' > $@.tmp && mv $@.tmp $@
 
 # --------------------------------------------------------------------
 # Scan shift
@@ -49,15 +57,15 @@ SCAN_TOP   = $(SCAN_CHECK) top --tile-netlist $(CHECK_TILE_NETLIST) --tile-recor
 .PHONY: checks check-scan-tile check-scan-top check-scan-broken check-spares-tile check-spares-top check-spares-removed \
         check-reset-tile check-reset-top check-reset-rtl check-reset-short check-reset-cut
 
-check-scan-tile: $(LVT_MODELS) $(CHECK_TILE_NETLIST)
+check-scan-tile: $(VT_MODELS) $(CHECK_TILE_NETLIST)
 	@$(SCAN_TILE) --out $(CHECKS_DIR)/scan_tile
 
-check-scan-top: $(LVT_MODELS) $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
+check-scan-top: $(VT_MODELS) $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
 	$(if $(CHECK_TOP_NETLIST),,$(error no netlist of the top in $(BUILD_DIR)/trf_top))
 	@$(SCAN_TOP) --out $(CHECKS_DIR)/scan_top
 
 # Each damaged copy must fail, and fail in the simulation's own columns
-check-scan-broken: $(LVT_MODELS) $(CHECK_TILE_NETLIST)
+check-scan-broken: $(VT_MODELS) $(CHECK_TILE_NETLIST)
 	@for damage in swap cut; do \
 	    log=$(CHECKS_DIR)/scan_broken_$$damage.log; \
 	    if $(SCAN_TILE) --break $$damage --out $(CHECKS_DIR)/scan_broken_$$damage > $$log 2>&1; then \
@@ -80,14 +88,14 @@ reset_run = mkdir -p $(CHECKS_DIR) && echo "reset $(1): $(lastword $(3))"; start
             status=$$?; grep '^reset:' $(CHECKS_DIR)/reset_$(1).log; echo "reset $(1): $$((SECONDS - start)) s"; \
             grep -q '^reset: PASS' $(CHECKS_DIR)/reset_$(1).log && [ $$status = 0 ]
 
-check-reset-tile: $(LVT_MODELS) $(CHECK_TILE_NETLIST)
+check-reset-tile: $(VT_MODELS) $(CHECK_TILE_NETLIST)
 	@$(call reset_run,tile,,$(CHECK_TILE_NETLIST),4)
 
-check-reset-top: $(LVT_MODELS) $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
+check-reset-top: $(VT_MODELS) $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
 	$(if $(CHECK_TOP_NETLIST),,$(error no netlist of the top in $(BUILD_DIR)/trf_top))
 	@$(call reset_run,top,RESET_TOP,$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST),4)
 
-check-reset-rtl: $(LVT_MODELS)
+check-reset-rtl: $(VT_MODELS)
 	@$(call reset_run,rtl_top,RESET_TOP,$(TOP_RTL),4)
 	@$(call reset_run,rtl_tile,,$(TILE_RTL),4)
 
@@ -95,14 +103,14 @@ check-reset-rtl: $(LVT_MODELS)
 # flop cut, must each leave an unknown control output
 CUT_RESET_FLOP = u_output.op_phase[0]$$_DFFE_PP_
 
-check-reset-short: $(LVT_MODELS) $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
+check-reset-short: $(VT_MODELS) $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
 	$(if $(CHECK_TOP_NETLIST),,$(error no netlist of the top in $(BUILD_DIR)/trf_top))
 	@$(call reset_run,short,RESET_TOP,$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST),1) \
 	    && { echo "reset check passed a reset of 1 cycle"; exit 1; } || true
 	@grep -q '^reset: FAIL' $(CHECKS_DIR)/reset_short.log
 	@echo "reset of 1 cycle failed as it must"
 
-check-reset-cut: $(LVT_MODELS) $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
+check-reset-cut: $(VT_MODELS) $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
 	$(if $(CHECK_TOP_NETLIST),,$(error no netlist of the top in $(BUILD_DIR)/trf_top))
 	@$(CHECK_ENV) python3 tests/fourstate/cut_reset.py $(CHECK_TOP_NETLIST) $(CHECKS_DIR)/trf_top_reset_cut.v \
 	    --module trf_top --flop '$(CUT_RESET_FLOP)'

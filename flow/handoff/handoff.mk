@@ -8,6 +8,8 @@ HANDOFF_LOGS  = $(HANDOFF_WORK)/logs
 HANDOFF_TILE  = $(HANDOFF_DIR)/trf_tile
 HANDOFF_TOP   = $(HANDOFF_DIR)/trf_top
 HANDOFF_VIEWS = views
+# Suffix of the grade's folders in views/: empty for 1.0 GHz, _1g15
+HANDOFF_VIEW_SUFFIX ?=
 
 # Level targets run first.  Left empty, the layouts in TILE_DIR and
 # TOP_DIR are taken as they stand, which suits frozen copies:
@@ -175,7 +177,8 @@ handoff-views:
 	@for level in trf_tile trf_top; do \
 	    files="$$(ls $(HANDOFF_DIR)/$$level/*.lef $(HANDOFF_DIR)/$$level/*.lib 2> /dev/null)"; \
 	    [ $$(echo $$files | wc -w) = 4 ] || { echo "FAIL  $(HANDOFF_DIR)/$$level lacks its LEF and three Liberty views"; exit 1; }; \
-	    mkdir -p $(HANDOFF_VIEWS)/$$level && cp $$files $(HANDOFF_VIEWS)/$$level/ && ls -l $(HANDOFF_VIEWS)/$$level; \
+	    mkdir -p $(HANDOFF_VIEWS)/$${level}$(HANDOFF_VIEW_SUFFIX) && cp $$files $(HANDOFF_VIEWS)/$${level}$(HANDOFF_VIEW_SUFFIX)/ && \
+	        ls -l $(HANDOFF_VIEWS)/$${level}$(HANDOFF_VIEW_SUFFIX); \
 	done
 
 # --------------------------------------------------------------------

@@ -44,6 +44,11 @@ set margin     $::env(CORE_MARGIN)
 set core_area   [expr {($cell_area + $scan_growth) / ($::env(CORE_UTILIZATION) / 100.0)}]
 set core_height [expr {$::env(CORE_ROWS) * $row_height}]
 set core_sites  [expr {int(ceil($core_area / $core_height / $site_width))}]
+# CORE_SITES, where set, fixes the width: the 1.15 GHz grade keeps the
+# outline of the 1.0 GHz tile
+if {[info exists ::env(CORE_SITES)] && $::env(CORE_SITES) ne ""} {
+    set core_sites $::env(CORE_SITES)
+}
 set core_width  [expr {$core_sites * $site_width}]
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]

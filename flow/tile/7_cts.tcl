@@ -27,11 +27,34 @@ foreach inst [$block getInsts] {
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     lappend gates [$inst getName]
 }
+# Where CTS_GATE_WIDE_UM is set (the 1.15 GHz grade), a gate whose flops
+# spread wider than that, in half-perimeter, is no leaf gate: the tree
+# builder puts buffers below it, for its longer wire
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set wide_gates {}
+if {[info exists ::env(CTS_GATE_WIDE_UM)] && $::env(CTS_GATE_WIDE_UM) ne ""} {
+    foreach name $gates {
+        set net [[[$block findInst $name] findITerm GCLK] getNet]
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set spread [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                                 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+        if {$spread > $::env(CTS_GATE_WIDE_UM)} { lappend wide_gates $name }
+    }
+    puts "clock gates wider than $::env(CTS_GATE_WIDE_UM) um, with buffers below: [llength $wide_gates] of [llength $gates]"
+    foreach name $wide_gates { puts "  $name" }
+}
 foreach name $gates {
     replace_cell [get_cells $name] $::env(CTS_GATE_CELL)
 }
 detailed_placement
-set_leaf_clock_gates $gates
+set_leaf_clock_gates [lmap name $gates { expr {$name in $wide_gates ? [continue] : $name} }]
 
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) \
     -root_buf [lindex $::env(CTS_BUF_LIST) end] {*}$::env(CTS_TOOL_ARGS)

@@ -91,6 +91,6 @@ export ROUTING_ADJUSTMENT    = 0.25
 # --------------------------------------------------------------------
 
 # Fill and decap cells of each threshold in use
-export FILL_CELLS = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+export FILL_CELLS = $(foreach vt,$(FLOW_VTS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                       DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
                       DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))

@@ -5,8 +5,12 @@
 include flow/tile/config.mk
 
 TILE_DIR     = $(BUILD_DIR)/trf_tile
+
+# Sign-off configuration of the grade in build
+TILE_SIGNOFF_CONFIG ?= signoff/trf_tile.toml
 TILE_COMMON  = flow/tile/tile.mk flow/common/flow.tcl flow/common/scan.tcl flow/common/platform.mk \
-               flow/tile/config.mk tools/tools.mk tools/layout_hooks.tcl constraints/trf_tile.sdc
+               flow/tile/config.mk tools/tools.mk tools/layout_hooks.tcl constraints/trf_tile.sdc \
+               $(GRADE_INPUTS)
 
 # Every layout stage times mode merged, which covers func and the shift paths
 tile_env = DESIGN=trf_tile RESULTS_DIR=$(TILE_DIR) REPORTS_DIR=$(TILE_DIR)/reports \
@@ -52,7 +56,7 @@ tile-hold-eco: tile-route
 	$(call tile_stage,8_hold_eco,$(TILE_DIR)/8_route.odb)
 
 tile-final: tile-hold-eco
-	$(call tile_stage,9_final,$(TILE_DIR)/8_hold_eco.odb,$(TILE_DIR)/trf_tile.v $(TILE_DIR)/trf_tile.lef)
+	$(call tile_stage,9_final,$(TILE_DIR)/8_hold_eco.odb flow/common/leakage.tcl,$(TILE_DIR)/trf_tile.v $(TILE_DIR)/trf_tile.lef)
 
 # $(call tile_view,CORNER)
 tile_view = $(call run_if_changed,$(TILE_DIR)/view_$(1).sha,\
@@ -92,10 +96,10 @@ tile-report:
 	done
 
 tile-signoff-early: tile-place
-	$(SIGNOFF) run -j $(THREADS) signoff/trf_tile.toml --early $(TILE_DIR)/6_place.def --out $(TILE_DIR)/signoff_early
+	$(SIGNOFF) run -j $(THREADS) $(TILE_SIGNOFF_CONFIG) --early $(TILE_DIR)/6_place.def --out $(TILE_DIR)/signoff_early
 
 tile-signoff-early-gpl: tile-scan-stitch
-	$(SIGNOFF) run -j $(THREADS) signoff/trf_tile.toml --early $(TILE_DIR)/5_scan_stitch.def --out $(TILE_DIR)/signoff_early_gpl
+	$(SIGNOFF) run -j $(THREADS) $(TILE_SIGNOFF_CONFIG) --early $(TILE_DIR)/5_scan_stitch.def --out $(TILE_DIR)/signoff_early_gpl
 
 tile-targets: tile-scan-stitch
 	python3 scripts/check_targets.py tile $(TILE_DIR)/5_scan_stitch.def
@@ -103,7 +107,7 @@ tile-targets: tile-scan-stitch
 # The run compares the committed views with the hand-off build.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 tile-signoff: tile handoff-tile
-	$(SIGNOFF) run -j $(THREADS) signoff/trf_tile.toml $(SIGNOFF_ARGS) --out $(TILE_DIR)/signoff
+	$(SIGNOFF) run -j $(THREADS) $(TILE_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(TILE_DIR)/signoff
 
 # A query script on a saved stage: make tile-query SCRIPT=FILE STAGE=7_cts
 tile-query:

@@ -137,3 +137,11 @@ if {[file exists $reports_dir/8_route_drc.rpt]} {
     close $channel
 }
 puts "detailed route violations: $violations"
+
+# The threshold recovery of the 1.15 GHz grade (9_final, where
+# LEAKAGE_MARGIN is set) times the routed wires as saved: they are
+# extracted once more, after the last save
+if {[info exists ::env(LEAKAGE_MARGIN)] && $::env(LEAKAGE_MARGIN) ne ""} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $results_dir/8_route_final.spef
+}

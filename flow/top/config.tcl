@@ -95,6 +95,11 @@ set hold_margin_routed  8
 # The broadcast to tile 0 came out of routing 5.5 ps short of the flat
 # timing's 6.2 ps, so setup is repaired on the routed wires to 10 ps.
 set setup_margin_routed 10
+# The 1.15 GHz grade's sign-off read the broadcast to tile 7 11 ps under
+# this stage's extraction, so it sets TOP_SETUP_MARGIN_ROUTED to 25
+if {[info exists ::env(TOP_SETUP_MARGIN_ROUTED)]} {
+    set setup_margin_routed $::env(TOP_SETUP_MARGIN_ROUTED)
+}
 set port_hold_margin    15
 
 # --------------------------------------------------------------------
@@ -127,8 +132,11 @@ set band_edge_derate  0.5
 # Final
 # --------------------------------------------------------------------
 
+# Fill and decap cells of each threshold in use (FLOW_VTS)
+set fill_vts {R L}
+if {[info exists ::env(FLOW_VTS)]} { set fill_vts $::env(FLOW_VTS) }
 set fill_cells {}
-foreach vt {R L} {
+foreach vt $fill_vts {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
         lappend fill_cells ${cell}_ASAP7_75t_$vt
     }

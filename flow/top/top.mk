@@ -3,8 +3,12 @@
 # ====================================================================
 
 TOP_DIR     = $(BUILD_DIR)/trf_top
+
+# Sign-off configuration of the grade in build
+TOP_SIGNOFF_CONFIG ?= signoff/trf_top.toml
 TOP_COMMON  = flow/top/top.mk flow/top/top.tcl flow/top/config.tcl flow/common/flow.tcl flow/common/scan.tcl \
-              flow/common/platform.mk tools/tools.mk tools/layout_hooks.tcl constraints/trf_top.sdc
+              flow/common/platform.mk tools/tools.mk tools/layout_hooks.tcl constraints/trf_top.sdc \
+              $(GRADE_INPUTS)
 
 # Tile views from the tile flow, one Liberty file a corner
 TILE_LEF    = $(TILE_DIR)/trf_tile.lef
@@ -72,7 +76,7 @@ top-route: top-cts
 	    $(TOP_DIR)/8_route_congestion.png)
 
 top-final: top-route
-	$(call top_stage,9_final,$(TOP_DIR)/8_route.odb,$(TOP_DIR)/trf_top.v $(TOP_DIR)/trf_top.spef)
+	$(call top_stage,9_final,$(TOP_DIR)/8_route.odb flow/common/leakage.tcl,$(TOP_DIR)/trf_top.v $(TOP_DIR)/trf_top.spef)
 	$(call top_picture,9_final,HIDE_SUPPLY=1)
 
 # Stream of the routed top with the cells' and the tile's layouts
@@ -93,7 +97,7 @@ top: top-gds
 # Feed points of the bumps in the sign-off configuration: make top-bumps
 # rewrites them from the grid, and top-check fails while they differ.
 top-bumps: top-power
-	python3 scripts/top_bumps.py $(TOP_DIR)/2_power.def --toml signoff/trf_top.toml
+	python3 scripts/top_bumps.py $(TOP_DIR)/2_power.def --toml $(TOP_SIGNOFF_CONFIG)
 
 # The south band's demand at global route against its fixed capacity.
 # A miss listed in signoff/pending (row top_south_band) is reported as
@@ -109,7 +113,7 @@ top-band: top-route
 	fi
 
 top-check: top-place
-	python3 scripts/top_bumps.py $(TOP_DIR)/2_power.def --check signoff/trf_top.toml
+	python3 scripts/top_bumps.py $(TOP_DIR)/2_power.def --check $(TOP_SIGNOFF_CONFIG)
 	python3 scripts/top_floorplan_check.py $(TOP_DIR)/6_place.def $(TILE_LEF)
 	python3 scripts/top_floorplan_check.py $(TOP_DIR)/8_route.def $(TILE_LEF)
 	$(MAKE) top-band
@@ -131,21 +135,21 @@ top-report:
 	done
 
 top-signoff-early: top-place
-	$(SIGNOFF) run -j $(THREADS) signoff/trf_top.toml --early $(TOP_DIR)/6_place.def --out $(TOP_DIR)/signoff_early
+	$(SIGNOFF) run -j $(THREADS) $(TOP_SIGNOFF_CONFIG) --early $(TOP_DIR)/6_place.def --out $(TOP_DIR)/signoff_early
 
 # Timing and layout alone, between layouts; then the whole run, whose
 # drc takes most of its time
 top-signoff-partial: top-gds
-	$(SIGNOFF) run -j $(THREADS) signoff/trf_top.toml --only slack,electrical,clocks,placement,routing \
+	$(SIGNOFF) run -j $(THREADS) $(TOP_SIGNOFF_CONFIG) --only slack,electrical,clocks,placement,routing \
 	    --out $(TOP_DIR)/signoff_partial
 
 top-signoff: top-gds handoff-top
-	$(SIGNOFF) run -j $(THREADS) signoff/trf_top.toml $(SIGNOFF_ARGS) --out $(TOP_DIR)/signoff_full
+	$(SIGNOFF) run -j $(THREADS) $(TOP_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(TOP_DIR)/signoff_full
 
 # Constraints of the top on its synthesized netlist, for CI, which
 # places the tile alone
 top-signoff-early-synth: synth-top
-	$(SIGNOFF) run -j $(THREADS) signoff/trf_top.toml --early $(SYNTH_DIR)/trf_top/trf_top.v --out $(TOP_DIR)/signoff_early_synth
+	$(SIGNOFF) run -j $(THREADS) $(TOP_SIGNOFF_CONFIG) --early $(SYNTH_DIR)/trf_top/trf_top.v --out $(TOP_DIR)/signoff_early_synth
 
 # A query script on a saved stage: make top-query SCRIPT=FILE STAGE=7_cts
 top-query:
