@@ -107,6 +107,7 @@ signoff:
 	$(MAKE) top-signoff
 	$(MAKE) eco-signoff
 	$(MAKE) -k checks hier-checks tile-targets top-check eco-masks eco-masks-moved eco-band eco-hier eco-release
+	$(MAKE) signoff-1g15
 
 # Drop maps of both levels at 1.25 times the peak-load power, from the
 # drop of their whole sign-off runs at the peak-load workload and the SS
@@ -151,10 +152,11 @@ integration-tables: ir-maps $(filter $(HIER_LIB_DIR)/%,$(call hier_libs,$(LIB_FI
 
 # Layouts, the whole sign-off runs, the own checks, the hand-off views,
 # the generated tables and pictures of the documents, the pin check and
-# the census.  A clean
+# the census, of both grades.  A clean
 # checkout that runs it leaves git status clean if nothing moved.
 .PHONY: release
 release:
 	$(MAKE) signoff
 	$(MAKE) handoff handoff-compare eco-handoff-compare
 	$(MAKE) integration-tables figures pins-check census
+	$(MAKE) handoff-compare-1g15 census-1g15 figures-1g15 grade-paths

@@ -8,7 +8,7 @@ each layer in a gcell, less those that a supply shape blocks and the
 pin-access reserve of the design specification.  The router's own layer
 adjustments play no part.  Exits 1 if any gcell edge of the band is over.
 
-  band_capacity.py DEF GUIDES [--report FILE] [--png FILE]
+  band_capacity.py DEF GUIDES [--report FILE] [--png FILE] [--nets-over FILE]
 """
 
 import argparse
@@ -201,6 +201,7 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--png")
     parser.add_argument("--gcell", type=int, default=0, help="gcell size in nm (default: from the guides)")
+    parser.add_argument("--nets-over", help="file to write the nets that cross an over edge, one a line")
     parser.add_argument("--base", help="guides of the layout that a change starts from; the change's nets are "
                                        "those whose guides differ, and only edges that they cross count as over")
     arguments = parser.parse_args()
@@ -246,6 +247,7 @@ def main():
     # Demand from the guides, once a net an edge
     demand = defaultdict(int)
     change_nets = defaultdict(list)
+    edge_nets = defaultdict(list)
     for net, boxes in guides.items():
         weight = NDR_TRACKS if net in ndr_nets else 1
         crossed = set()
@@ -264,6 +266,7 @@ def main():
                             crossed.add((layer, i, j))
         for edge in crossed:
             demand[edge] += weight
+            edge_nets[edge].append(net)
             if net in changed:
                 change_nets[edge].append(net)
 
@@ -313,6 +316,11 @@ def main():
             for cell in ((i, j), (i + 1, j)):
                 ratio[cell] = max(ratio.get(cell, 0.0), value)
         write_png(arguments.png, ratio, columns, rows)
+
+    if arguments.nets_over:
+        nets = sorted({net for _, edge, _, _ in over for net in edge_nets[edge]})
+        open(arguments.nets_over, "w").write("".join(f"{net}\n" for net in nets))
+        lines.append(f"nets_over {len(nets)}")
 
     text = "\n".join(lines) + "\n"
     print(text, end="")

@@ -12,6 +12,8 @@
 #   TIMING_MODE, TRF_GRADE   read by the constraints
 #   PATHS_OUT         report of every endpoint with negative setup slack
 #   PATHS_HOLD_OUT    the same for hold
+#   PATHS_SLACK_MAX   optional: endpoints up to this slack in ps instead
+#   PATHS_COUNT       optional: at most this many endpoints
 # One corner a session, as in sign-off.
 
 set level $::env(PATHS_LEVEL)
@@ -72,10 +74,14 @@ source constraints/$design.sdc
 set period [expr {[[lindex [all_clocks] 0] period] * 1e12}]
 puts [format "level %s  mode %s  grade %s  period %.0f ps" $level $::env(TIMING_MODE) $grade $period]
 
+set slack_max 0
+if {[info exists ::env(PATHS_SLACK_MAX)]} { set slack_max $::env(PATHS_SLACK_MAX) }
+set count 100000
+if {[info exists ::env(PATHS_COUNT)]} { set count $::env(PATHS_COUNT) }
 foreach {side file} [list max $::env(PATHS_OUT) min $::env(PATHS_HOLD_OUT)] {
     sta::redirect_file_begin $file
     puts [format "# level %s  mode %s  grade %s  period %.0f ps" $level $::env(TIMING_MODE) $grade $period]
-    report_checks -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 \
+    report_checks -path_delay $side -group_path_count $count -endpoint_path_count 1 -slack_max $slack_max \
         -format full_clock_expanded -fields {input_pin} -digits 2
     sta::redirect_file_end
 }

@@ -41,6 +41,13 @@ step eco_source make eco-source
 step eco_function signoff run signoff/trf_top_eco1.toml --only lock,design,bench,coverage,mutants --out "$out/eco_function"
 step eco_config bash -c 'python3 scripts/eco_config.py signoff/trf_top.toml "$0" && diff -u signoff/trf_top_eco1.toml "$0"' "$out/trf_top_eco1.toml"
 
+# Function of the 1.15 GHz grade: its sign-off's function checks, the
+# locked bench on its RTL and on 1.2's, and its synthesis and placement
+step grade_function signoff run signoff/trf_top_1g15.toml --only lock,design,bench,coverage,mutants --out "$out/grade_function"
+step grade_bench make grade-bench
+step grade_tile_flow make grade-1g15-make GRADE_TARGET=tile-scan-stitch
+step grade_power_bad_inputs tests/targets/grade_power_bad_inputs.sh
+
 # Tile flow through global placement and scan stitching
 step tile_flow make tile-scan-stitch
 

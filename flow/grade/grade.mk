@@ -13,37 +13,52 @@ export TRF_GRADE
 # Paths of the 1.0 GHz layouts at the grade's constraints
 # --------------------------------------------------------------------
 
-# The released layouts in TILE_DIR and TOP_DIR, each level alone and flat
-# with the eight tiles, at SS in mode func, with the 1.15 GHz period and
-# budgets.  Every failing endpoint is written out and sorted into the
-# classes of scripts/grade_paths.py.
+comma := ,
+
+# The released layouts, each level alone and flat with the eight tiles,
+# at SS in mode func, with the 1.15 GHz period and budgets: the 1.2 top
+# (TOP_DIR) and the 1.2.1 top (ECO_TOP_DIR), which carries the broadcast.
+# Every failing endpoint is written out and sorted into the classes of
+# scripts/grade_paths.py.
 GRADE_PATHS_DIR ?= $(BUILD_DIR)/grade_paths
-GRADE_PATHS_FROM ?= 1g0
+GRADE_PATHS_ENV ?=
 
-# $(call grade_paths_run,LEVEL,GRADE)
-grade_paths_run = TRF_GRADE=$(2) TIMING_MODE=func PATHS_LEVEL=$(1) \
-                  PATHS_LIBS="$(call hier_libs,$(LIB_FILES_SS))" PATHS_TILE_LIB=$(TILE_DIR)/trf_tile_ss.lib \
-                  PATHS_TILE_NETLIST=$(TILE_DIR)/trf_tile.v PATHS_TILE_SPEF=$(TILE_DIR)/trf_tile.spef \
-                  PATHS_TOP_NETLIST=$(TOP_DIR)/trf_top.v PATHS_TOP_SPEF=$(TOP_DIR)/trf_top.spef \
-                  PATHS_OUT=$(GRADE_PATHS_DIR)/$(1)_$(2).setup.rpt PATHS_HOLD_OUT=$(GRADE_PATHS_DIR)/$(1)_$(2).hold.rpt \
-                  $(HIER_STA) scripts/grade_paths.tcl > $(GRADE_PATHS_DIR)/$(1)_$(2).log 2>&1 \
-                  || { tail -n 5 $(GRADE_PATHS_DIR)/$(1)_$(2).log; exit 1; }
+# $(call grade_paths_run,LEVEL,TOP DIR,LABEL[,TILE DIR])
+grade_paths_run = TRF_GRADE=1g15 TIMING_MODE=func PATHS_LEVEL=$(1) $(GRADE_PATHS_ENV) \
+                  PATHS_LIBS="$(call hier_libs,$(LIB_FILES_SS))" PATHS_TILE_LIB=$(or $(4),$(TILE_DIR))/trf_tile_ss.lib \
+                  PATHS_TILE_NETLIST=$(or $(4),$(TILE_DIR))/trf_tile.v PATHS_TILE_SPEF=$(or $(4),$(TILE_DIR))/trf_tile.spef \
+                  PATHS_TOP_NETLIST=$(2)/trf_top.v PATHS_TOP_SPEF=$(2)/trf_top.spef \
+                  PATHS_OUT=$(GRADE_PATHS_DIR)/$(3)_1g15.setup.rpt PATHS_HOLD_OUT=$(GRADE_PATHS_DIR)/$(3)_1g15.hold.rpt \
+                  $(HIER_STA) scripts/grade_paths.tcl > $(GRADE_PATHS_DIR)/$(3)_1g15.log 2>&1 \
+                  || { tail -n 5 $(GRADE_PATHS_DIR)/$(3)_1g15.log; exit 1; }
 
-.PHONY: grade-paths
+GRADE_PATHS_RUNS = tile,$(TOP_DIR),tile top,$(TOP_DIR),top flat,$(TOP_DIR),flat \
+                   top,$(ECO_TOP_DIR),top_1_2_1 flat,$(ECO_TOP_DIR),flat_1_2_1
+
+.PHONY: grade-paths grade-worst-paths grade-worst-paths-run
 grade-paths: $(HIER_SEQ_LIBS)
 	@mkdir -p $(GRADE_PATHS_DIR)
-	@for level in tile top flat; do \
-	    for file in $(TILE_DIR)/trf_tile.v $(TILE_DIR)/trf_tile.spef $(TILE_DIR)/trf_tile_ss.lib \
-	                $(TOP_DIR)/trf_top.v $(TOP_DIR)/trf_top.spef; do \
-	        [ -f $$file ] || { echo "FAIL  missing $$file"; exit 1; }; \
-	    done; \
+	@for file in $(TILE_DIR)/trf_tile.v $(TILE_DIR)/trf_tile.spef $(TILE_DIR)/trf_tile_ss.lib \
+	             $(TOP_DIR)/trf_top.v $(TOP_DIR)/trf_top.spef $(ECO_TOP_DIR)/trf_top.v $(ECO_TOP_DIR)/trf_top.spef; do \
+	    [ -f $$file ] || { echo "FAIL  missing $$file"; exit 1; }; \
 	done
-	@status=0; \
-	( $(call grade_paths_run,tile,1g15) ) & tile=$$!; \
-	( $(call grade_paths_run,top,1g15) ) & top=$$!; \
-	( $(call grade_paths_run,flat,1g15) ) & flat=$$!; \
-	for pid in $$tile $$top $$flat; do wait $$pid || status=1; done; exit $$status
-	python3 scripts/grade_paths.py --dir $(GRADE_PATHS_DIR) --grade 1g15 --out $(GRADE_PATHS_DIR)/classes.rst
+	@status=0; pids=; \
+	$(foreach run,$(GRADE_PATHS_RUNS),( $(call grade_paths_run,$(word 1,$(subst $(comma), ,$(run))),$(word 2,$(subst $(comma), ,$(run))),$(word 3,$(subst $(comma), ,$(run)))) ) & pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	python3 scripts/grade_paths.py --dir $(GRADE_PATHS_DIR) --grade 1g15 --levels tile,top,flat,top_1_2_1,flat_1_2_1 \
+	    --out runs/grade_1g15_paths.rst
+
+# The grade's own worst path at each level and flat, in the grade's make
+grade-worst-paths:
+	$(GRADE_1G15_MAKE) grade-worst-paths-run GRADE_PATHS_ENV="PATHS_SLACK_MAX=1000 PATHS_COUNT=1"
+
+grade-worst-paths-run: $(HIER_SEQ_LIBS)
+	@mkdir -p $(GRADE_PATHS_DIR)
+	@status=0; pids=; \
+	$(foreach level,tile top flat,( $(call grade_paths_run,$(level),$(TOP_DIR),worst_$(level)) ) & pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	python3 scripts/grade_paths.py --dir $(GRADE_PATHS_DIR) --grade 1g15 --levels worst_tile,worst_top,worst_flat \
+	    --out $(GRADE_PATHS_DIR)/worst_paths.rst
 
 # --------------------------------------------------------------------
 # The grade's build
@@ -79,9 +94,11 @@ GRADE_1G15_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_1G15_DIR) TRF_G
                   TILE_SIGNOFF_CONFIG=signoff/trf_tile_1g15.toml TOP_SIGNOFF_CONFIG=signoff/trf_top_1g15.toml \
                   HANDOFF_VIEW_SUFFIX=_1g15 CORE_SITES=$(GRADE_1G15_TILE_SITES) \
                   SETUP_SLACK_MARGIN=$(GRADE_1G15_SETUP_MARGIN) LEAKAGE_MARGIN=$(GRADE_1G15_LEAKAGE_MARGIN) \
-                  CTS_GATE_WIDE_UM=$(GRADE_1G15_GATE_WIDE_UM) TOP_SETUP_MARGIN_ROUTED=$(GRADE_1G15_TOP_ROUTED_MARGIN)
+                  CTS_GATE_WIDE_UM=$(GRADE_1G15_GATE_WIDE_UM) TOP_SETUP_MARGIN_ROUTED=$(GRADE_1G15_TOP_ROUTED_MARGIN) \
+                  BAND_FRESH_ROUTE=1
 
-.PHONY: tile-1g15 top-1g15 tile-1g15-signoff top-1g15-signoff handoff-1g15 grade-1g15-make
+.PHONY: tile-1g15 top-1g15 tile-1g15-signoff top-1g15-signoff handoff-1g15 grade-1g15-make \
+        signoff-1g15 checks-1g15 grade-power handoff-compare-1g15 census-1g15 figures-1g15 grade-figures
 
 tile-1g15:
 	$(GRADE_1G15_MAKE) tile
@@ -101,3 +118,82 @@ handoff-1g15:
 # Any other target in the grade: make grade-1g15-make GRADE_TARGET=top-report STAGE=6_place
 grade-1g15-make:
 	$(GRADE_1G15_MAKE) $(GRADE_TARGET)
+
+# --------------------------------------------------------------------
+# The grade's bench on its RTL and on release 1.2's
+# --------------------------------------------------------------------
+
+# Every run of the locked broadcast bench must pass on the grade's RTL,
+# and its run broadcast must fail on 1.2's RTL, which has no broadcast.
+# The RTL's clock gate is the kit's cell, whose model is read with it.
+GRADE_BENCH_DIR   = $(BUILD_DIR)/grade_bench
+GRADE_BENCH_FILES = grade_1g15/model/trf_ref_model.sv tb/trf_tb_broadcast.sv
+GRADE_BENCH_CELLS = $(KIT_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+grade_bench_runs  = $(shell python3 -c 'import json, sys; print(" ".join(run.replace(" ", "@") \
+                      for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' designs/trf_top_1g15.json)
+
+# $(call grade_bench,DESIGN,PLUSARGS,LOG)
+grade_bench = THREADS=2 SIM_CELLS=$(GRADE_BENCH_CELLS) tools/simulate.sh trf_tb $(call design_files,$(1)) \
+              $(GRADE_BENCH_FILES) $(2) > $(3) 2>&1
+
+.PHONY: grade-bench
+grade-bench:
+	@mkdir -p $(GRADE_BENCH_DIR)
+	@status=0; for token in $(grade_bench_runs); do \
+	    run="$${token//@/ }"; log=$(GRADE_BENCH_DIR)/$$(echo $$token | tr -c 'a-z0-9\n' _).log; \
+	    if $(call grade_bench,designs/trf_top_1g15.json,$$run,$$log) && grep -q '^BENCH PASS' $$log; then \
+	        echo "PASS  grade RTL, $$run"; \
+	    else echo "FAIL  grade RTL, $$run (log $$log)"; status=1; fi; \
+	done; exit $$status
+	@if $(call grade_bench,design.json,+test=broadcast +seed=11,$(GRADE_BENCH_DIR)/release_1_2.log); then \
+	    echo "FAIL  the bench passed on 1.2's RTL"; exit 1; fi
+	@grep -q '^BENCH FAIL' $(GRADE_BENCH_DIR)/release_1_2.log || \
+	    { echo "FAIL  the bench did not run on 1.2's RTL"; tail -n 5 $(GRADE_BENCH_DIR)/release_1_2.log; exit 1; }
+	@echo "PASS  1.2's RTL fails the bench: $$(grep -m1 '^BENCH FAIL' $(GRADE_BENCH_DIR)/release_1_2.log)"
+
+# --------------------------------------------------------------------
+# Sign-off of the grade and its own checks
+# --------------------------------------------------------------------
+
+# Both levels' whole runs, then the checks of the 1.0 GHz grade on the
+# grade's layouts, the band on the final guides, the pins, power and
+# leakage against release 1.2, and the bench
+# The whole runs apply the release bars too, so that one run of each
+# level gives the record and the release verdict
+signoff-1g15:
+	$(GRADE_1G15_MAKE) tile-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS) --release"
+	$(GRADE_1G15_MAKE) top-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS) --release"
+	$(MAKE) -k checks-1g15
+
+checks-1g15:
+	$(GRADE_1G15_MAKE) -k checks hier-checks tile-targets top-check top-band-final
+	$(MAKE) -k grade-power grade-bench
+
+GRADE_1G15_POWER = $(GRADE_1G15_DIR)/grade_power.rst
+
+grade-power:
+	python3 scripts/grade_power.py --tile $(GRADE_1G15_DIR)/trf_tile/signoff \
+	    --top $(GRADE_1G15_DIR)/trf_top/signoff_full --base-tile $(TILE_SIGNOFF_DIR) \
+	    --base-top $(TOP_SIGNOFF_DIR) --table $(GRADE_1G15_POWER)
+
+# Hand-off views of the grade, their pins against release 1.0 and the
+# top's Liberty against flat timing
+handoff-compare-1g15:
+	$(GRADE_1G15_MAKE) handoff handoff-compare pins-check
+
+census-1g15:
+	$(GRADE_1G15_MAKE) census
+
+# Pictures of the grade's final layouts, drawn in the grade's make for
+# its SLVT cells
+figures-1g15:
+	$(GRADE_1G15_MAKE) grade-figures
+
+grade-figures:
+	@mkdir -p doc/figures
+	DEF_FILE=$(TOP_DIR)/9_final.def BLOCK_LEF=$(TILE_DIR)/trf_tile.lef WIDTH=900 \
+	    IMAGE=doc/figures/trf_top$(HANDOFF_VIEW_SUFFIX)_final.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) flow/common/figure.tcl > $(BUILD_DIR)/figures_top.log 2>&1
+	DEF_FILE=$(TILE_DIR)/9_final.def WIDTH=300 \
+	    IMAGE=doc/figures/trf_tile$(HANDOFF_VIEW_SUFFIX)_final.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) flow/common/figure.tcl > $(BUILD_DIR)/figures_tile.log 2>&1

@@ -50,27 +50,7 @@ proc fresh_global_route {} {
 }
 fresh_global_route
 
-# Band edges over the band's fixed capacity are derated on their layer,
-# the two gcells on either side of the edge, and the whole route is run
-# again.  An edge on M2, M4 or M6 joins two gcells side by side, one on
-# M3, M5 or M7 two above each other.  The check prints each edge at the
-# right side of its left or only column and at the bottom of its lower
-# or only row.
-for {set round 1} {$round <= $band_route_rounds} {incr round} {
-    write_def $results_dir/8_route_band.def
-    set status [catch {exec python3 scripts/band_capacity.py $results_dir/8_route_band.def \
-                           $results_dir/8_route.guide} band_report]
-    if {![regexp -line {^south band rows 0 to \d+ of (\d+) nm} $band_report - gcell_nm]} {
-        error "band check did not run: $band_report"
-    }
-    set edges [regexp -all -inline -line {^over (M\d) edge x = ([0-9.]+) um y = ([0-9.]+) um} $band_report]
-    puts "band round $round: [expr {[llength $edges] / 4}] edges over the fixed capacity"
-    if {$status == 0 && [llength $edges] == 0} {
-        break
-    }
-    if {[llength $edges] == 0} {
-        error "band check failed without an edge: $band_report"
-    }
+proc derate_band_edges {edges gcell_nm} {
     set g [expr {$gcell_nm / 1000.0}]
     set e 0.01
     foreach {- layer x y} $edges {
@@ -79,12 +59,40 @@ for {set round 1} {$round <= $band_route_rounds} {incr round} {
         } else {
             set region [list [expr {$x - $g + $e}] [expr {$y + $e}] [expr {$x - $e}] [expr {$y + 2 * $g - $e}]]
         }
-        puts "  derate $layer by $band_edge_derate in $region"
-        set_global_routing_region_adjustment $region -layer $layer -adjustment $band_edge_derate
+        puts "  derate $layer by $::band_edge_derate in $region"
+        set_global_routing_region_adjustment $region -layer $layer -adjustment $::band_edge_derate
     }
-    fresh_global_route
 }
-file delete $results_dir/8_route_band.def
+
+# Band edges over the band's fixed capacity are derated on their layer,
+# the two gcells on either side of the edge, and the whole route is run
+# again.  An edge on M2, M4 or M6 joins two gcells side by side, one on
+# M3, M5 or M7 two above each other.  The check prints each edge at the
+# right side of its left or only column and at the bottom of its lower
+# or only row.
+proc band_route_rounds {} {
+    global results_dir band_route_rounds
+    for {set round 1} {$round <= $band_route_rounds} {incr round} {
+        write_def $results_dir/8_route_band.def
+        set status [catch {exec python3 scripts/band_capacity.py $results_dir/8_route_band.def \
+                               $results_dir/8_route.guide} band_report]
+        if {![regexp -line {^south band rows 0 to \d+ of (\d+) nm} $band_report - gcell_nm]} {
+            error "band check did not run: $band_report"
+        }
+        set edges [regexp -all -inline -line {^over (M\d) edge x = ([0-9.]+) um y = ([0-9.]+) um} $band_report]
+        puts "band round $round: [expr {[llength $edges] / 4}] edges over the fixed capacity"
+        if {$status == 0 && [llength $edges] == 0} {
+            break
+        }
+        if {[llength $edges] == 0} {
+            error "band check failed without an edge: $band_report"
+        }
+        derate_band_edges $edges $gcell_nm
+        fresh_global_route
+    }
+    file delete $results_dir/8_route_band.def
+}
+band_route_rounds
 estimate_parasitics -global_routing
 report_stage 8_global_route
 
@@ -120,12 +128,33 @@ foreach corner {slow fast} {
 set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_margin}] [all_inputs -no_clocks]
 puts [format "extracted setup and hold before repair: %.1f and %.1f ps" \
     [sta::worst_slack -max] [sta::worst_slack -min]]
-if {[sta::worst_slack -max] < $setup_margin_routed || [sta::worst_slack -min] < $hold_margin_routed} {
+set band_fresh [expr {[info exists ::env(BAND_FRESH_ROUTE)] && $::env(BAND_FRESH_ROUTE)}]
+if {!$band_fresh && ([sta::worst_slack -max] < $setup_margin_routed || [sta::worst_slack -min] < $hold_margin_routed)} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin_routed
     repair_hold $hold_margin_routed
     detailed_placement
     global_route -end_incremental
+    detailed_route {*}$route_options
+    save_stage 8_route
+}
+
+# Where BAND_FRESH_ROUTE is set (the 1.15 GHz grade), the repair is routed
+# afresh with the band rounds, so that the guides that detailed routing
+# follows are those that the band check passed.  The incremental route
+# had left south-band edges over, and rerouting the nets across them made
+# more.
+if {$band_fresh && ([sta::worst_slack -max] < $setup_margin_routed || [sta::worst_slack -min] < $hold_margin_routed)} {
+    repair_timing -setup -setup_margin $setup_margin_routed
+    repair_hold $hold_margin_routed
+    detailed_placement
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    fresh_global_route
+    band_route_rounds
     detailed_route {*}$route_options
     save_stage 8_route
 }

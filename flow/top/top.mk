@@ -36,7 +36,7 @@ top_picture = $(call run_if_changed,$(TOP_DIR)/$(1)_picture.sha,$(TOP_DIR)/$(1).
 
 .PHONY: top-floorplan top-power top-scan-swap top-global-place top-scan-stitch top-place \
         top-cts top-route top-final top-gds top \
-        top-bumps top-band top-check top-ir top-report top-signoff-early top-signoff-partial top-signoff
+        top-bumps top-band top-band-final top-check top-ir top-report top-signoff-early top-signoff-partial top-signoff
 
 top-floorplan: synth-top tile-views
 	$(call top_stage,1_floorplan,$(TOP_NETLIST) $(TILE_VIEWS) views/reference/trf_top_1_0.pins,$(TOP_DIR)/reports/floorplan.rpt)
@@ -111,6 +111,14 @@ top-band: top-route
 	    [ "$${listed:-0}" != 0 ] || exit 1; \
 	    echo "LISTED  south band over its fixed capacity, row top_south_band in signoff/pending"; \
 	fi
+
+# The same check on the final guides, which detailed routing follows
+top-band-final: top-final
+	$(call run_if_changed,$(TOP_DIR)/9_final_guide.sha,$(TOP_DIR)/9_final.odb flow/top/final_guides.tcl,\
+	    $(top_env) $(call layout_stage,flow/top/final_guides.tcl,$(TOP_DIR)/logs/9_final_guides.log) > /dev/null,\
+	    $(TOP_DIR)/9_final.guide)
+	python3 scripts/band_capacity.py $(TOP_DIR)/9_final.def $(TOP_DIR)/9_final.guide \
+	    --report $(TOP_DIR)/reports/9_final_band.rpt --png $(TOP_DIR)/9_final_band.png
 
 top-check: top-place
 	python3 scripts/top_bumps.py $(TOP_DIR)/2_power.def --check $(TOP_SIGNOFF_CONFIG)

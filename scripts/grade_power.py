@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+# ====================================================================
+# grade_power.py   Block power, leakage and threshold mix of a grade
+# ====================================================================
+"""Compare a grade's whole sign-off runs with those of release 1.2.
+
+Each run folder holds sign-off's report.json and power/instances.tsv.
+Leakage is sign-off's leakage_power_mw of each level at its power corner
+(SS); the block's is eight tiles and the top's own cells.  The check
+fails where a level or the block leaks more than --ceiling times 1.2,
+where the block's power exceeds --power-max, where SLVT exceeds
+--slvt-max percent of the cells of a level or the block, or where a file
+or figure is missing.
+"""
+
+import argparse
+import csv
+import json
+import sys
+from collections import Counter
+
+TILES = 8
+KINDS = ("R", "L", "SL")
+
+
+def load(folder):
+    try:
+        figures = json.load(open(f"{folder}/report.json"))["figures"]
+        rows = list(csv.DictReader(open(f"{folder}/power/instances.tsv"), delimiter="\t"))
+    except (OSError, KeyError, ValueError) as error:
+        sys.exit(f"FAIL  {folder}: {error}")
+    for key in ("power_mw", "leakage_power_mw"):
+        if key not in figures:
+            sys.exit(f"FAIL  {folder}: report.json has no {key}")
+    count, leak = Counter(), Counter()
+    for row in rows:
+        cell = row["cell"]
+        if "_ASAP7_75t_" not in cell or cell.startswith(("FILLER", "DECAP", "TAPCELL")):
+            continue
+        kind = cell.rsplit("_", 1)[1]
+        if kind not in KINDS:
+            sys.exit(f"FAIL  {folder}: unknown threshold of {cell}")
+        count[kind] += 1
+        leak[kind] += float(row["leakage_w"]) * 1e3
+    return dict(power=figures["power_mw"], leakage=figures["leakage_power_mw"], count=count, leak=leak)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--tile", required=True, help="the grade's tile run")
+    parser.add_argument("--top", required=True, help="the grade's top run")
+    parser.add_argument("--base-tile", required=True, help="release 1.2's tile run")
+    parser.add_argument("--base-top", required=True, help="release 1.2's top run")
+    parser.add_argument("--ceiling", type=float, default=2.5)
+    parser.add_argument("--power-max", type=float, default=46.5)
+    parser.add_argument("--slvt-max", type=float, default=25.0)
+    parser.add_argument("--table", help="reStructuredText table to write")
+    args = parser.parse_args()
+
+    grade = {"tile": load(args.tile), "top": load(args.top)}
+    base = {"tile": load(args.base_tile), "top": load(args.base_top)}
+    for runs in (grade, base):
+        block = dict(power=runs["top"]["power"],
+                     leakage=TILES * runs["tile"]["leakage"] + runs["top"]["leakage"],
+                     count=Counter(), leak=Counter())
+        for kind in KINDS:
+            block["count"][kind] = TILES * runs["tile"]["count"][kind] + runs["top"]["count"][kind]
+            block["leak"][kind] = TILES * runs["tile"]["leak"][kind] + runs["top"]["leak"][kind]
+        runs["block"] = block
+
+    failed = False
+    lines = [
+        "=====  ==========  ==========  =====  =======  =======  ======  ========  =========",
+        "Level  1.2 (mW)    Grade (mW)  Ratio  LVT      SLVT     SLVT %  LVT (mW)  SLVT (mW)",
+        "=====  ==========  ==========  =====  =======  =======  ======  ========  =========",
+    ]
+    for level in ("tile", "top", "block"):
+        g, b = grade[level], base[level]
+        ratio = g["leakage"] / b["leakage"]
+        cells = sum(g["count"].values())
+        slvt = 100.0 * g["count"]["SL"] / cells if cells else 100.0
+        lines.append(f"{level:<5}  {b['leakage']:10.4f}  {g['leakage']:10.4f}  {ratio:5.2f}  "
+                     f"{g['count']['L']:7,d}  {g['count']['SL']:7,d}  {slvt:6.1f}  "
+                     f"{g['leak']['L']:8.4f}  {g['leak']['SL']:9.4f}")
+        if ratio > args.ceiling:
+            print(f"FAIL  {level} leakage {g['leakage']:.4f} mW is {ratio:.2f} times 1.2's (at most {args.ceiling})")
+            failed = True
+        if slvt > args.slvt_max:
+            print(f"FAIL  {level} SLVT {slvt:.1f}% of cells (at most {args.slvt_max}%)")
+            failed = True
+    lines.append(lines[0])
+    power = grade["block"]["power"]
+    lines.append("")
+    lines.append(f"Block power {power:.3f} mW (1.2: {base['block']['power']:.3f} mW), at most {args.power_max} mW")
+    if power > args.power_max:
+        print(f"FAIL  block power {power:.3f} mW over {args.power_max} mW")
+        failed = True
+    print("\n".join(lines))
+    if args.table:
+        open(args.table, "w").write("\n".join(lines) + "\n")
+    print(("FAIL" if failed else "PASS") + "  grade power and leakage against release 1.2")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

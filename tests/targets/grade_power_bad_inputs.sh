@@ -1,0 +1,31 @@
+#!/usr/bin/env bash
+# ====================================================================
+# grade_power_bad_inputs.sh   Grade power check on broken runs
+# ====================================================================
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+cases=tests/cases/grade_power
+status=0
+
+# run NAME EXPECTED TILE TOP: EXPECTED is pass or a text the failure must hold
+run() {
+    local name=$1 expected=$2 tile=$3 top=$4
+    local output
+    output=$(python3 scripts/grade_power.py --tile "$cases/$tile" --top "$cases/$top" \
+             --base-tile "$cases/base_tile" --base-top "$cases/base_top" 2>&1)
+    local result=$?
+    if [ "$expected" = pass ]; then
+        [ $result = 0 ] && echo "PASS  $name: passes" || { echo "FAIL  $name: failed a good input"; echo "$output"; status=1; }
+    elif [ $result != 0 ] && grep -q "$expected" <<< "$output"; then
+        echo "PASS  $name: $(grep -m1 "$expected" <<< "$output")"
+    else
+        echo "FAIL  $name: did not fail with '$expected'"; echo "$output"; status=1
+    fi
+}
+
+run good          pass                      ok_tile   ok_top
+run tile_leakage  "tile leakage"            leak_tile ok_top
+run block_power   "block power"             ok_tile   power_top
+run top_slvt      "top SLVT"                ok_tile   slvt_top
+run missing_run   "No such file"            ok_tile   no_such_run
+exit $status
