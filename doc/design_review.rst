@@ -151,7 +151,7 @@ E6     The mask check skipped M1 and the     minor     Every layer is compared, 
                                                        differ.                         cell fails on 13 layers).
 E7     The patch could not ask for an        minor     INV and XOR2 added.  A flop     Specification section 11.4.
        inverter, an XOR or a flop.                     and internal nets are still
-                                                       named by hand.
+                                                       named in the patch.
 E8     The port tap comment said hold        minor     Comment corrected; the tap      Change stage's map report.
        buffers were skipped, which they                takes the port's first cell.
        are not.
@@ -197,3 +197,61 @@ R12-5  The top's own logic rose by 0.21      minor     Explained from the census
        spares do not explain.                          own share.
 =====  ====================================  ========  ==============================  ==================================
 
+
+6 Findings on release 1.2.1 and the plan of the 1.15 GHz grade
+==============================================================
+
+Release 1.2.1 was read again, and the grade's plan (specification
+section 12) was read for failures before and after it was written down.
+The table gives each finding, its fix and what covers it.
+
+=====  ====================================  ========  ==============================  ==================================
+#      Failing case                          Severity  Fix                             Covered by
+=====  ====================================  ========  ==============================  ==================================
+R13-1  A run record said who wrote the       minor     Restated as what it was         runs/eco_1_2_1.rst, section 2.1;
+       directed case rather than what it               written from (the interface     the documents searched for the
+       was written from.                               text, without the RTL).         same.
+R13-2  The band check read guides that       serious   The grade's check reads the     ``top-band-final`` in the grade;
+       routing does not follow.                        final guides of the routed      it fails on 1.2's final guides
+                                                       database.  1.2's check stays.   (runs/grade_1g15.rst, 6).
+R13-3  A power ceiling alone allows four     serious   A leakage ceiling a level and   ``make grade-power``, with its
+       to five times 1.2's leakage at the              for the block, and threshold    bad-input test in CI.
+       faster clock.                                   recovery after routing.
+G1     A grade change inside the released    serious   The grade's files live in       1.2 and 1.2.1 streams equal
+       files breaks 1.2.1's patch and its              grade_1g15/.                    their recorded SHA-256.
+       equivalence reference.
+G2     A target missed after three           serious   The job then ends with          Not needed: both levels pass.
+       attempts could never reach                      SIGNOFF OPEN and pending rows.
+       --release.
+G3     A grade without the broadcast would   serious   The grade carries 1.2.1's       ``make grade-bench``: the locked
+       configure one tile where the 1.0                function in RTL.                bench passes on the grade's RTL
+       GHz part configures eight.                                                      and fails on 1.2's.
+G4     The power ceiling alone would allow   serious   Leakage budgets of 2.0 times    ``make grade-power``.
+       four to five times 1.2's leakage.               1.2's, ceiling 2.5.
+P1     The replay bus's 40 ps minimum        serious   The tile's sign-off             Tile sdc check; flat hold at FF
+       breaks the tile's 0 ps hold budget,             configuration lists it; the     in both modes; the top's hold at
+       and its hold need moves to the top.             top holds it at the tile's      the tile pins in its sign-off.
+                                                       view.
+P2     A 25% SLVT share would leak four      serious   The leakage ceiling binds, not  ``make grade-power`` leakage and
+       times the ceiling; one SLVT choice              the SLVT share; recovery        threshold table.
+       repeats 576 times.                              returns cells to RVT.
+P3     Recovery last, at 15 ps, eats the     serious   Recovery on the extracted       Sign-off setup of both levels
+       margin kept for sign-off.                       wires that sign-off reads       against the recovery reports.
+                                                       most like; margins recorded.
+P4     Buffers below a wide gate take        serious   Only gates over 70 um; the      Tile sign-off slack (func and
+       setup from its enable and split                 enables and shift hold are      shift, SS and FF).
+       its flops' clock.                               timed by sign-off.
+P5     The broadcast was not in the paths    serious   The 1.2.1 top is timed at the   ``make grade-paths`` (top and
+       of 1.2 at 869 ps.                               grade's constraints too.        flat of 1.2.1).
+P6     The drop estimate used 45.1 mW, not   minor     Judged from the grade's own     ``hier-ir`` in the grade.
+       the 46.5 mW ceiling.                            sign-off runs.
+P7     Decap cells' leakage is not in the    minor     Listed as a weakness.           README.
+       Liberty.
+P8     TRF_GRADE from the shell could time   minor     The make sets it; the grade's   ``make signoff`` of 1.2 gives
+       the 1.0 GHz build at 869 ps.                    targets pass it on the          its recorded streams.
+                                                       command line.
+P9     Hold after recovery is judged only    minor     Recovery only slows cells.      Sign-off hold at FF, both levels;
+       by sign-off.                                                                    flat hold at FF.
+P10    No pin check in the grade.            minor     ``pins-check`` runs in the      ``make handoff-compare-1g15``.
+                                                       grade.
+=====  ====================================  ========  ==============================  ==================================

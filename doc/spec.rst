@@ -192,7 +192,7 @@ tree is routed on M5 to M7 without a non-default rule.  Each tile pin
 then gets none to two BUFx4 in front of it, chosen by the hold slack at
 the tile's inputs and at the operand registers that its read data
 feeds, because the tile's read registers sit near the early end of its
-insertion range.  A hand-built H-tree from the pin to one tap under
+insertion range.  A custom H-tree from the pin to one tap under
 each tile was tried three ways and not kept (runs/top_clock_1_1.rst).
 
 5 Size
@@ -843,7 +843,7 @@ and databases are untouched.  The patched RTL is synthesized again
 with the release's script and is the reference of the change's
 equivalence.
 
-No tool computes the gate patch.  It is written by hand in eco/ as a
+No tool computes the gate patch.  It is written out in eco/ as a
 list of cells, each given by its function (NAND2, NOR2, AND2, OR2, AO21,
 AO22, INV, XOR2, BUF or a flop) and its pins, in terms of ports,
 register outputs and their buffered copies, the nets at the pins of the
@@ -907,3 +907,138 @@ port's input delay, and missed by 161 ps.  A decode in the steering
 cycle from the load port's registers, without a register, missed by 501
 ps, since the row registers stand 90 um from the targets.  The run
 record of 1.2.1 gives the trials.
+
+12 The 1.15 GHz grade
+=====================
+
+The grade runs the core clock at the HBM3E pin rate of 9.2 Gb/s divided
+by eight, 1.15 GHz, with a period of 869 ps.  It keeps every latency in
+cycles and every cycle of behaviour at the ports, and carries the
+function of release 1.2.1, the configuration broadcast included, in its
+RTL.  Its limits are those of 1.0 GHz but for the period and the top's
+port budgets in mode ``func``: input delay and ready/error output delay
+391 ps (45%), operand output delay 304 ps (35%).  Mode ``shift`` stays
+at 100 MHz.  The grade is built as release 1.3 by the targets of
+``flow/grade/grade.mk`` into a build folder of its own, and releases 1.2
+and 1.2.1 keep their targets and results.
+
+12.1 What stays as in 1.2
+-------------------------
+
+- Outlines and die areas: tile 51.408 x 92.070 um, top 438.48 x 119.07 um.
+  The tile's core width is fixed at 912 sites, since its width would
+  otherwise follow the grade's smaller synthesized area.
+- Pins: the top's LEF pins equal release 1.0's, and the tile's pins stay
+  where 1.2 has them; a tile pin that moves needs a path report as its
+  reason.
+- Floorplans, layers (tile M2 to M6, top M2 to M7), the power grid from
+  the same bumps, 36 scan chains balanced within 10% a level, clock
+  gating on bank writes, spare cells at 1.2's mix and reach (22 um in the
+  tile, 35 um at the top), GDS with fixed date fields.
+- The tile's RTL.  The grade's own files are the four that carry the
+  broadcast (12.2).
+- Clock tree targets: the tile's tree builder bounds skew at 30 ps with a
+  60 ps leaf edge at SS, and the top balances to the tile's view.
+
+12.2 Function
+-------------
+
+The broadcast of release 1.2.1 is written into the top's RTL in
+``grade_1g15/rtl``: the package gains the broadcast bit, the load port
+registers a broadcast packet in one register at the edge that accepts
+it, the top's steering treats it as a load to every tile, and the
+collision buffer keeps every entry and counts a pass-over in that
+cycle.  These are the RTL files of release 1.2.1's patch, in one module
+a file; the released ``rtl/``, ``model/``, ``tb/trf_tb.sv``,
+``doc/interface.rst`` and ``design.json`` stay byte for byte as released.
+The grade's interface text, ``grade_1g15/doc/interface.rst``, gives the
+broadcast in sections 4.2 and 5.4 and in meeting cases M17 to M19.  The
+grade's bench is the locked ``tb/trf_tb_broadcast.sv`` with 1.2.1's
+reference model, ``grade_1g15/model/trf_ref_model.sv``.
+
+12.3 Paths of 1.2 at 869 ps
+---------------------------
+
+The released 1.2 layouts were timed at the grade's constraints before
+any layout of the grade (``make grade-paths``: each level alone and flat
+with the eight tiles, at SS in mode ``func``).  The failing endpoints by
+class, with the cell and wire shares of each class's worst path, are in
+the grade's run record (runs/grade_1g15.rst, section 1).  In short:
+
+=========================================  =========  ========  ==========
+Class                                      Endpoints  Worst ps  Cell share
+=========================================  =========  ========  ==========
+Top steering to the tile pins (flat)       444        -113.6    93%
+Tile read select and read registers        53         -48.4     97%
+Tile collision decision and write          37         -21.5     96%
+Ready registers (top)                      1          -42.3     98%
+Load-port inputs (top)                     9          -41.1     63%
+Collision buffer's own paths (top)         22         -40.3     95%
+Tile input stage, operand outputs          0          none      -
+=========================================  =========  ========  ==========
+
+Cells, not wires, make the paths: every worst path is over 90% cell
+delay but the load-port inputs', whose wire share is their input
+buffers' drive of the south band.  The steering path to tile 7 runs
+through six BUFx3 repeaters of about 45 ps each and, inside the tile,
+a 63 ps hold buffer at the replay bus pin.
+
+12.4 What changes
+-----------------
+
+- Thresholds by path.  Synthesis maps for 869 ps with RVT, LVT and SLVT
+  cells; repair may use all three.  Flops, clock gates and clock buffers
+  stay RVT.  After routing, each level's final stage returns every logic
+  cell to the slowest threshold that keeps 15 ps of setup slack on the
+  extracted wires (``flow/common/leakage.tcl``), SLVT to LVT and then LVT
+  to RVT, so that low-threshold cells stay only where a path needs them.
+  Footprints and pins are equal across thresholds, so no wire moves.
+- Sizes and repeaters: the stock repair at each stage, with a 10 ps
+  setup margin in the tile and 25 ps on the top's extracted wires, where
+  sign-off read the broadcast to tile 7 11 ps under the flow's own
+  extraction in the first layout.
+- Layers: long nets stay within M7 at the top and M6 in the tile, as in
+  1.2; the first layouts met timing without a layer rule.
+- Tile port budgets at 869 ps.  The tile keeps its 200 ps from pin to
+  input register and from read register to pin, and the 50 ps held back
+  for skew, so the broadcast inputs and read outputs have 639 ps and the
+  scan ports 541 ps (391 + 100 top buffering + 50 skew).  The top's
+  steering budget falls from 720 to 589 ps.  The replay bus
+  (``wb_rep_*``) gets a minimum input delay of 40 ps, which the top's
+  replay select gives, so that the tile puts no hold buffer on it; the
+  top's own timing holds it at the tile's view, and flat timing checks
+  hold at FF across the edge.
+- Clock gates: a bank clock gate whose 16 flops spread over more than
+  70 um (half perimeter) gets tree buffers below it; in the first
+  layout such a row had a 63.6 ps edge at TT, over the 60 ps limit.
+- Useful skew: none.  RTL: none beyond 12.2.  Floorplan: as 1.2.
+
+12.5 Power, leakage and drop
+----------------------------
+
+Block power at the peak-load workload may reach 46.5 mW at 1.15 GHz
+(40.4 pJ a cycle); 1.2's 39.213 mW scaled to the clock gives about
+45.1 mW.  Leakage at SS, from the whole sign-off runs' power check, is
+budgeted below the ceiling of 2.5 times 1.2's:
+
+==========  ============  =================  ==============
+Level       1.2 (mW)      Budget, 2.0 times  Ceiling, 2.5 times
+==========  ============  =================  ==============
+Tile        0.0305        0.061              0.076
+Top own     0.0956        0.191              0.239
+Block       0.340         0.679              0.849
+==========  ============  =================  ==============
+
+SLVT stays under 25% of cells at each level and in the block.  The
+summed drop at 1.25 times peak power was 0.92% in 1.2 and grows with the
+power, to about 1.06%, within the 3% limit.
+
+12.6 Hold and mode shift
+------------------------
+
+Faster cells and a faster tree shorten the minimum paths too.  Hold is
+repaired at FF as in 1.2 (5 ps margin in the tile, 8 ps on the top's
+extracted wires), the threshold recovery only slows cells, and flat
+timing checks hold across the tile edge at FF.  Mode ``shift`` keeps its
+10 ns period and 1.2's budgets; the replay bus's 40 ps minimum holds in
+both modes, since the top's path to it is the same.

@@ -51,7 +51,7 @@ runs pass, the top's mutants are caught at 30 of 30 and 20 of 20, and
 coverage is 100% of lines and branches.  The patched testbench fails
 on the unpatched RTL (runs ``broadcast`` and ``random``, first lines
 ``op_row_valid is 11110101, model 10000000``).  No drawn mutant fell
-in the broadcast's lines; three hand-broken copies of the patched RTL
+in the broadcast's lines; three deliberately broken copies of the patched RTL
 (buffer ignores the broadcast, broadcast misses a tile, bit 16 acts on
 every row) each failed ``broadcast`` and both ``random`` runs.
 
@@ -228,8 +228,8 @@ all that it drives in the steering cycle is gated by the reset
 register.  The first form's patched testbench passes unchanged on the
 second form's RTL (12 runs), so both forms behave alike at the ports.
 
-The run ``broadcast`` now ends with a directed case, written against
-the interface text by someone other than the RTL's author.  In each of
+The run ``broadcast`` now ends with a directed case, written from the
+interface text without reading the RTL.  In each of
 12 rounds it holds writebacks of two or three tiles, then has a
 broadcast accepted at the same edge as a writeback, so that the hold
 decision and the replay select of one steering cycle both see it, and

@@ -62,7 +62,7 @@ Drop at 1.25 x peak, worst rail          0.921% (top VSS)             not run; s
 SLVT share                               0% at both levels            not run; no cell resized
 South band, edges over                   0 on the route stage's       0 crossed by the change's
                                          guides                       nets; 16 on the 1.2 guides
-Block placed cells (census)              108,413                      108,413, run by hand
+Block placed cells (census)              108,413                      108,413, run outside the make
 Liberty against flat timing              within 1.94 ps               within 1.94 ps (336 figures)
 Masks changed against 1.2                none                         M2 to M7, V1 to V6
 Pins and outline against 1.0             equal                        LEF equal to 1.2
@@ -77,7 +77,7 @@ commit with the suffix ``-dirty``, because the sign-off runs had
 written runs/signoff.csv before it.  The drop, the SLVT share and the
 census of the changed top are not targets of the make: the change
 resizes and adds no cell, and its sign-off's drop and power checks
-passed.  Its census was run by hand on the same build (``make census``
+passed.  Its census was run outside the release target on the same build (``make census``
 with the changed top's DEF, database, SPEF and power).
 
 3 Streams of two builds
