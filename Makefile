@@ -159,4 +159,4 @@ release:
 	$(MAKE) signoff
 	$(MAKE) handoff handoff-compare eco-handoff-compare
 	$(MAKE) integration-tables figures pins-check census
-	$(MAKE) handoff-compare-1g15 census-1g15 figures-1g15 grade-paths
+	$(MAKE) handoff-compare-1g15 census-1g15 figures-1g15 grade-paths grade-worst-paths

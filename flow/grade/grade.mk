@@ -98,7 +98,7 @@ GRADE_1G15_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_1G15_DIR) TRF_G
                   BAND_FRESH_ROUTE=1
 
 .PHONY: tile-1g15 top-1g15 tile-1g15-signoff top-1g15-signoff handoff-1g15 grade-1g15-make \
-        signoff-1g15 checks-1g15 grade-power handoff-compare-1g15 census-1g15 figures-1g15 grade-figures
+        signoff-1g15 checks-1g15 grade-power grade-power-kinds handoff-compare-1g15 census-1g15 figures-1g15 grade-figures
 
 tile-1g15:
 	$(GRADE_1G15_MAKE) tile
@@ -167,7 +167,7 @@ signoff-1g15:
 
 checks-1g15:
 	$(GRADE_1G15_MAKE) -k checks hier-checks tile-targets top-check top-band-final
-	$(MAKE) -k grade-power grade-bench
+	$(MAKE) -k grade-power grade-power-kinds grade-bench
 
 GRADE_1G15_POWER = $(GRADE_1G15_DIR)/grade_power.rst
 
@@ -175,6 +175,16 @@ grade-power:
 	python3 scripts/grade_power.py --tile $(GRADE_1G15_DIR)/trf_tile/signoff \
 	    --top $(GRADE_1G15_DIR)/trf_top/signoff_full --base-tile $(TILE_SIGNOFF_DIR) \
 	    --base-top $(TOP_SIGNOFF_DIR) --table $(GRADE_1G15_POWER)
+
+# Power by cell kind, 1.2 against the grade, at each level
+grade-power-kinds:
+	python3 scripts/power_by_kind.py --before $(TILE_DIR)/9_final.def $(TILE_SIGNOFF_DIR)/power/instances.tsv \
+	    --after $(GRADE_1G15_DIR)/trf_tile/9_final.def $(GRADE_1G15_DIR)/trf_tile/signoff/power/instances.tsv \
+	    --labels 1.2 1.3 > $(GRADE_1G15_DIR)/power_kinds_tile.txt
+	python3 scripts/power_by_kind.py --before $(TOP_DIR)/9_final.def $(TOP_SIGNOFF_DIR)/power/instances.tsv \
+	    --after $(GRADE_1G15_DIR)/trf_top/9_final.def $(GRADE_1G15_DIR)/trf_top/signoff_full/power/instances.tsv \
+	    --labels 1.2 1.3 > $(GRADE_1G15_DIR)/power_kinds_top.txt
+	@cat $(GRADE_1G15_DIR)/power_kinds_tile.txt $(GRADE_1G15_DIR)/power_kinds_top.txt
 
 # Hand-off views of the grade, their pins against release 1.0 and the
 # top's Liberty against flat timing
