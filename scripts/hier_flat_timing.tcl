@@ -228,15 +228,19 @@ foreach side {max min} label {setup hold} {
 # Budget split of the crossing paths
 # --------------------------------------------------------------------
 
+# The tile keeps 200 ps and the skew 50 ps at either grade, and the top's
+# share is the rest of the cycle after 30 ps of uncertainty: 720 ps at
+# 1.0 GHz, 589 ps at 1.15 GHz
+set top_budget [expr {round($period) - 30 - 50 - 200}]
 #   group        edge  term  budget  share
-set budgets {
-    top_to_tile  in  {top  720 "Top steering, register to tile pin"
+set budgets [subst {
+    top_to_tile  in  {top  $top_budget "Top steering, register to tile pin"
                       skew  50 "Clock OCV and top-to-tile skew"
                       tile 200 "Tile pin to input register"}
     tile_to_top  out {tile 200 "Tile read register to tile pin"
                       skew  50 "Clock OCV and tile-to-top skew"
-                      top  720 "Tile pin to the top's operand register"}
-}
+                      top  $top_budget "Tile pin to the top's operand register"}
+}]
 
 foreach {group direction budget} $budgets {
     set paths [dict get $worst $group max]
@@ -264,7 +268,7 @@ foreach {group direction budget} $budgets {
         line "no register-to-register path crosses the tile edge"
         continue
     }
-    # The budgets of the specification are for the 1.0 GHz cycle
+    # The budgets of the specification are for mode func
     if {$mode ne "func"} continue
     lassign $first path split
     line ""
