@@ -46,6 +46,7 @@ step eco_config bash -c 'python3 scripts/eco_config.py signoff/trf_top.toml "$0"
 step grade_function signoff run signoff/trf_top_1g15.toml --only lock,design,bench,coverage,mutants --out "$out/grade_function"
 step grade_bench make grade-bench
 step grade_tile_flow make grade-1g15-make GRADE_TARGET=tile-scan-stitch
+step grade_tile_equivalence make grade-1g15-make GRADE_TARGET=tile-equivalence
 step grade_power_bad_inputs tests/targets/grade_power_bad_inputs.sh
 
 # Tile flow through global placement and scan stitching

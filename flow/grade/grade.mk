@@ -98,7 +98,7 @@ GRADE_1G15_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_1G15_DIR) TRF_G
                   BAND_FRESH_ROUTE=1
 
 .PHONY: tile-1g15 top-1g15 tile-1g15-signoff top-1g15-signoff handoff-1g15 grade-1g15-make \
-        signoff-1g15 checks-1g15 grade-power grade-power-kinds handoff-compare-1g15 census-1g15 figures-1g15 grade-figures
+        signoff-1g15 grade-release-bars checks-1g15 grade-power grade-power-kinds handoff-compare-1g15 census-1g15 figures-1g15 grade-figures
 
 tile-1g15:
 	$(GRADE_1G15_MAKE) tile
@@ -158,12 +158,17 @@ grade-bench:
 # Both levels' whole runs, then the checks of the 1.0 GHz grade on the
 # grade's layouts, the band on the final guides, the pins, power and
 # leakage against release 1.2, and the bench
-# The whole runs apply the release bars too, so that one run of each
-# level gives the record and the release verdict
+# The release bars compare a run's figures with the record, so they run
+# after the recorded whole runs, each in a run of its own
 signoff-1g15:
-	$(GRADE_1G15_MAKE) tile-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS) --release"
-	$(GRADE_1G15_MAKE) top-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS) --release"
+	$(GRADE_1G15_MAKE) tile-signoff
+	$(GRADE_1G15_MAKE) top-signoff
 	$(MAKE) -k checks-1g15
+	$(GRADE_1G15_MAKE) grade-release-bars
+
+grade-release-bars:
+	$(SIGNOFF) run -j $(THREADS) $(TILE_SIGNOFF_CONFIG) --release --out $(TILE_DIR)/signoff_release
+	$(SIGNOFF) run -j $(THREADS) $(TOP_SIGNOFF_CONFIG) --release --out $(TOP_DIR)/signoff_release
 
 checks-1g15:
 	$(GRADE_1G15_MAKE) -k checks hier-checks tile-targets top-check top-band-final
