@@ -47,6 +47,10 @@ They stay off the scan chains, whose order and lengths are those of
 1.2, so the register and the decode that only it reads are not tested
 by the chains.
 
+Release 1.3 is the same block at 1.15 GHz, in the same outline with the
+same pins, and carries the broadcast in its RTL.  Section 8 lists what
+differs for chip integration between the grades.
+
 2 Outline and pins
 ==================
 
@@ -385,3 +389,43 @@ while its setup and hold already do, so a timer that reads the view
 must apply the 5% derates of section 4.1 to the outputs itself.
 ``build/handoff/manifest.csv`` lists every file with its size, SHA-256,
 commit and the layout stage it comes from.
+
+8 The 1.15 GHz grade
+====================
+
+Release 1.3 is the same block at 1.15 GHz.  Chip integration places
+either grade in the same outline with the same pins: the PIN sections,
+SIZE and ORIGIN of both grade abstracts equal release 1.0's (``make
+pins-check`` in the grade), the bumps and supply grid are those of 1.2,
+and so are the reset, the scan chains and their lengths.  What differs
+is listed below.
+
+==================  ============================  ============================
+Item                1.0 GHz (1.2, 1.2.1)          1.15 GHz (1.3)
+==================  ============================  ============================
+Clock ``clk``       1.0 GHz, 1,000 ps             1.15 GHz, 869 ps
+Inputs, ready and   450 ps                        391 ps
+error outputs
+Operand outputs     350 ps                        304 ps
+Mode ``shift``      100 MHz, 4,500 / 3,500 ps     the same
+Block power, peak   39.213 mW (1.2)               46.324 mW
+Leakage at SS       0.339 mW                      0.433 mW
+Mean clock arrival  432 ps at SS (1.2)            459 ps at SS (top sign-off)
+at the top's
+registers
+Configuration       1.2: one tile a packet;       in the RTL, as 1.2.1
+broadcast           1.2.1: by metal on the top
+Views               ``views/trf_*``,              ``views/trf_*_1g15``,
+                    ``views/trf_top_eco1``        ``build/1g15/handoff``
+==================  ============================  ============================
+
+Both 1.2.1 and 1.3 configure every tile from a configuration packet with
+``ld_data`` bit 16 set (interface specification, sections 4.2 and 5.4),
+so software sees one function on every part but release 1.2.  The
+grade's budgets keep the same share of the cycle as at 1.0 GHz (45% and
+35%), and the chip's tree must balance ``clk`` to the grade's own mean
+arrival, which its Liberty views carry as at 1.0 GHz.  The grade uses
+SLVT cells beside RVT and LVT in its logic, never in flops or the clock
+tree.  Its hand-off views come from ``make handoff-1g15`` into
+``build/1g15/handoff`` with a manifest, and the top's Liberty was within
+2.63 ps of flat timing on 336 figures (``make handoff-compare-1g15``).

@@ -6,7 +6,87 @@
 Finial-TRF release notes
 =========================
 
-1 Release 1.2.1
+1 Release 1.3
+=============
+
+Release 1.3 is the 1.15 GHz grade of both levels (period 869 ps) on the
+outlines and pins of release 1.2, with the function of release 1.2.1
+written into the top's RTL.  It keeps every latency in cycles and every
+cycle of behaviour at the ports.  Releases 1.2 and 1.2.1 stay as they
+were and build with their recorded streams.  The grade is signed off on
+its locked limits from commit 7cc0d3a: a clean-checkout ``make
+release`` ran the whole sign-off of both grade levels with ``--record``
+(runs ``tile_1g15_signoff_2`` and ``top_1g15_signoff_3``) and then with
+the release bars (``tile_1g15_release_2`` and ``top_1g15_release_1``),
+each ``SIGNOFF PASS`` (``runs/grade_1g15.rst``).
+
+1.1 Changes
+-----------
+
+The changes are listed below, each with its record.
+
+- The top's RTL carries the configuration broadcast in one register at
+  the load port (``grade_1g15/rtl``), with the interface text of
+  ``grade_1g15/doc/interface.rst``.  The locked bench
+  ``tb/trf_tb_broadcast.sv`` passes all 12 runs on it and fails on 1.2's
+  RTL.  The tile's RTL is 1.2's.
+- The constraints take the grade from ``TRF_GRADE``: 869 ps in mode
+  ``func``, top input and ready/error output delays of 391 ps and
+  operand output delays of 304 ps.  The tile keeps 200 ps at its pins,
+  so its broadcast and read budgets are 639 ps and its scan budgets
+  541 ps, and the replay bus keeps a 40 ps minimum input delay.
+- Synthesis and repair use RVT, LVT and SLVT cells.  After routing each
+  level's cells go back to the slowest threshold that keeps 15 ps of
+  setup (specification, section 12.4).
+- The tile's core width is fixed at 1.2's, bank clock gates whose flops
+  spread over 70 um get tree buffers below them, and the top routes its
+  repair on extracted wires afresh with the south-band rounds, so its
+  final guides pass the band check.
+- New checks: ``make grade-paths`` (1.2 and 1.2.1 at 869 ps by path
+  class), ``top-band-final`` (band on the final guides),
+  ``grade-power`` (power and leakage against 1.2) and ``grade-bench``.
+
+1.2 Figures
+-----------
+
+The grade's figures are listed below beside those of release 1.2.
+
+==============================  ===============  ===============
+Figure                          1.2 (1.0 GHz)    1.3 (1.15 GHz)
+==============================  ===============  ===============
+Tile setup SS / hold FF (ps)    +6.8 / +5.1      +11.2 / +5.6
+Top setup SS / hold FF (ps)     +17.8 / +4.6     +8.7 / +5.9
+Flat setup SS / hold FF (ps)    +17.4 / +6.8     +1.2 / +6.0
+Register skew SS, tile / top    19.0 / 38.9 ps   22.8 / 33.2 ps
+Block power, peak load          39.213 mW        46.324 mW
+Tile power / clock power        3.490 / 0.748    4.161 / 0.917 mW
+Leakage at SS, tile / top       0.0305 / 0.0956  0.0332 / 0.1679 mW
+Block leakage at SS             0.339 mW         0.433 mW (1.28x)
+LVT / SLVT cells, block         3,700 / 0       3,964 / 550
+Drop at 1.25 x peak, worst      0.921% (VSS)     1.134% (VSS)
+Block placed cells              108,413          108,189
+South band, edges over          16 (final)       0 (final guides)
+==============================  ===============  ===============
+
+1.3 For chip integration
+------------------------
+
+The grade has release 1.2's outlines, pins (``make pins-check``) and
+bumps.  Its clock is 1.15 GHz, its top port budgets are 391 ps and
+304 ps, its block power at the peak load is 46.324 mW and its views are
+in ``views/trf_tile_1g15/`` and ``views/trf_top_1g15/``, with the GDS,
+netlists, SPEF and constraints from ``make handoff-1g15``.  It carries
+the broadcast in its RTL, as 1.2.1 carries it by metal on the 1.0 GHz
+top, so a matrix engine must keep bit 16 clear on one-tile packets.
+The integration notes, section 8, list what differs.
+
+1.4 Open
+--------
+
+Nothing of the grade is open in ``signoff/pending``.  The known
+weaknesses are listed in the README.
+
+2 Release 1.2.1
 ===============
 
 Release 1.2.1 makes a configuration packet with ``ld_data`` bit 16 set
@@ -17,7 +97,7 @@ release`` ran its whole sign-off with ``--record`` (run ``eco_signoff_3``,
 ``SIGNOFF PASS``) and ``signoff run ... --release`` on the same build
 (run ``eco_release_1``, ``SIGNOFF PASS``), ``runs/release_1_2_1.rst``.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes are listed below, each with its run record.
@@ -36,7 +116,7 @@ The changes are listed below, each with its run record.
 - The run ``broadcast`` ends with a directed case of a broadcast
   accepted beside a writeback while two or three tiles are held.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The figures of release 1.2, the first form of 1.2.1 and release 1.2.1
@@ -55,7 +135,7 @@ Masks changed                 none             M2-M7, V1-V6     M2-M7, V1-V6
 South band, edges over        0 (route stage)  16 (all nets)    0 of its nets
 ============================  ===============  ===============  ===============
 
-1.3 For chip integration
+2.3 For chip integration
 ------------------------
 
 The LEF abstract of 1.2.1 equals 1.2's, and the tile is unchanged.  The
@@ -65,7 +145,7 @@ engine built for 1.2 must keep bit 16 clear on one-tile packets.  The
 five spare flops that hold the broadcast register are off the scan
 chains, whose order and lengths are those of 1.2.
 
-1.4 Open
+2.4 Open
 --------
 
 Nothing of 1.2.1 is open in ``signoff/pending``.  The 1.2 top's own
@@ -75,7 +155,7 @@ before its routed repair, did not show; detailed routing is clean.  The
 locked testbench fails on the 1.2.1 RTL, since it sends random data in
 bit 16 of one-tile packets.
 
-2 Release 1.2 and the first form of 1.2.1
+3 Release 1.2 and the first form of 1.2.1
 =========================================
 
 Release 1.2 adds spare cells to both levels on the outline, pins, port
@@ -90,7 +170,7 @@ configure every tile, as a metal-only change of the 1.2 top.  It is
 proved equal to its RTL and keeps every base layer, but misses setup
 and is not signed off (run ``eco_signoff_2``, ``SIGNOFF OPEN``).
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes are listed below, each with its run record.
@@ -111,7 +191,7 @@ The changes are listed below, each with its run record.
   ``signoff/trf_top_eco1.toml`` with a [frozen] table on the 1.2 top
   (``runs/eco_1_2_1.rst``).
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The figures of releases 1.1, 1.2 and 1.2.1 are listed below.
@@ -132,7 +212,7 @@ South band, edges over        0                0                16 (global)
 Hand-off files                173.3 MB         174.9 MB         top rebuilt
 ============================  ===============  ===============  ===============
 
-2.3 For chip integration
+3.3 For chip integration
 ------------------------
 
 Release 1.2 keeps the outline and pins of 1.0 (``make pins-check``) and
@@ -143,7 +223,7 @@ notes, section 4.2).  Release 1.2.1 changes the top's metal and via
 masks M2 to M7 and V1 to V6 only; its LEF equals 1.2's, and its Liberty
 views are in ``views/trf_top_eco1/``.  The tile is unchanged by 1.2.1.
 
-2.4 Open
+3.4 Open
 --------
 
 Release 1.2.1's setup (-161 ps at SS on 16 registers) and its south band
@@ -152,7 +232,7 @@ Release 1.2.1's setup (-161 ps at SS on 16 registers) and its south band
 since it sends random data in bit 16 of one-tile packets; the patched
 testbench keeps it clear.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 takes back the cells and power that layout added in release
@@ -164,7 +244,7 @@ are signed off on the locked limits from commit c4ff641: a clean-checkout
 ``tile_release_3`` and ``top_release_3``, ``runs/release_1_1.rst``).
 The RTL stays frozen at commit f8f1efe.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes are listed below, each with its run record.
@@ -195,7 +275,7 @@ The changes are listed below, each with its run record.
 - ``make census`` counts cells, power and hold chains by kind
   (``runs/census_1_0.rst``, ``runs/census_1_1.rst``).
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The figures of both releases are listed below.
@@ -225,7 +305,7 @@ South band edges over         0                0
 
 Times are in ps and drops in percent of the supply.
 
-3.3 For chip integration
+4.3 For chip integration
 ------------------------
 
 The outline, the pin shapes and the rest of both LEF abstracts equal
@@ -235,14 +315,14 @@ and the input constraints all changed), the new insertion delays and
 the supply current of ``doc/integration.rst``, and balance ``clk`` to
 the new mean arrival.
 
-3.4 Open
+4.4 Open
 --------
 
 No target is open, and ``signoff/pending`` is empty.  The margins of
 block power (0.09 mW) and of the top's register skew (1.8 ps) are thin;
 these and the other weaknesses are listed in the README.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 of Finial-TRF is the transposing matrix-fragment register
@@ -251,7 +331,7 @@ top (``trf_top``), 145,657 placed cells, full scan, with its grid fed
 from the bump array.  Both levels are signed off on the current locked
 limits from commit ad5ee14, and the RTL is frozen at commit f8f1efe.
 
-4.1 Contents
+5.1 Contents
 ------------
 
 The release holds the items listed below.
@@ -277,7 +357,7 @@ Documents                  design specification, interface specification,
 Sign-off                   ``signoff/`` configuration and locked limits
 =========================  =================================================
 
-4.2 Runs
+5.2 Runs
 --------
 
 The runs that make up the release are listed below.
@@ -299,7 +379,7 @@ Clean checkout rebuild      ``make release`` of commit 1294959: every run
 ``make ci``                 passes on a clean checkout
 ==========================  ==============================================
 
-4.3 Listed misses and known weaknesses
+5.3 Listed misses and known weaknesses
 --------------------------------------
 
 No check fails and ``signoff/pending`` is empty.  The weaknesses that

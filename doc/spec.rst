@@ -1011,6 +1011,10 @@ a 63 ps hold buffer at the replay bus pin.
 - Clock gates: a bank clock gate whose 16 flops spread over more than
   70 um (half perimeter) gets tree buffers below it; in the first
   layout such a row had a 63.6 ps edge at TT, over the 60 ps limit.
+- South band: the top's repair on extracted wires is routed afresh with
+  the band rounds of section 7.3, not incrementally, so that the final
+  guides, which detailed routing follows, keep every band edge within
+  its fixed capacity.  ``make top-band-final`` judges those guides.
 - Useful skew: none.  RTL: none beyond 12.2.  Floorplan: as 1.2.
 
 12.5 Power, leakage and drop

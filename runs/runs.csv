@@ -44,7 +44,7 @@ rebuild_8df3a20,8df3a20,both,make release,5.3,0.0,6.7,1,0,,106219,clean checkout
 tile_release_2,8df3a20,trf_tile,signoff --release,5.3,0.0,6.7,,0,2432.8,11253,SIGNOFF PASS 29 checks; layout of the clean-checkout build of 8df3a20
 top_release_2,8df3a20,trf_top,signoff --release,12.5,0.0,6.9,1,0,2503.5,16187,SIGNOFF PASS 31 checks; layout of the clean-checkout build of 8df3a20; project row top_south_band open
 tile_signoff_4,c4ff641,trf_tile,signoff,5.3,0.0,6.7,,0,2432.8,11253,whole sign-off SIGNOFF PASS 28 checks with --record in the clean-checkout make release; layout as tile_signoff_3; 3.515 mW
-top_signoff_6,c4ff641,trf_top,signoff,9.0,0.0,6.6,0,0,2502.7,16175,whole sign-off SIGNOFF PASS 30 checks with --record in the clean-checkout make release; band re-routed in 3 rounds, no edge over; block 39.207 mW
+top_signoff_6,c4ff641,trf_top,signoff,9.0,0.0,6.6,0,0,2502.7,16175,"whole sign-off SIGNOFF PASS 30 checks with --record in the clean-checkout make release; band re-routed in 3 rounds, no edge over; block 39.207 mW"
 release_1_1,c4ff641,both,make release,5.3,0.0,6.6,0,0,,106207,clean checkout and empty build; make release THREADS=4 SIGNOFF_ARGS=--record; 54 min 13 s; both whole runs SIGNOFF PASS (tile_signoff_4 and top_signoff_6)
 tile_release_3,c4ff641,trf_tile,signoff --release,5.3,0.0,6.7,,0,2432.8,11253,SIGNOFF PASS 29 checks; layout of the clean-checkout build of c4ff641
 top_release_3,c4ff641,trf_top,signoff --release,9.0,0.0,6.6,0,0,2502.7,16175,SIGNOFF PASS 31 checks; layout of the clean-checkout build of c4ff641; signoff/pending empty
@@ -55,14 +55,14 @@ top_spares_2,1dfad66,trf_top,final,11.1,0.0,4.8,0,,,16917,flow timing; north clu
 tile_signoff_5,1dfad66,trf_tile,signoff,6.8,0.0,5.1,,0,2457.1,11436,whole sign-off SIGNOFF PASS 29 checks on the layout of tile_spares_C; 3.490 mW
 top_signoff_7,1dfad66,trf_top,signoff,17.8,0.0,4.6,0,0,2515.2,16917,whole sign-off SIGNOFF PASS 31 checks on the layout of top_spares_2; block 39.213 mW
 eco_trial_1,3d2abe4+uncommitted,trf_top_eco1,eco,-534.6,-6453.2,4.9,,,,16917,decode from the ports on the nearest spare of each exact kind (runs/eco_1_2_1.rst)
-eco_trial_2,3d2abe4,trf_top_eco1,eco,-197.7,-2645.8,4.9,,,,16917,cells by function, register OR cells first, buffer tree; kept
+eco_trial_2,3d2abe4,trf_top_eco1,eco,-197.7,-2645.8,4.9,,,,16917,"cells by function, register OR cells first, buffer tree; kept"
 eco_trial_3,3d2abe4+uncommitted,trf_top_eco1,eco,-344.3,-4976.1,4.9,,,,16917,decode from the shared target-valid net
 eco_trial_4,3d2abe4+uncommitted,trf_top_eco1,eco,-194.8,-2337.5,8.2,,,,16917,trial 2 on a 1.2 top with 40 ps setup room at both register groups; 1.2 setup fell to +4.0 ps; not kept
 eco_signoff_1,3d2abe4,trf_top_eco1,signoff,-161.0,-2066.0,4.6,,0,2515.2,16917,whole sign-off SIGNOFF FAIL: slack (16 endpoints) and record (no row yet); frozen 7/7 with 0 cells added and 62 nets rerouted; equiv and rtl pass; 39.219 mW
 tile_signoff_6,c56e7d9,trf_tile,signoff,6.8,0.0,5.1,,0,2457.1,11436,whole sign-off SIGNOFF PASS 27 checks with --record in the clean-checkout make release of c56e7d9; layout equal to tile_signoff_5; 3.490 mW; clock 0.748 mW
 top_signoff_8,c56e7d9,trf_top,signoff,17.8,0.0,4.6,0,0,2515.2,16917,whole sign-off SIGNOFF PASS 29 checks with --record in the clean-checkout make release of c56e7d9; layout equal to top_signoff_7; block 39.213 mW
 eco_signoff_2,c56e7d9,trf_top_eco1,signoff,-161.0,-2066.0,4.6,,0,2515.2,16917,whole sign-off SIGNOFF OPEN 29 checks with --record in the clean-checkout make release; slack listed; frozen with 0 cells added and 62 nets rerouted; 39.219 mW
-release_1_2,c56e7d9,both,make release,6.8,0.0,4.6,0,0,,108413,clean checkout and empty build; make release THREADS=8 SIGNOFF_ARGS=--record; sign-off runs in 54 min 26 s (tile_signoff_6 PASS; top_signoff_8 PASS; eco_signoff_2 OPEN); own checks stopped on spare outputs and spare flops, fixed in f4b8486, 93ac3e1 and 888456d and run on the same build (runs/release_1_2.rst)
+release_1_2,c56e7d9,both,make release,6.8,0.0,4.6,0,0,,108413,"clean checkout and empty build; make release THREADS=8 SIGNOFF_ARGS=--record; sign-off runs in 54 min 26 s (tile_signoff_6 PASS; top_signoff_8 PASS; eco_signoff_2 OPEN); own checks stopped on spare outputs and spare flops, fixed in f4b8486, 93ac3e1 and 888456d and run on the same build (runs/release_1_2.rst)"
 eco_1_2_1_first,c56e7d9,trf_top_eco1,make release,-161.0,-2066.0,4.6,16,0,2515.2,16917,1.2.1 on the release build: SIGNOFF OPEN on slack; masks M2 to M7 and V1 to V6 only; south band 16 edges over on the change's global routes (listed)
 tile_release_4,c56e7d9,trf_tile,signoff --release,6.8,0.0,5.1,,0,2457.1,11436,SIGNOFF PASS 28 checks; layout of the clean-checkout build of c56e7d9
 top_release_4,c56e7d9,trf_top,signoff --release,17.8,0.0,4.6,0,0,2515.2,16917,SIGNOFF PASS 30 checks; layout of the clean-checkout build of c56e7d9; pending rows of 1.2.1 are not the top's
@@ -71,3 +71,28 @@ top_signoff_9,da4ad5a,trf_top,signoff,17.8,0.0,4.6,0,0,2515.2,16917,whole sign-o
 eco_signoff_3,da4ad5a,trf_top_eco1,signoff,12.1,0.0,4.5,0,0,2515.2,16917,whole sign-off SIGNOFF PASS 30 checks with --record in the clean-checkout make release of da4ad5a; second form; frozen with 0 cells added removed resized or moved and 85 nets rerouted; 39 spares; block 39.219 mW
 eco_release_1,da4ad5a,trf_top_eco1,signoff --release,12.1,0.0,4.5,0,0,2515.2,16917,SIGNOFF PASS 31 checks within the clean-checkout make release of da4ad5a (make eco-release)
 eco_1_2_1,da4ad5a,both,make release,12.1,0.0,4.5,0,0,,108413,clean checkout and empty build; make release THREADS=8 SIGNOFF_ARGS=--record; exit 0 in 56 min 16 s; tile_signoff_7 PASS; top_signoff_9 PASS; eco_signoff_3 PASS; eco_release_1 PASS; band: 0 edges over crossed by the change (16 over on the 1.2 guides); flat func SS +11.16 ps and FF hold +6.78 ps on 1.2.1 (runs/release_1_2_1.rst)
+grade_paths_1,ca19d40+uncommitted,both,timing at 869 ps,-115.4,,,,,,,"1.2 layouts (tile_signoff_7, top_signoff_9) at the grade's constraints, SS func: tile -48.4 ps (90 endpoints), top -115.4 ps (493), flat -113.6 ps (1199); 1.2.1 top -121.6 ps (520) and flat -119.8 ps (1331) added later by make grade-paths (runs/grade_1g15_paths.rst)"
+tile_1g15_layout_1,4097b1b+uncommitted,trf_tile_1g15,final,-0.2,0.0,4.4,,,,,"flow timing; synthesis at 869 ps with RVT, LVT and SLVT; core width from area gave 50.652 um and the top's pins fell outside its die"
+tile_1g15_layout_2,4097b1b+uncommitted,trf_tile_1g15,final,14.0,0.0,4.9,,,,11501,flow timing; core fixed at 912 sites; 1043 SLVT cells; Liberty mean leakage 3.25 times 1.2's
+top_1g15_layout_2,4097b1b+uncommitted,trf_top_1g15,final,13.1,0.0,8.2,,,,16507,flow timing; SLVT fill cells; 2831 SLVT cells; Liberty mean leakage 5.3 times 1.2's
+tile_1g15_partial_1,4097b1b+uncommitted,trf_tile_1g15,signoff --only slack electrical clocks,6.7,,-6.6,,,,,"layout 3 (threshold recovery at 10 ps): hold in mode shift failed on the replay bus; clock edge 63.6 ps at TT on one bank row, over 60"
+top_1g15_partial_1,4097b1b+uncommitted,trf_top_1g15,signoff --only slack electrical clocks,3.0,,5.3,,,,,layout 3: slack and clocks passed
+tile_1g15_partial_2,4097b1b+uncommitted,trf_tile_1g15,signoff --only slack electrical clocks,12.9,,4.5,,,,,"layout 4: stronger gate cell on rows over 80 um; clock edge 68.6 ps at TT on 5 pins, failed"
+top_1g15_partial_2,4097b1b+uncommitted,trf_top_1g15,signoff --only slack electrical clocks,-1.1,,3.6,,,,,layout 4: recovery on an extraction made before the save read the top 6.5 ps better than the final one; setup failed
+tile_1g15_partial_3,4097b1b+uncommitted,trf_tile_1g15,signoff --only slack electrical clocks,11.2,,5.6,,,,,"layout 5: buffers below 14 gates over 70 um; slack, electrical and clocks passed"
+top_1g15_partial_3,4097b1b+uncommitted,trf_top_1g15,signoff --only slack electrical clocks,7.8,,5.9,,,,,"layout 5: recovery on the routed stage's last extraction at 15 ps, routed margin 25 ps; passed"
+tile_1g15_signoff_1,02106dc+uncommitted,trf_tile_1g15,signoff,11.2,0.0,5.6,,0,2457.9,11432,"whole sign-off with --record, layout 5/6 tile: SIGNOFF PASS 28 checks; 4.161 mW; leakage 0.0332 mW"
+tile_1g15_release_1,f16381b,trf_tile_1g15,signoff --release,11.2,0.0,5.6,,0,2457.9,11432,release bars on the same tile: SIGNOFF PASS 29 checks
+top_1g15_signoff_1,02106dc+uncommitted,trf_top_1g15,signoff,7.8,0.0,5.9,0,0,2571.9,16725,"whole sign-off with --record, layout 5: SIGNOFF PASS 30 checks; block 46.372 mW; final guides put 3 south-band edges over"
+top_1g15_band_1,6cda5e6+uncommitted,trf_top_1g15,route,,,,,,,,"reroute of the nets across over band edges, derated, in three rounds: 26, 40 and 69 edges over; dropped"
+top_1g15_signoff_2,f16381b,trf_top_1g15,signoff,8.7,0.0,5.9,0,0,2571.9,16725,"whole sign-off with --record, layout 6 (repair routed afresh with the band rounds): SIGNOFF PASS 30 checks; block 46.324 mW; 0 band edges over on the final guides; flat +1.24/+6.0 ps"
+release_1_3_first,fc20d9f,both,make release,,,,,,,,"clean checkout and empty build; 1.2 and 1.2.1 rebuilt and signed off (tile_signoff, top_signoff and eco_signoff PASS, own checks and eco-release passed, streams equal to the recorded SHA-256); stopped after 52 min at the grade tile's run, since sign-off refuses --release together with --record (fixed in 7cc0d3a)"
+tile_signoff_8,7cc0d3a,trf_tile,signoff,6.8,0.0,5.1,,0,2457.1,11436,"whole sign-off SIGNOFF PASS 27 checks with --record in the clean-checkout make release of 7cc0d3a; stream and figures equal to tile_signoff_7"
+top_signoff_10,7cc0d3a,trf_top,signoff,17.8,0.0,4.6,0,0,2515.2,16917,"whole sign-off SIGNOFF PASS 29 checks with --record in the same make; stream and figures equal to top_signoff_9; block 39.213 mW"
+eco_signoff_4,7cc0d3a,trf_top_eco1,signoff,12.1,0.0,4.5,0,0,2515.2,16917,"whole sign-off SIGNOFF PASS 30 checks with --record in the same make; stream equal to eco_signoff_3; block 39.219 mW"
+eco_release_2,7cc0d3a,trf_top_eco1,signoff --release,12.1,0.0,4.5,0,0,2515.2,16917,"SIGNOFF PASS 31 checks in the same make (make eco-release)"
+tile_1g15_signoff_2,7cc0d3a,trf_tile_1g15,signoff,11.2,0.0,5.6,,0,2457.9,11432,"whole sign-off SIGNOFF PASS 27 checks with --record in the same make; 4.161 mW; clock 0.917 mW; leakage 0.0332 mW; stream 8f55d91c equal to a second clean build"
+top_1g15_signoff_3,7cc0d3a,trf_top_1g15,signoff,8.7,0.0,5.9,0,0,2571.9,16725,"whole sign-off SIGNOFF PASS 29 checks with --record in the same make; block 46.324 mW; leakage 0.1679 mW; stream 36840e8e equal to a second clean build"
+tile_1g15_release_2,7cc0d3a,trf_tile_1g15,signoff --release,11.2,0.0,5.6,,0,2457.9,11432,"release bars SIGNOFF PASS 28 checks in the same make"
+top_1g15_release_1,7cc0d3a,trf_top_1g15,signoff --release,8.7,0.0,5.9,0,0,2571.9,16725,"release bars SIGNOFF PASS 30 checks in the same make"
+release_1_3,7cc0d3a,both,make release,8.7,0.0,5.6,0,0,,108189,"clean checkout and empty build; make release THREADS=8 SIGNOFF_ARGS=--record; exit 0 in 85 min 6 s; 1.2, 1.2.1 and the 1.15 GHz grade signed off (runs above); grade flat func SS +1.24 ps, FF hold +6.0 ps; skew 22.8/33.2 ps; drop 1.134%; band 0 over on the final guides; leakage 1.09/1.76/1.28 times 1.2's; top Liberty within 2.63 ps of flat; pins equal to 1.0; census 108,189; only two new pictures left git status unclean (runs/grade_1g15.rst)"
