@@ -3,11 +3,11 @@
   "files": [
     "grade_1g15/rtl/trf_pkg.sv",
     "rtl/trf_clock_gate.sv",
-    "rtl/trf_tile_input.sv",
-    "rtl/trf_tile_write.sv",
+    "grade_1g15/rtl/trf_tile_input.sv",
+    "grade_1g15/rtl/trf_tile_write.sv",
     "rtl/trf_tile_bank.sv",
     "rtl/trf_tile_config.sv",
-    "rtl/trf_tile.sv",
+    "grade_1g15/rtl/trf_tile.sv",
     "grade_1g15/rtl/trf_top_port.sv",
     "grade_1g15/rtl/trf_top_buffer.sv",
     "rtl/trf_top_steer.sv",
