@@ -110,13 +110,24 @@ if {$timing_mode eq "shift"} {
 
 set_input_delay  {*}$outside -max $broadcast_ps $broadcast_inputs
 set_input_delay  {*}$outside -min 0             $broadcast_inputs
-# In the 1.15 GHz grade the replay bus keeps a minimum of 40 ps, which the
-# top's replay select gives (entry register and select gates), so that
-# the tile adds no hold buffer on the replay bus's setup-critical path.
-# The top's own timing holds it at the tile's view, and flat timing
-# checks hold at FF across the edge.
+# In the 1.15 GHz grade the writeback valids end at the input register's
+# clock gates, which need about 66 ps of enable setup one gate delay
+# before the registers' edge, against 17 ps at a flop.  The two valids
+# therefore take 20 ps more of the tile's share (619 ps, top 569 ps), and
+# the top's own timing at the tile's view holds them to it.
+if {$grade eq "1g15" && $timing_mode ne "shift"} {
+    set_input_delay {*}$outside -max 619 [get_ports {wb_rep_valid wb_new_valid}]
+}
+# In the 1.15 GHz grade both writeback buses keep a minimum of 40 ps: the
+# replay bus from the top's replay select (entry register and select
+# gates), the new writeback from the top's writeback port register and
+# its repeaters across the south band (about 40 to 55 ps at FF in 1.3).
+# The tile then adds no hold buffer ahead of its writeback select, whose
+# gated register has the tile's tightest setup.  The top's own timing
+# holds both at the tile's view, and flat timing checks hold at FF across
+# the edge.
 if {$grade eq "1g15"} {
-    set_input_delay {*}$outside -min 40 [get_ports {wb_rep_*}]
+    set_input_delay {*}$outside -min 40 [get_ports {wb_rep_* wb_new_*}]
 }
 set_input_delay  {*}$outside -max $scan_ps      $scan_inputs
 set_input_delay  {*}$outside -min 0             $scan_inputs

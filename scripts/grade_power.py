@@ -10,7 +10,10 @@ Leakage is sign-off's leakage_power_mw of each level at its power corner
 fails where a level or the block leaks more than --ceiling times 1.2,
 where the block's power exceeds --power-max, where SLVT exceeds
 --slvt-max percent of the cells of a level or the block, or where a file
-or figure is missing.
+or figure is missing.  Where given, it also fails where the tile's power
+exceeds --tile-power-max, the top's own power (the block less eight
+tiles) exceeds --top-power-max, or a level leaks more than --rise times
+the leakage that --previous gives for it (tile, top and block, in mW).
 """
 
 import argparse
@@ -54,8 +57,20 @@ def main():
     parser.add_argument("--ceiling", type=float, default=2.5)
     parser.add_argument("--power-max", type=float, default=46.5)
     parser.add_argument("--slvt-max", type=float, default=25.0)
+    parser.add_argument("--tile-power-max", type=float)
+    parser.add_argument("--top-power-max", type=float)
+    parser.add_argument("--previous", help="leakage of an earlier release: TILE,TOP,BLOCK in mW")
+    parser.add_argument("--rise", type=float, default=1.05)
     parser.add_argument("--table", help="reStructuredText table to write")
     args = parser.parse_args()
+    previous = None
+    if args.previous:
+        try:
+            previous = dict(zip(("tile", "top", "block"), (float(value) for value in args.previous.split(","))))
+        except ValueError:
+            sys.exit(f"FAIL  --previous {args.previous} is not three numbers")
+        if len(previous) != 3:
+            sys.exit(f"FAIL  --previous {args.previous} is not three numbers")
 
     grade = {"tile": load(args.tile), "top": load(args.top)}
     base = {"tile": load(args.base_tile), "top": load(args.base_top)}
@@ -88,12 +103,27 @@ def main():
         if slvt > args.slvt_max:
             print(f"FAIL  {level} SLVT {slvt:.1f}% of cells (at most {args.slvt_max}%)")
             failed = True
+        if previous and g["leakage"] > args.rise * previous[level]:
+            print(f"FAIL  {level} leakage {g['leakage']:.4f} mW over {args.rise} times {previous[level]:.4f} mW")
+            failed = True
     lines.append(lines[0])
     power = grade["block"]["power"]
+    tile_power = grade["tile"]["power"]
+    top_power = power - TILES * tile_power
     lines.append("")
     lines.append(f"Block power {power:.3f} mW (1.2: {base['block']['power']:.3f} mW), at most {args.power_max} mW")
+    lines.append(f"Tile power {tile_power:.3f} mW, top's own {top_power:.3f} mW")
+    if previous:
+        lines.append(f"Leakage at most {args.rise} times {previous['tile']:.4f}, {previous['top']:.4f} "
+                     f"and {previous['block']:.4f} mW (tile, top, block)")
     if power > args.power_max:
         print(f"FAIL  block power {power:.3f} mW over {args.power_max} mW")
+        failed = True
+    if args.tile_power_max is not None and tile_power > args.tile_power_max:
+        print(f"FAIL  tile power {tile_power:.3f} mW over {args.tile_power_max} mW")
+        failed = True
+    if args.top_power_max is not None and top_power > args.top_power_max:
+        print(f"FAIL  top's own power {top_power:.3f} mW over {args.top_power_max} mW")
         failed = True
     print("\n".join(lines))
     if args.table:

@@ -43,11 +43,29 @@ output_ns = [0.0, 0.541]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
-# The replay bus keeps 40 ps after the mean clock arrival, which the
-# top's replay select gives, so that the tile needs no hold buffer on it
+# The writeback valids end at the input register's clock gates and take
+# 20 ps more of the tile's share in mode func
+
+[[timing.port]]
+name      = "wb_*_valid"
+modes     = ["func"]
+input_ns  = [0.04, 0.619]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+# Both writeback buses keep 40 ps after the mean clock arrival, which the
+# top's replay select and writeback port register give, so that the tile
+# needs no hold buffer ahead of its writeback select
 
 [[timing.port]]
 name      = "wb_rep_*"
+modes     = ["func", "shift"]
+input_ns  = [0.04, 0.639]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "wb_new_*"
 modes     = ["func", "shift"]
 input_ns  = [0.04, 0.639]
 driver    = "BUFx4_ASAP7_75t_R"

@@ -48,6 +48,8 @@ step grade_bench make grade-bench
 step grade_tile_flow make grade-1g15-make GRADE_TARGET=tile-scan-stitch
 step grade_tile_equivalence make grade-1g15-make GRADE_TARGET=tile-equivalence
 step grade_power_bad_inputs tests/targets/grade_power_bad_inputs.sh
+step grade_gate_bench make grade-gate-bench
+step power_split_bad_inputs tests/targets/power_split_bad_inputs.sh
 
 # Tile flow through global placement and scan stitching
 step tile_flow make tile-scan-stitch

@@ -43,11 +43,13 @@ export LIB_FILES_FF = $(foreach vt,$(FLOW_VTS),$(call asap7_libs,$(vt),FF))
 # Flops must have a scan twin (DFFHQNx1 to SDFHx1), so DFFHQx4 and the
 # falling-edge, set/reset and latch cells are barred.  Flops and clock
 # gates stay RVT.  The smallest drive strengths are barred to ease
-# congestion, as the kit's own flow does.
+# congestion, as the kit's own flow does.  GATE_DONT_USE_CELLS adds a
+# grade's own bars.
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* \
                         DFFHQx4_* DFFL* DFFASR* DHL* DLL* SDFL* \
                         DFF*_ASAP7_75t_L SDF*_ASAP7_75t_L ICG*_ASAP7_75t_L \
-                        $(if $(filter SL,$(FLOW_VTS)),DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL)
+                        $(if $(filter SL,$(FLOW_VTS)),DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL) \
+                        $(GATE_DONT_USE_CELLS)
 
 # Scan flops come in by the swap after the floorplan, never from synthesis
 export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) SDF*

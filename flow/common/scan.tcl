@@ -212,6 +212,39 @@ proc stitch_scan_chains {chains band_um} {
     }
     lappend strips $strip
 
+    # Where SCAN_END_GROUP is set (the 1.15 GHz grade), each chain ends
+    # with the run nearest its scan_out pin whose clock driver matches it,
+    # the input registers, whose gates open in reset, so that scan_out is
+    # known after reset while the banks' contents are not.  A run may move
+    # to another strip's chain for that.
+    set ends {}
+    if {[info exists ::env(SCAN_END_GROUP)] && $::env(SCAN_END_GROUP) ne ""} {
+        for {set chain 0} {$chain < $chains} {incr chain} {
+            set box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+            set px [expr {([$box xMin] + [$box xMax]) / 2}]
+            set py [expr {([$box yMin] + [$box yMax]) / 2}]
+            set best {}
+            set best_distance -1
+            for {set index 0} {$index < $chains} {incr index} {
+                set position 0
+                foreach group [lindex $strips $index] {
+                    if {[string match $::env(SCAN_END_GROUP) [clock_driver [lindex $group 2 0]]]} {
+                        set distance [expr {abs([lindex $group 0] - $px) + abs([lindex $group 1] - $py)}]
+                        if {$best_distance < 0 || $distance < $best_distance} {
+                            set best [list $index $position]
+                            set best_distance $distance
+                        }
+                    }
+                    incr position
+                }
+            }
+            if {$best eq ""} { error "no run driven by $::env(SCAN_END_GROUP) is left for chain $chain" }
+            lassign $best index position
+            lappend ends [lindex $strips $index $position]
+            lset strips $index [lreplace [lindex $strips $index] $position $position]
+        }
+    }
+
     set result {}
     set chain 0
     foreach strip $strips {
@@ -226,7 +259,10 @@ proc stitch_scan_chains {chains band_um} {
         }
         set order {}
         set here [list [lindex [lindex $strip 0] 0] 0]
-        foreach group [concat [serpentine_groups $west $band 1] [serpentine_groups $east $band -1]] {
+        set runs [concat [serpentine_groups $west $band 1] [serpentine_groups $east $band -1]]
+        if {[llength $ends]} { lappend runs [lindex $ends $chain] }
+
+        foreach group $runs {
             set path [nearest_path [lindex $group 2] $here]
             lappend order {*}$path
             set here [inst_center [lindex $path end]]

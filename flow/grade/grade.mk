@@ -84,9 +84,23 @@ GRADE_1G15_GATE_WIDE_UM = 70
 # Setup slack that the threshold recovery of the final stage keeps at each
 # level (flow/common/leakage.tcl)
 GRADE_1G15_LEAKAGE_MARGIN = 15
+# The tile's own margin: its gated input registers hold more L and SLVT
+# cells than 1.3's, its leakage limit is 5% over 1.3's, and sign-off read
+# its setup 2 to 6 ps above the flow's in each of 1.4's first layouts
+GRADE_1G15_TILE_LEAKAGE_MARGIN = 10
 # Setup margin of the top's repair on extracted wires: sign-off read the
 # broadcast to tile 7 11 ps under that extraction (first layout)
 GRADE_1G15_TOP_ROUTED_MARGIN = 25
+# Setup on the wires of the fresh route under which the top is repaired
+# once more (ps)
+GRADE_1G15_TOP_FRESH_MARGIN = 10
+# Flops of a clock gate spread over more than this, in half perimeter,
+# are pulled together after global placement (R14-3)
+GRADE_1G15_GATE_SPREAD_UM = 40
+# The kit's ICG*DC gates need about 107 ps of enable setup at SS against
+# 60 ps for the others, and the input registers' gates take their enable
+# late in the cycle
+GRADE_1G15_GATE_DONT_USE = ICG*DC_ASAP7*
 GRADE_1G15_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_1G15_DIR) TRF_GRADE=1g15 \
                   GRADE_INPUTS="flow/grade/grade.mk designs/trf_tile_1g15.json designs/trf_top_1g15.json" \
                   FLOW_VTS="$(GRADE_1G15_VTS)" \
@@ -94,11 +108,14 @@ GRADE_1G15_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_1G15_DIR) TRF_G
                   TILE_SIGNOFF_CONFIG=signoff/trf_tile_1g15.toml TOP_SIGNOFF_CONFIG=signoff/trf_top_1g15.toml \
                   HANDOFF_VIEW_SUFFIX=_1g15 CORE_SITES=$(GRADE_1G15_TILE_SITES) \
                   SETUP_SLACK_MARGIN=$(GRADE_1G15_SETUP_MARGIN) LEAKAGE_MARGIN=$(GRADE_1G15_LEAKAGE_MARGIN) \
+                  TILE_LEAKAGE_MARGIN=$(GRADE_1G15_TILE_LEAKAGE_MARGIN) \
                   CTS_GATE_WIDE_UM=$(GRADE_1G15_GATE_WIDE_UM) TOP_SETUP_MARGIN_ROUTED=$(GRADE_1G15_TOP_ROUTED_MARGIN) \
-                  BAND_FRESH_ROUTE=1
+                  TOP_SETUP_MARGIN_FRESH=$(GRADE_1G15_TOP_FRESH_MARGIN) \
+                  BAND_FRESH_ROUTE=1 GATE_SPREAD_UM=$(GRADE_1G15_GATE_SPREAD_UM) \
+                  GATE_DONT_USE_CELLS="$(GRADE_1G15_GATE_DONT_USE)" SCAN_END_AT_PORT=1 SCAN_END_GROUP="u_input.*"
 
 .PHONY: tile-1g15 top-1g15 tile-1g15-signoff top-1g15-signoff handoff-1g15 grade-1g15-make \
-        signoff-1g15 grade-release-bars checks-1g15 grade-power grade-power-kinds handoff-compare-1g15 census-1g15 figures-1g15 grade-figures
+        signoff-1g15 grade-release-bars checks-1g15 grade-power grade-power-kinds grade-power-split grade-gate-bench handoff-compare-1g15 census-1g15 figures-1g15 grade-figures
 
 tile-1g15:
 	$(GRADE_1G15_MAKE) tile
@@ -172,23 +189,44 @@ grade-release-bars:
 
 checks-1g15:
 	$(GRADE_1G15_MAKE) -k checks hier-checks tile-targets top-check top-band-final
-	$(MAKE) -k grade-power grade-power-kinds grade-bench
+	$(MAKE) -k grade-power grade-power-kinds grade-power-split grade-bench grade-gate-bench
 
 GRADE_1G15_POWER = $(GRADE_1G15_DIR)/grade_power.rst
+
+# Release 1.4's targets: block, tile and the top's own power at the
+# peak-load workload, and leakage at most 5% over release 1.3's whole
+# runs (tile_1g15_signoff_2 and top_1g15_signoff_3: tile, top, block)
+GRADE_1G15_POWER_TARGETS = --power-max 40.0 --tile-power-max 3.35 --top-power-max 13.10 \
+                           --previous 0.0332,0.1679,0.4333 --rise 1.05
 
 grade-power:
 	python3 scripts/grade_power.py --tile $(GRADE_1G15_DIR)/trf_tile/signoff \
 	    --top $(GRADE_1G15_DIR)/trf_top/signoff_full --base-tile $(TILE_SIGNOFF_DIR) \
-	    --base-top $(TOP_SIGNOFF_DIR) --table $(GRADE_1G15_POWER)
+	    --base-top $(TOP_SIGNOFF_DIR) $(GRADE_1G15_POWER_TARGETS) --table $(GRADE_1G15_POWER)
+
+# The tile's sign-off power by part: input registers, their fan-out, the
+# banks, the input gates and the clock, for the grade and for 1.2
+grade-power-split:
+	python3 scripts/power_split.py --netlist $(GRADE_1G15_DIR)/trf_tile/trf_tile.v \
+	    --power $(GRADE_1G15_DIR)/trf_tile/signoff/power/instances.tsv --label "1.15 GHz grade tile" \
+	    --out $(GRADE_1G15_DIR)/power_split_tile.rst
+	python3 scripts/power_split.py --netlist $(TILE_DIR)/trf_tile.v \
+	    --power $(TILE_SIGNOFF_DIR)/power/instances.tsv --label "1.0 GHz tile" \
+	    --out $(GRADE_1G15_DIR)/power_split_tile_1_0.rst
+
+# The input gating bench on the grade's RTL, on broken copies of its
+# input stage and write select, and on 1.3's tile
+grade-gate-bench:
+	tests/targets/grade_gate_bench.sh $(BUILD_DIR)/grade_gate_bench
 
 # Power by cell kind, 1.2 against the grade, at each level
 grade-power-kinds:
 	python3 scripts/power_by_kind.py --before $(TILE_DIR)/9_final.def $(TILE_SIGNOFF_DIR)/power/instances.tsv \
 	    --after $(GRADE_1G15_DIR)/trf_tile/9_final.def $(GRADE_1G15_DIR)/trf_tile/signoff/power/instances.tsv \
-	    --labels 1.2 1.3 > $(GRADE_1G15_DIR)/power_kinds_tile.txt
+	    --labels 1.2 1.4 > $(GRADE_1G15_DIR)/power_kinds_tile.txt
 	python3 scripts/power_by_kind.py --before $(TOP_DIR)/9_final.def $(TOP_SIGNOFF_DIR)/power/instances.tsv \
 	    --after $(GRADE_1G15_DIR)/trf_top/9_final.def $(GRADE_1G15_DIR)/trf_top/signoff_full/power/instances.tsv \
-	    --labels 1.2 1.3 > $(GRADE_1G15_DIR)/power_kinds_top.txt
+	    --labels 1.2 1.4 > $(GRADE_1G15_DIR)/power_kinds_top.txt
 	@cat $(GRADE_1G15_DIR)/power_kinds_tile.txt $(GRADE_1G15_DIR)/power_kinds_top.txt
 
 # Hand-off views of the grade, their pins against release 1.0 and the

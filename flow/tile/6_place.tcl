@@ -8,6 +8,41 @@ open_stage 5_scan_stitch
 # Placement with the chains in
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# Clock gates' flops pulled together
+# Where GATE_SPREAD_UM is set (the 1.15 GHz grade), the flops of a clock
+# gate that spread wider than that, in half perimeter, are drawn toward
+# their centre until they fit.  The placer pulls each flop toward its own
+# data, and a wide gate then needs buffers below it, which cost clock
+# power and move its flops' edge away from the rest of the tree.
+if {[info exists ::env(GATE_SPREAD_UM)] && $::env(GATE_SPREAD_UM) ne ""} {
+    source flow/common/scan.tcl
+    set block [ord::get_db_block]
+    set limit [expr {$::env(GATE_SPREAD_UM) * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set pulled 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set flops {}
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { lappend flops [$iterm getInst] }
+        }
+        set xs [lmap flop $flops { lindex [$flop getLocation] 0 }]
+        set ys [lmap flop $flops { lindex [$flop getLocation] 1 }]
+        set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                          + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$spread <= $limit} continue
+        set scale [expr {double($limit) / $spread}]
+        lassign [group_center $flops] cx cy
+        foreach flop $flops {
+            lassign [inst_center $flop] x y
+            lassign [$flop getLocation] left bottom
+            $flop setLocation [expr {round($left + ($x - $cx) * ($scale - 1))}] \
+                              [expr {round($bottom + ($y - $cy) * ($scale - 1))}]
+        }
+        incr pulled
+    }
+    puts "clock gates whose flops were pulled within $::env(GATE_SPREAD_UM) um: $pulled"
+}
+
 # Spare clusters on the grid of the core
 source flow/common/spares.tcl
 set block [ord::get_db_block]

@@ -14,7 +14,12 @@ if {[info exists ::env(LEAKAGE_MARGIN)] && $::env(LEAKAGE_MARGIN) ne ""} {
     foreach corner {slow fast} {
         read_spef -corner $corner $results_dir/8_hold_eco.spef
     }
-    recover_leakage $::env(LEAKAGE_MARGIN) $reports_dir/9_final.leakage.rpt
+    # TILE_LEAKAGE_MARGIN, where set, is the tile's own margin
+    set margin $::env(LEAKAGE_MARGIN)
+    if {[info exists ::env(TILE_LEAKAGE_MARGIN)] && $::env(TILE_LEAKAGE_MARGIN) ne ""} {
+        set margin $::env(TILE_LEAKAGE_MARGIN)
+    }
+    recover_leakage $margin $reports_dir/9_final.leakage.rpt
 }
 
 filler_placement $::env(FILL_CELLS)

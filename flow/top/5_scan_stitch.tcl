@@ -35,6 +35,43 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend chains [concat [serpentine $west $band 1] [serpentine $east $band -1]]
 }
 
+# Chain ends by their scan-out pins
+# Where SCAN_END_AT_PORT is set (the 1.15 GHz grade), each chain ends at
+# the flop nearest its scan_out pin, taken from whichever chain holds it.
+# A strip whose east half holds only operand registers otherwise ends its
+# chain in the north band, and in mode func that flop's path across the
+# strip to the pin was the worst of flat timing; the nearest flop of the
+# chain's own strip still stood 71 um away.
+if {[info exists ::env(SCAN_END_AT_PORT)] && $::env(SCAN_END_AT_PORT)} {
+    set port $first_scan_chain
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set box [[lindex [[$block findBTerm "scan_out\[$port\]"] getBPins] 0] getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        set best {}
+        set best_distance -1
+        for {set other 0} {$other < $scan_chains} {incr other} {
+            set order [lindex $chains $other]
+            set last [expr {$other < $chain ? [llength $order] - 1 : [llength $order]}]
+            for {set index 0} {$index < $last} {incr index} {
+                lassign [inst_center [lindex $order $index]] x y
+                set distance [expr {abs($x - $px) + abs($y - $py)}]
+                if {$best_distance < 0 || $distance < $best_distance} {
+                    set best [list $other $index]
+                    set best_distance $distance
+                }
+            }
+        }
+        lassign $best other index
+        set flop [lindex $chains $other $index]
+        lset chains $other [lreplace [lindex $chains $other] $index $index]
+        lset chains $chain [concat [lindex $chains $chain] [list $flop]]
+        puts [format "chain %d ends at [$flop getName], %.1f um from its scan_out pin" \
+                  $port [expr {double($best_distance) / $dbu}]]
+        incr port
+    }
+}
+
 # --------------------------------------------------------------------
 # Stitch
 # --------------------------------------------------------------------

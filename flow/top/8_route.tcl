@@ -143,8 +143,14 @@ if {!$band_fresh && ([sta::worst_slack -max] < $setup_margin_routed || [sta::wor
 # afresh with the band rounds, so that the guides that detailed routing
 # follows are those that the band check passed.  The incremental route
 # had left south-band edges over, and rerouting the nets across them made
-# more.
-if {$band_fresh && ([sta::worst_slack -max] < $setup_margin_routed || [sta::worst_slack -min] < $hold_margin_routed)} {
+# more.  The fresh route moves wires that the repair judged, and in one layout
+# the steering to the tiles lost 34 ps with it.  Where
+# TOP_SETUP_MARGIN_FRESH is set, the new wires are extracted, and setup
+# under that margin takes one more round of repair and fresh route.
+set fresh_rounds 0
+set fresh_limit [expr {[info exists ::env(TOP_SETUP_MARGIN_FRESH)] ? 2 : 1}]
+while {$band_fresh && $fresh_rounds < $fresh_limit
+       && ([sta::worst_slack -max] < $setup_margin_routed || [sta::worst_slack -min] < $hold_margin_routed)} {
     repair_timing -setup -setup_margin $setup_margin_routed
     repair_hold $hold_margin_routed
     detailed_placement
@@ -157,6 +163,17 @@ if {$band_fresh && ([sta::worst_slack -max] < $setup_margin_routed || [sta::wors
     band_route_rounds
     detailed_route {*}$route_options
     save_stage 8_route
+    incr fresh_rounds
+    if {$fresh_rounds == $fresh_limit} break
+
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $results_dir/8_route_fresh.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $results_dir/8_route_fresh.spef
+    }
+    puts [format "extracted setup and hold after fresh route %d: %.1f and %.1f ps" \
+        $fresh_rounds [sta::worst_slack -max] [sta::worst_slack -min]]
+    if {[sta::worst_slack -max] >= $::env(TOP_SETUP_MARGIN_FRESH)} break
 }
 
 set violations 0

@@ -7,12 +7,14 @@ cd "$(dirname "$0")/../.."
 cases=tests/cases/grade_power
 status=0
 
-# run NAME EXPECTED TILE TOP: EXPECTED is pass or a text the failure must hold
+# run NAME EXPECTED TILE TOP [OPTIONS]: EXPECTED is pass or a text the
+# failure must hold
 run() {
     local name=$1 expected=$2 tile=$3 top=$4
+    shift 4
     local output
     output=$(python3 scripts/grade_power.py --tile "$cases/$tile" --top "$cases/$top" \
-             --base-tile "$cases/base_tile" --base-top "$cases/base_top" 2>&1)
+             --base-tile "$cases/base_tile" --base-top "$cases/base_top" "$@" 2>&1)
     local result=$?
     if [ "$expected" = pass ]; then
         [ $result = 0 ] && echo "PASS  $name: passes" || { echo "FAIL  $name: failed a good input"; echo "$output"; status=1; }
@@ -28,4 +30,10 @@ run tile_leakage  "tile leakage"            leak_tile ok_top
 run block_power   "block power"             ok_tile   power_top
 run top_slvt      "top SLVT"                ok_tile   slvt_top
 run missing_run   "No such file"            ok_tile   no_such_run
+run good_targets  pass                      ok_tile   ok_top --tile-power-max 4.0 --top-power-max 13.0 \
+                                                             --previous 0.05,0.12,0.52
+run tile_power    "tile power"              ok_tile   ok_top --tile-power-max 3.9
+run top_power     "top's own power"         ok_tile   ok_top --top-power-max 12.9
+run leakage_rise  "top leakage"             ok_tile   ok_top --previous 0.05,0.11,0.52
+run previous_bad  "not three numbers"       ok_tile   ok_top --previous 0.05,0.12
 exit $status
