@@ -82,11 +82,13 @@ GRADE_1G15_SETUP_MARGIN = 10
 # below them.
 GRADE_1G15_GATE_WIDE_UM = 70
 # Setup slack that the threshold recovery of the final stage keeps at each
-# level (flow/common/leakage.tcl)
+# level (flow/common/leakage.tcl).  The tile keeps 10 ps in release 1.4:
+# its gated input registers hold more L and SLVT cells than 1.3's, its
+# leakage limit is 5% over 1.3's, and sign-off read its setup 2 to 6 ps
+# above the flow's in each of 1.4's layouts.  The top keeps 15 ps, since
+# its final extraction read 4 to 7 ps under the recovery's and flat
+# timing fell to +4.7 ps with 10.
 GRADE_1G15_LEAKAGE_MARGIN = 15
-# The tile's own margin: its gated input registers hold more L and SLVT
-# cells than 1.3's, its leakage limit is 5% over 1.3's, and sign-off read
-# its setup 2 to 6 ps above the flow's in each of 1.4's first layouts
 GRADE_1G15_TILE_LEAKAGE_MARGIN = 10
 # Setup margin of the top's repair on extracted wires: sign-off read the
 # broadcast to tile 7 11 ps under that extraction (first layout)
