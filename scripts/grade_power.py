@@ -14,6 +14,12 @@ or figure is missing.  Where given, it also fails where the tile's power
 exceeds --tile-power-max, the top's own power (the block less eight
 tiles) exceeds --top-power-max, or a level leaks more than --rise times
 the leakage that --previous gives for it (tile, top and block, in mW).
+
+A miss whose key stands in the --pending file as a row
+"grade-power:KEY  reason" is printed as OPEN and does not fail the check;
+a row whose miss is gone fails it, so that the row is removed.  The keys
+are LEVEL-leakage, LEVEL-slvt, LEVEL-leakage-previous, block-power,
+tile-power and top-power.
 """
 
 import argparse
@@ -61,8 +67,19 @@ def main():
     parser.add_argument("--top-power-max", type=float)
     parser.add_argument("--previous", help="leakage of an earlier release: TILE,TOP,BLOCK in mW")
     parser.add_argument("--rise", type=float, default=1.05)
+    parser.add_argument("--pending", help="the project's pending list (signoff/pending)")
     parser.add_argument("--table", help="reStructuredText table to write")
     args = parser.parse_args()
+    pending = {}
+    if args.pending:
+        try:
+            for line in open(args.pending):
+                key, _, reason = line.strip().partition(" ")
+                if key.startswith("grade-power:"):
+                    pending[key.split(":", 1)[1]] = reason.strip()
+        except OSError as error:
+            sys.exit(f"FAIL  {error}")
+    misses = {}
     previous = None
     if args.previous:
         try:
@@ -98,14 +115,12 @@ def main():
                      f"{g['count']['L']:7,d}  {g['count']['SL']:7,d}  {slvt:6.1f}  "
                      f"{g['leak']['L']:8.4f}  {g['leak']['SL']:9.4f}")
         if ratio > args.ceiling:
-            print(f"FAIL  {level} leakage {g['leakage']:.4f} mW is {ratio:.2f} times 1.2's (at most {args.ceiling})")
-            failed = True
+            misses[f"{level}-leakage"] = f"{level} leakage {g['leakage']:.4f} mW is {ratio:.2f} times 1.2's (at most {args.ceiling})"
         if slvt > args.slvt_max:
-            print(f"FAIL  {level} SLVT {slvt:.1f}% of cells (at most {args.slvt_max}%)")
-            failed = True
+            misses[f"{level}-slvt"] = f"{level} SLVT {slvt:.1f}% of cells (at most {args.slvt_max}%)"
         if previous and g["leakage"] > args.rise * previous[level]:
-            print(f"FAIL  {level} leakage {g['leakage']:.4f} mW over {args.rise} times {previous[level]:.4f} mW")
-            failed = True
+            misses[f"{level}-leakage-previous"] = (f"{level} leakage {g['leakage']:.4f} mW over {args.rise} times "
+                                                   f"{previous[level]:.4f} mW")
     lines.append(lines[0])
     power = grade["block"]["power"]
     tile_power = grade["tile"]["power"]
@@ -117,18 +132,27 @@ def main():
         lines.append(f"Leakage at most {args.rise} times {previous['tile']:.4f}, {previous['top']:.4f} "
                      f"and {previous['block']:.4f} mW (tile, top, block)")
     if power > args.power_max:
-        print(f"FAIL  block power {power:.3f} mW over {args.power_max} mW")
-        failed = True
+        misses["block-power"] = f"block power {power:.3f} mW over {args.power_max} mW"
     if args.tile_power_max is not None and tile_power > args.tile_power_max:
-        print(f"FAIL  tile power {tile_power:.3f} mW over {args.tile_power_max} mW")
-        failed = True
+        misses["tile-power"] = f"tile power {tile_power:.3f} mW over {args.tile_power_max} mW"
     if args.top_power_max is not None and top_power > args.top_power_max:
-        print(f"FAIL  top's own power {top_power:.3f} mW over {args.top_power_max} mW")
-        failed = True
+        misses["top-power"] = f"top's own power {top_power:.3f} mW over {args.top_power_max} mW"
+    for key, text in misses.items():
+        if key in pending:
+            print(f"OPEN  {text} (signoff/pending grade-power:{key})")
+        else:
+            print(f"FAIL  {text}")
+            failed = True
+    for key in pending:
+        if key not in misses:
+            print(f"FAIL  signoff/pending row grade-power:{key} names no miss; remove it")
+            failed = True
     print("\n".join(lines))
     if args.table:
         open(args.table, "w").write("\n".join(lines) + "\n")
-    print(("FAIL" if failed else "PASS") + "  grade power and leakage against release 1.2")
+    opened = [key for key in misses if key in pending]
+    status = "FAIL" if failed else "OPEN" if opened else "PASS"
+    print(f"{status}  grade power and leakage" + (f", open: {', '.join(opened)}" if opened and not failed else ""))
     sys.exit(1 if failed else 0)
 
 

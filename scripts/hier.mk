@@ -118,10 +118,11 @@ HIER_TOP_MAX_SKEW_PS  ?= 50
 
 # $(call hier_clock,LEVEL,DESIGN,CORNER,LIMIT)
 hier_clock = HIER_LEVEL=$(1) HIER_DESIGN=$(2) HIER_CORNER=$(3) HIER_MAX_SKEW_PS=$(4) \
+             HIER_PENDING=$(wildcard signoff/pending) \
              HIER_LIBS="$(call hier_libs,$(LIB_FILES_$(3)))" HIER_REPORT=$(HIER_DIR)/clock/$(1)_$(3).rpt \
              HIER_SUMMARY=$(HIER_DIR)/clock/$(1)_$(3).summary HIER_TILE_SUMMARY=$(HIER_DIR)/clock/tile_$(3).summary \
              $(hier_design_env) $(HIER_STA) scripts/hier_clock_report.tcl > $(HIER_DIR)/clock/$(1)_$(3).log 2>&1 \
-             || status=1; grep -E "^(PASS|FAIL)" $(HIER_DIR)/clock/$(1)_$(3).log || tail -n 3 $(HIER_DIR)/clock/$(1)_$(3).log;
+             || status=1; grep -E "^(PASS|FAIL|OPEN)" $(HIER_DIR)/clock/$(1)_$(3).log || tail -n 3 $(HIER_DIR)/clock/$(1)_$(3).log;
 
 hier-clock: hier-top-inputs
 	@mkdir -p $(HIER_DIR)/clock

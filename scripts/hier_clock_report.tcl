@@ -176,13 +176,34 @@ if {$level eq "tile"} {
 # Verdict
 # --------------------------------------------------------------------
 
+# A miss whose key stands in the project's pending list (HIER_PENDING) as
+# hier-clock:GRADE-LEVEL-CORNER is printed as OPEN and does not fail; a
+# row whose level passes fails, so that it is removed.
+set pending 0
+set grade [expr {[info exists ::env(TRF_GRADE)] ? $::env(TRF_GRADE) : "1g0"}]
+set key "hier-clock:$grade-$level-$corner"
+if {[info exists ::env(HIER_PENDING)] && $::env(HIER_PENDING) ne ""} {
+    set channel [open $::env(HIER_PENDING)]
+    foreach row [split [read $channel] \n] {
+        if {[lindex $row 0] eq $key} { set pending 1 }
+    }
+    close $channel
+}
+
 set failed 0
 line ""
 foreach {name figures} $judged {
     set skew [dict get $figures skew]
     set over [expr {$skew > $limit}]
-    set failed [expr {$failed || $over}]
-    line [format "%s  %s %s skew %.1f ps (limit %s ps)" [expr {$over ? "FAIL" : "PASS"}] $name $corner $skew $limit]
+    set open [expr {$over && $pending && $name eq "$level registers"}]
+    set failed [expr {$failed || ($over && !$open)}]
+    set verdict [expr {$open ? "OPEN" : $over ? "FAIL" : "PASS"}]
+    set note [expr {$open ? " (signoff/pending $key)" : ""}]
+    line [format "%s  %s %s skew %.1f ps (limit %s ps)%s" $verdict $name $corner $skew $limit $note]
+}
+if {$pending && !$failed && [lsearch -glob $lines "OPEN  *"] < 0} {
+    line "FAIL  signoff/pending row $key names no miss; remove it"
+    set failed 1
 }
 
 set text [join $lines \n]

@@ -204,7 +204,8 @@ GRADE_1G15_POWER_TARGETS = --power-max 40.0 --tile-power-max 3.35 --top-power-ma
 grade-power:
 	python3 scripts/grade_power.py --tile $(GRADE_1G15_DIR)/trf_tile/signoff \
 	    --top $(GRADE_1G15_DIR)/trf_top/signoff_full --base-tile $(TILE_SIGNOFF_DIR) \
-	    --base-top $(TOP_SIGNOFF_DIR) $(GRADE_1G15_POWER_TARGETS) --table $(GRADE_1G15_POWER)
+	    --base-top $(TOP_SIGNOFF_DIR) $(GRADE_1G15_POWER_TARGETS) $(if $(wildcard signoff/pending),--pending signoff/pending) \
+	    --table $(GRADE_1G15_POWER)
 
 # The tile's sign-off power by part: input registers, their fan-out, the
 # banks, the input gates and the clock, for the grade and for 1.2

@@ -7,8 +7,8 @@ cd "$(dirname "$0")/../.."
 cases=tests/cases/grade_power
 status=0
 
-# run NAME EXPECTED TILE TOP [OPTIONS]: EXPECTED is pass or a text the
-# failure must hold
+# run NAME EXPECTED TILE TOP [OPTIONS]: EXPECTED is pass, open:TEXT for a
+# pending miss that must pass with TEXT, or a text the failure must hold
 run() {
     local name=$1 expected=$2 tile=$3 top=$4
     shift 4
@@ -18,6 +18,12 @@ run() {
     local result=$?
     if [ "$expected" = pass ]; then
         [ $result = 0 ] && echo "PASS  $name: passes" || { echo "FAIL  $name: failed a good input"; echo "$output"; status=1; }
+    elif [[ $expected == open:* ]]; then
+        if [ $result = 0 ] && grep -q "${expected#open:}" <<< "$output"; then
+            echo "PASS  $name: $(grep -m1 "${expected#open:}" <<< "$output")"
+        else
+            echo "FAIL  $name: did not pass with '${expected#open:}'"; echo "$output"; status=1
+        fi
     elif [ $result != 0 ] && grep -q "$expected" <<< "$output"; then
         echo "PASS  $name: $(grep -m1 "$expected" <<< "$output")"
     else
@@ -36,4 +42,6 @@ run tile_power    "tile power"              ok_tile   ok_top --tile-power-max 3.
 run top_power     "top's own power"         ok_tile   ok_top --top-power-max 12.9
 run leakage_rise  "top leakage"             ok_tile   ok_top --previous 0.05,0.11,0.52
 run previous_bad  "not three numbers"       ok_tile   ok_top --previous 0.05,0.12
+run pending_open  "open:OPEN  top leakage"  ok_tile   ok_top --previous 0.05,0.11,0.52 --pending "$cases/pending_top"
+run pending_stale "names no miss"           ok_tile   ok_top --pending "$cases/pending_top"
 exit $status
