@@ -255,3 +255,69 @@ P9     Hold after recovery is judged only    minor     Recovery only slows cells
 P10    No pin check in the grade.            minor     ``pins-check`` runs in the      ``make handoff-compare-1g15``.
                                                        grade.
 =====  ====================================  ========  ==============================  ==================================
+
+7 Findings on the plan of release 1.4
+=====================================
+
+Release 1.4 gates the grade tile's input registers (specification
+section 13).  Its plan was read for failures before it was written down
+(P1 to P6), the specification's section was then read against the RTL
+and the first layouts (Q1 to Q11), and R14-1 to R14-3 are the findings
+on release 1.3 that the release fixes.  The table gives each finding,
+its fix and what covers it.
+
+=====  ====================================  ========  ==============================  ==================================
+#      Failing case                          Severity  Fix                             Covered by
+=====  ====================================  ========  ==============================  ==================================
+R14-1  Untargeted tiles absorbed every row:  serious   Input registers clock gated by  Gate bench (no untargeted change);
+       input registers, write fan-out and              the tile's own valids (spec     grade-power tile and block
+       bank D pins switched in all eight               13.1); select holds its last    targets.
+       tiles.                                          source (13.2).
+R14-2  Flat func's worst path was a scan     serious   Each top chain ends at the      hier-flat-timing worst path; scan
+       port's: an operand register across              flop nearest its scan_out pin   shift simulation.
+       the strip to scan_out[35].                      (13.6).
+R14-3  14 bank gates spread over 70 um and   serious   Flops of a gate spread over 40  7_cts log: 0 of 272 gates wide;
+       took tree buffers below them.                   um are pulled together after    tile clock power in the power
+                                                       global placement (13.5).        split.
+P1     An enable from the top's registered   serious   Load enable is the tile's       Gate bench case p1; mutant a
+       target misses the broadcast and                 ld_valid, which carries the     caught.
+       writes a stale row.                             broadcast.
+P2     Gated valid bits stick and miss a     serious   Valids and the reset register   Gate bench capture check; four-
+       synchronous reset under a closed                stay on the free clock.         state reset and reset-length
+       gate.                                                                           checks.
+P3     Shift hold on the new gates' scan     minor     Their flops form chain runs as  Sign-off shift hold at FF; scan
+       hops.                                           the bank gates' do.             shift simulation.
+P4     Every tile input has 639 ps, and a    serious   Leaf gates of 16 flops; ICG*DC  Tile sign-off setup; flat timing;
+       gate's enable needs setup one gate              barred; writeback valids 619    top sign-off at the tile's view.
+       delay before the edge.                          ps (13.3).
+P5     A first tile target with the top      serious   Tile 3.35 mW and top's own      grade-power with 1.4's targets.
+       unchanged gave a block over the                 13.10 mW targets.
+       target.
+P6     The write selects swing the bank D    minor     The select holds its last       Power split, bank and fan-out
+       pins to a load's row and back.                  source (13.2).                  parts; mutant e caught.
+Q1     The writeback gate missed its enable  serious   The top is laid out again at    hier-flat-timing: top to tile
+       in flat timing with 1.3's top.                  the 1.4 tile's view.            class.
+Q2     Hold buffers on wb_new_data cost      serious   wb_new_* minimum input delay    Flat hold at FF; tile sign-off.
+       setup across the tile edge.                     40 ps, as wb_rep_*.
+Q3     The power budget assumed the bank D   serious   Budget restated from D          grade-power; power split.
+       pins switched every cycle; they                 activity (13.7).
+       switched 0.22 a bit a cycle.
+Q4     Tile leakage rose 20% with SLVT       serious   Budget change of 13.3 frees     grade-power leakage rows.
+       cells on the enable paths.                      the paths; tile recovery at 10
+                                                       ps.
+Q5     check-reset-tile failed: scan_out     serious   Gates open in reset; tile       check-reset-tile on the 1.4
+       unknown after reset at a gated or               chains end with an input        netlist.
+       bank flop.                                      register run.
+Q6     The budget table's parts did not sum  minor     Table restated.                 Spec 13.7.
+       to the tile's figure.
+Q7     References to a missing run record    minor     Both written.                   This section; runs/power_1_4.rst.
+       and review section.
+Q8     Two sentences overstated 1.3's        minor     Restated with the measured      Spec 13 and 13.7.
+       switching.                                      activity.
+Q9     The top's layout changes although     minor     Stated: the top is laid out     top-band-final on the 1.4 top.
+       its RTL does not.                               again.
+Q10    The bench's 1.3 baseline swapped two  minor     All three are swapped and       grade_gate_bench.sh.
+       of three tile files.                            counted.
+Q11    The held select adds a flop to the    minor     Timed in layout.                Tile sign-off setup; flat stage-2
+       stage-2 select nets.                                                            paths.
+=====  ====================================  ========  ==============================  ==================================

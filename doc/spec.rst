@@ -1046,3 +1046,176 @@ extracted wires), the threshold recovery only slows cells, and flat
 timing checks hold across the tile edge at FF.  Mode ``shift`` keeps its
 10 ns period and 1.2's budgets; the replay bus's 40 ps minimum holds in
 both modes, since the top's path to it is the same.
+
+13 Release 1.4: gated input registers
+=====================================
+
+Release 1.4 is a power recovery of the 1.15 GHz grade.  Every tile of
+1.3 takes the load row and the writeback rows at every edge, whichever
+tile they target, so each tile's input registers are clocked in every
+cycle and the random load data of the peak-load workload reaches the
+write fan-out and the bank D pins of all eight tiles.  In the tile's
+sign-off power of 1.3 (4.161 mW) the input data registers, their fan-out
+and the bank storage flops draw 0.454, 0.530 and 0.543 mW, 37% of the
+tile.  In 1.4 a tile's input registers take a row only when that row
+targets the tile.  The function, every latency in cycles, the outlines,
+the block's pins and the locked limits stay those of 1.3.
+
+13.1 Enables
+------------
+
+The load register (``ld_data_q``, ``ld_row_q``, ``ld_layout_q``) and the
+writeback register (``wb_data_q``, ``wb_row_q``, ``wb_layout_q``) are
+clock gated.  The valid bits (``ld_valid_q``, ``wb_valid_q``) and the
+tile's reset register stay on the free clock, so that a valid falls in
+the cycle after its row and a synchronous reset reaches them at every
+edge.  Each enable is the same signal as the valid bit's D input, so a
+register's gate opens in exactly the cycles in which its valid bit is
+set:
+
+==================  ==================================  ==========================
+Register            Enable                              Includes
+==================  ==================================  ==========================
+Load                ``ld_valid``                        loads to the tile and every
+                                                        configuration packet, also
+                                                        one sent as a broadcast
+Writeback           ``wb_rep_valid | wb_new_valid``     the replay and the new
+                                                        writeback
+==================  ==================================  ==========================
+
+The top sends a broadcast packet to every tile through ``ld_valid``
+(``ld_steer_target`` of section 12.2), so the tile needs no knowledge of
+the broadcast.  An enable taken from the top's registered tile target
+alone would miss it (item P1 of the design review, section 7).
+
+Each register is cut into eight groups of 16 flops with a clock gate at
+each group.  Group g holds bits 2g and 2g + 1 of every element, the two
+pin slices that lie together on the south edge (section 7.1), and row
+and layout join the two middle groups beside the centre pins, which
+gives 19 flops there.  Sixteen gates a tile are added, each a leaf of
+the clock tree like a bank gate.  A gate's test enable is ``scan_en`` or
+the inverted reset register, so the gates also open in shift and while
+reset is held, and the input registers leave reset with the bus values
+of the reset cycles.
+
+13.2 Write select
+-----------------
+
+The write sources of 1.3 take the load register whenever ``ld_valid_q``
+is set and the writeback register otherwise, so a targeted tile's bank
+D pins swing to a load's row and back to the held writeback.  In 1.4
+the select holds its last source while neither valid bit is set
+(``select_load_q`` in ``trf_tile_write``, reset to the writeback), so the
+bank D pins change only when a row is written.  The select is
+``ld_valid_q | (!wb_valid_q & select_load_q)`` and keeps the stage-2
+cycle.
+
+13.3 Enable timing
+------------------
+
+The enables reach the gates late in the cycle.  Each broadcast input has
+the 639 ps input delay of section 12.4 from the tile's mean clock
+arrival, and a gate needs its enable one setup time (about 66 ps at SS
+for ``ICGx2`` to ``ICGx5``, 107 ps for the kit's ``ICG*DC`` cells, which
+the grade bars) before its own clock pin, which the tree reaches one
+gate delay (about 85 ps) before the mean.  The writeback enable also
+passes an OR of the two valids.  In the first layouts the writeback
+gates held the tile's worst setup, at +1.5 to +3.5 ps in the flow, with
+the port buffer, the OR and the fan-out taking 45 ps.  Two budget
+changes of the tile's ports give them room:
+
+==================================  ========  ========  ======================
+Tile input                          1.3 (ps)  1.4 (ps)  Reason
+==================================  ========  ========  ======================
+``wb_rep_valid``, ``wb_new_valid``  639 max   619 max   end at clock gates
+``wb_new_*`` minimum                0         40        as ``wb_rep_*`` in 1.3
+==================================  ========  ========  ======================
+
+The top's share of the two valids falls from 589 to 569 ps.  The top's
+own timing reads the tile's view, which carries the gates' real setup,
+and flat timing judges the whole path.  The new writeback bus leaves the
+top's writeback port register and its repeaters, which give more than
+40 ps at FF, so the tile needs no hold buffer ahead of its writeback
+select.  No tile pin is added or moved.
+
+13.4 What an untargeted tile holds
+----------------------------------
+
+An untargeted tile's load and writeback registers hold the last row
+that targeted it, or the bus values of the last reset cycle.  Nothing
+reads them while their valid bits are low: the collision decision writes
+only when ``ld_valid_q`` or ``wb_valid_q`` is set, the row decode and the
+write enables are forced low otherwise, the configuration logic takes a
+packet only with ``ld_valid_q`` and row 31, the write sources only keep
+the bank D pins still, and the read path never reads the input
+registers.
+
+13.5 Placement of the gated flops
+---------------------------------
+
+Section 4.4 keeps each bank gate's 16 flops within about two rows, yet
+in 1.3 14 of 256 bank gates reached over 70 um of half perimeter and
+took tree buffers below them (about 56 uW a tile).  The placer pulls
+each flop toward its own data, which the transposed write spreads
+across the tile.  In 1.4, after global placement, the flops of every
+gate that spread over 40 um are drawn toward their centre until they fit
+(``GATE_SPREAD_UM``), and the legalizer then places them.  Every gate,
+bank or input, is then a leaf of the tree, and no gate needs the wide
+gate buffers of section 12.4.
+
+13.6 Scan
+---------
+
+Each of the top's four chains ends at the flop nearest its scan-out
+pin, taken from whichever chain holds it (``SCAN_END_AT_PORT``).  In 1.3
+the easternmost strip's chain ended at an operand register in the north
+band, and in mode ``func`` its path across the strip to ``scan_out[35]``
+was the worst of flat timing (+1.24 ps); the nearest flop of the strip's
+own chain still stood 71 um from the pin.  Each of the tile's four
+chains ends with an input register run (``SCAN_END_GROUP``), whose gates
+open in reset, so that every ``scan_out`` is known after reset while the
+banks' contents are not.  The new gates' flops form chain runs as the
+bank gates' do (section 4.3).
+
+13.7 Power budget
+-----------------
+
+At the peak-load workload each tile receives a load in about one cycle
+in eight and a writeback in about one in eight.  In 1.3 an untargeted
+tile's writeback register mostly held the replay bus's zero row, so its
+bank D pins switched about 0.22 times a bit a cycle, not every cycle.
+Gating and the held select bring that to about 0.125, one change for
+each row that lands.  The budget of 1.4 against the sign-off power of
+1.3 (measured by ``scripts/power_split.py``):
+
+==========================================  ==========  ==========
+Part                                        1.3 (mW)    1.4 budget
+==========================================  ==========  ==========
+Load and writeback data registers           0.454       0.11
+Their fan-out to the banks' D pins          0.530       0.37
+Bank storage flops                          0.543       0.38
+Clock gates of the input registers          0           0.02
+Clock network and bank clock gates          0.917       0.75
+Rest of the tile                            1.716       1.72
+Tile                                        4.161       3.35
+Top's own logic                             13.036      13.10
+Block (eight tiles and the top)             46.324      40.0
+==========================================  ==========  ==========
+
+Leakage at SS may rise at most 5% at each level and in the block over
+1.3's (0.0332, 0.1679 and 0.4333 mW), which leaves room for the gates.
+The tile's threshold recovery keeps 10 ps of setup in the grade, where
+the top's keeps 15 ps.
+
+13.8 What stays as in 1.3
+-------------------------
+
+The top's RTL and floorplan, the tile's outline and pins, the port
+budgets but those of section 13.3, the thresholds, the spare cells, the
+power grid and the 1.0 GHz grade, which keeps 1.2's input stage.  The
+top is laid out again against the 1.4 tile's view, and a fresh route
+that leaves its setup under 10 ps takes one more round of repair and
+fresh route.  The grade's files are ``grade_1g15/rtl/trf_tile_input.sv``,
+``grade_1g15/rtl/trf_tile_write.sv`` and ``grade_1g15/rtl/trf_tile.sv``
+beside those of section 12.2.  The attempts, their figures and the worst
+paths are in the run record of 1.4 (runs/power_1_4.rst).
