@@ -393,39 +393,51 @@ commit and the layout stage it comes from.
 8 The 1.15 GHz grade
 ====================
 
-Release 1.3 is the same block at 1.15 GHz.  Chip integration places
-either grade in the same outline with the same pins: the PIN sections,
-SIZE and ORIGIN of both grade abstracts equal release 1.0's (``make
-pins-check`` in the grade), the bumps and supply grid are those of 1.2,
-and so are the reset, the scan chains and their lengths.  What differs
-is listed below.
+Releases 1.3 and 1.4 are the same block at 1.15 GHz.  Chip integration
+places either grade in the same outline with the same pins: the PIN
+sections, SIZE and ORIGIN of both grade abstracts equal release 1.0's
+(``make pins-check`` in the grade), the bumps and supply grid are those
+of 1.2, and so are the reset, the scan chains and their lengths.  What
+differs is listed below.
 
-==================  ============================  ============================
-Item                1.0 GHz (1.2, 1.2.1)          1.15 GHz (1.3)
-==================  ============================  ============================
-Clock ``clk``       1.0 GHz, 1,000 ps             1.15 GHz, 869 ps
-Inputs, ready and   450 ps                        391 ps
+==================  ======================  ======================  ======================
+Item                1.0 GHz (1.2, 1.2.1)    1.15 GHz, 1.3           1.15 GHz, 1.4
+==================  ======================  ======================  ======================
+Clock ``clk``       1.0 GHz, 1,000 ps       1.15 GHz, 869 ps        the same as 1.3
+Inputs, ready and   450 ps                  391 ps                  the same as 1.3
 error outputs
-Operand outputs     350 ps                        304 ps
-Mode ``shift``      100 MHz, 4,500 / 3,500 ps     the same
-Block power, peak   39.213 mW (1.2)               46.324 mW
-Leakage at SS       0.339 mW                      0.433 mW
-Mean clock arrival  432 ps at SS (1.2)            459 ps at SS (top sign-off)
-at the top's
+Operand outputs     350 ps                  304 ps                  the same as 1.3
+Mode ``shift``      100 MHz, 4,500 /        the same                the same
+                    3,500 ps
+Block power, peak   39.213 mW (1.2)         46.324 mW               39.119 mW
+Leakage at SS       0.339 mW                0.433 mW                0.458 mW
+Mean clock arrival  432 ps at SS (1.2)      459 ps at SS (top       425 ps at SS (flat
+at the top's                                sign-off)               timing)
 registers
-Configuration       1.2: one tile a packet;       in the RTL, as 1.2.1
-broadcast           1.2.1: by metal on the top
-Views               ``views/trf_*``,              ``views/trf_*_1g15``,
-                    ``views/trf_top_eco1``        ``build/1g15/handoff``
-==================  ============================  ============================
+Tile input stage    free-running            free-running            clock gated by row
+                                                                    target
+Configuration       1.2: one tile a         in the RTL, as 1.2.1    the same as 1.3
+broadcast           packet; 1.2.1: by
+                    metal on the top
+Views               ``views/trf_*``,        commit 7cc0d3a          ``views/trf_*_1g15``,
+                    ``views/trf_top_eco1``                          ``build/1g15/handoff``
+==================  ======================  ======================  ======================
 
-Both 1.2.1 and 1.3 configure every tile from a configuration packet with
-``ld_data`` bit 16 set (interface specification, sections 4.2 and 5.4),
-so software sees one function on every part but release 1.2.  The
-grade's budgets keep the same share of the cycle as at 1.0 GHz (45% and
-35%), and the chip's tree must balance ``clk`` to the grade's own mean
-arrival, which its Liberty views carry as at 1.0 GHz.  The grade uses
-SLVT cells beside RVT and LVT in its logic, never in flops or the clock
-tree.  Its hand-off views come from ``make handoff-1g15`` into
-``build/1g15/handoff`` with a manifest, and the top's Liberty was within
-2.63 ps of flat timing on 336 figures (``make handoff-compare-1g15``).
+Both 1.2.1 and the grade configure every tile from a configuration
+packet with ``ld_data`` bit 16 set (interface specification, sections
+4.2 and 5.4), so software sees one function on every part but release
+1.2.  The grade's budgets keep the same share of the cycle as at 1.0
+GHz (45% and 35%), and the chip's tree must balance ``clk`` to the
+grade's own mean arrival, which its Liberty views carry as at 1.0 GHz.
+The grade uses SLVT cells beside RVT and LVT in its logic, never in
+flops or the clock tree.
+
+Release 1.4 changes the block's power and its Liberty views, not its
+ports or timing budgets at the block's pins.  Each tile's input
+registers now hold their last row while no row targets the tile, so the
+block draws 7.2 mW less at the peak-load workload; an integration power
+model should take 1.4's figure, or scale its activity to the load.  The
+top's Liberty of 1.4 was within 2.10 ps of flat timing on 336 figures
+(``make handoff-compare-1g15``), and its views come from ``make
+handoff-1g15`` into ``build/1g15/handoff`` with a manifest.  The 1.0
+GHz grade keeps 1.2's free-running input stage.

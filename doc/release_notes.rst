@@ -6,7 +6,88 @@
 Finial-TRF release notes
 =========================
 
-1 Release 1.3
+1 Release 1.4
+=============
+
+Release 1.4 is a power recovery of the 1.15 GHz grade.  Each tile's
+load and writeback registers take a row only when the row targets the
+tile, so the seven untargeted tiles' input registers, write fan-out and
+bank D pins stay still.  The function, every latency in cycles, the
+outlines, the block's pins and the locked limits are those of release
+1.3.  Both grade levels are signed off from commit 509eac9: a
+clean-checkout ``make release`` ran their whole sign-off with
+``--record`` (runs ``tile_1g15_signoff_3`` and ``top_1g15_signoff_4``) and then with the
+release bars (``tile_1g15_release_3`` and ``top_1g15_release_2``), each ``SIGNOFF PASS``
+(``runs/power_1_4.rst``).  Releases 1.2 and 1.2.1 rebuilt in the same
+make with their recorded streams; release 1.3 builds from its commit
+7cc0d3a.
+
+1.1 Changes
+-----------
+
+The changes are listed below, each with its record.
+
+- The tile's load register is clock gated on ``ld_valid`` (loads and
+  every configuration packet, the broadcast included) and its writeback
+  register on the replay or new writeback valid, in eight groups of 16
+  flops by pin slice.  The valid bits and the reset register stay on the
+  free clock, and the gates open in shift and while reset is held.  The
+  write select holds its last source while no row is valid
+  (``grade_1g15/rtl``, specification section 13).
+- The tile's writeback valids take 619 ps of the port budget (the top
+  569 ps), and the new writeback bus keeps a 40 ps minimum input delay
+  as the replay bus does.  No pin is added or moved.
+- The flops of a tile clock gate spread over 40 um are pulled together
+  after global placement, so no gate needs buffers below it, and the
+  tile bars the kit's ICG*DC cells.  The tile's threshold recovery keeps
+  10 ps, the top's 15 ps.
+- Each top chain ends at the flop nearest its scan-out pin and each
+  tile chain with an input register run.  A top fresh route that leaves
+  setup under 10 ps takes one more round of repair and fresh route.
+- New checks: ``grade-gate-bench`` (the input gate bench with five
+  broken copies and 1.3's tile), ``grade-power-split`` and
+  ``scripts/power_split.py``, 1.4's power targets in ``grade-power``,
+  and pending rows read by ``grade-power`` and the skew check.
+
+1.2 Figures
+-----------
+
+The grade's figures are listed below beside those of release 1.3.
+
+==============================  ===============  ===============
+Figure                          1.3              1.4
+==============================  ===============  ===============
+Tile setup SS / hold FF (ps)    +11.2 / +5.6     +14.8 / +6.9
+Top setup SS / hold FF (ps)     +8.7 / +5.9      +11.1 / +5.7
+Flat setup SS / hold FF (ps)    +1.2 / +6.0      +8.2 / +5.9
+Register skew SS, tile / top    22.8 / 33.2 ps   16.4 / 51.2 ps
+Tile power (mW)                 4.161            3.276
+Top's own power (mW)            13.036           12.914
+Block power (mW)                46.324           39.119
+Leakage tile / top / block      0.0332 / 0.1679  0.0327 / 0.1963
+(mW)                            / 0.4333         / 0.4580
+SLVT tile / top / block         0.2 / 2.4 / 0.5  0.1 / 3.6 / 0.7
+(%)
+Placed cells, block             108,189          102,484
+==============================  ===============  ===============
+
+1.3 For chip integration
+------------------------
+
+Pins, outlines, bumps, grid, reset and scan lengths are those of 1.3.
+The Liberty views change (the tile's input pins now end at clock gates
+for the writeback valids), and the block draws 39.119 mW at the
+peak-load workload.  The integration notes, section 8, list what
+differs.
+
+1.4 Open
+--------
+
+The top's own leakage (0.1963 mW against 0.1763), the block's (0.4580
+mW against 0.4550) and the top's register skew at SS (51.2 ps against
+50) stand in ``signoff/pending`` with what was tried for each.
+
+2 Release 1.3
 =============
 
 Release 1.3 is the 1.15 GHz grade of both levels (period 869 ps) on the
@@ -20,7 +101,7 @@ release`` ran the whole sign-off of both grade levels with ``--record``
 the release bars (``tile_1g15_release_2`` and ``top_1g15_release_1``),
 each ``SIGNOFF PASS`` (``runs/grade_1g15.rst``).
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes are listed below, each with its record.
@@ -46,7 +127,7 @@ The changes are listed below, each with its record.
   class), ``top-band-final`` (band on the final guides),
   ``grade-power`` (power and leakage against 1.2) and ``grade-bench``.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The grade's figures are listed below beside those of release 1.2.
@@ -62,13 +143,13 @@ Block power, peak load          39.213 mW        46.324 mW
 Tile power / clock power        3.490 / 0.748    4.161 / 0.917 mW
 Leakage at SS, tile / top       0.0305 / 0.0956  0.0332 / 0.1679 mW
 Block leakage at SS             0.339 mW         0.433 mW (1.28x)
-LVT / SLVT cells, block         3,700 / 0       3,964 / 550
+LVT / SLVT cells, block         3,700 / 0        3,964 / 550
 Drop at 1.25 x peak, worst      0.921% (VSS)     1.134% (VSS)
 Block placed cells              108,413          108,189
 South band, edges over          16 (final)       0 (final guides)
 ==============================  ===============  ===============
 
-1.3 For chip integration
+2.3 For chip integration
 ------------------------
 
 The grade has release 1.2's outlines, pins (``make pins-check``) and
@@ -80,13 +161,13 @@ the broadcast in its RTL, as 1.2.1 carries it by metal on the 1.0 GHz
 top, so a matrix engine must keep bit 16 clear on one-tile packets.
 The integration notes, section 8, list what differs.
 
-1.4 Open
+2.4 Open
 --------
 
 Nothing of the grade is open in ``signoff/pending``.  The known
 weaknesses are listed in the README.
 
-2 Release 1.2.1
+3 Release 1.2.1
 ===============
 
 Release 1.2.1 makes a configuration packet with ``ld_data`` bit 16 set
@@ -97,7 +178,7 @@ release`` ran its whole sign-off with ``--record`` (run ``eco_signoff_3``,
 ``SIGNOFF PASS``) and ``signoff run ... --release`` on the same build
 (run ``eco_release_1``, ``SIGNOFF PASS``), ``runs/release_1_2_1.rst``.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes are listed below, each with its run record.
@@ -116,7 +197,7 @@ The changes are listed below, each with its run record.
 - The run ``broadcast`` ends with a directed case of a broadcast
   accepted beside a writeback while two or three tiles are held.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The figures of release 1.2, the first form of 1.2.1 and release 1.2.1
@@ -135,7 +216,7 @@ Masks changed                 none             M2-M7, V1-V6     M2-M7, V1-V6
 South band, edges over        0 (route stage)  16 (all nets)    0 of its nets
 ============================  ===============  ===============  ===============
 
-2.3 For chip integration
+3.3 For chip integration
 ------------------------
 
 The LEF abstract of 1.2.1 equals 1.2's, and the tile is unchanged.  The
@@ -145,7 +226,7 @@ engine built for 1.2 must keep bit 16 clear on one-tile packets.  The
 five spare flops that hold the broadcast register are off the scan
 chains, whose order and lengths are those of 1.2.
 
-2.4 Open
+3.4 Open
 --------
 
 Nothing of 1.2.1 is open in ``signoff/pending``.  The 1.2 top's own
@@ -155,7 +236,7 @@ before its routed repair, did not show; detailed routing is clean.  The
 locked testbench fails on the 1.2.1 RTL, since it sends random data in
 bit 16 of one-tile packets.
 
-3 Release 1.2 and the first form of 1.2.1
+4 Release 1.2 and the first form of 1.2.1
 =========================================
 
 Release 1.2 adds spare cells to both levels on the outline, pins, port
@@ -170,7 +251,7 @@ configure every tile, as a metal-only change of the 1.2 top.  It is
 proved equal to its RTL and keeps every base layer, but misses setup
 and is not signed off (run ``eco_signoff_2``, ``SIGNOFF OPEN``).
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes are listed below, each with its run record.
@@ -191,7 +272,7 @@ The changes are listed below, each with its run record.
   ``signoff/trf_top_eco1.toml`` with a [frozen] table on the 1.2 top
   (``runs/eco_1_2_1.rst``).
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The figures of releases 1.1, 1.2 and 1.2.1 are listed below.
@@ -212,7 +293,7 @@ South band, edges over        0                0                16 (global)
 Hand-off files                173.3 MB         174.9 MB         top rebuilt
 ============================  ===============  ===============  ===============
 
-3.3 For chip integration
+4.3 For chip integration
 ------------------------
 
 Release 1.2 keeps the outline and pins of 1.0 (``make pins-check``) and
@@ -223,7 +304,7 @@ notes, section 4.2).  Release 1.2.1 changes the top's metal and via
 masks M2 to M7 and V1 to V6 only; its LEF equals 1.2's, and its Liberty
 views are in ``views/trf_top_eco1/``.  The tile is unchanged by 1.2.1.
 
-3.4 Open
+4.4 Open
 --------
 
 Release 1.2.1's setup (-161 ps at SS on 16 registers) and its south band
@@ -232,7 +313,7 @@ Release 1.2.1's setup (-161 ps at SS on 16 registers) and its south band
 since it sends random data in bit 16 of one-tile packets; the patched
 testbench keeps it clear.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 takes back the cells and power that layout added in release
@@ -244,7 +325,7 @@ are signed off on the locked limits from commit c4ff641: a clean-checkout
 ``tile_release_3`` and ``top_release_3``, ``runs/release_1_1.rst``).
 The RTL stays frozen at commit f8f1efe.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes are listed below, each with its run record.
@@ -275,7 +356,7 @@ The changes are listed below, each with its run record.
 - ``make census`` counts cells, power and hold chains by kind
   (``runs/census_1_0.rst``, ``runs/census_1_1.rst``).
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The figures of both releases are listed below.
@@ -305,7 +386,7 @@ South band edges over         0                0
 
 Times are in ps and drops in percent of the supply.
 
-4.3 For chip integration
+5.3 For chip integration
 ------------------------
 
 The outline, the pin shapes and the rest of both LEF abstracts equal
@@ -315,14 +396,14 @@ and the input constraints all changed), the new insertion delays and
 the supply current of ``doc/integration.rst``, and balance ``clk`` to
 the new mean arrival.
 
-4.4 Open
+5.4 Open
 --------
 
 No target is open, and ``signoff/pending`` is empty.  The margins of
 block power (0.09 mW) and of the top's register skew (1.8 ps) are thin;
 these and the other weaknesses are listed in the README.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 of Finial-TRF is the transposing matrix-fragment register
@@ -331,7 +412,7 @@ top (``trf_top``), 145,657 placed cells, full scan, with its grid fed
 from the bump array.  Both levels are signed off on the current locked
 limits from commit ad5ee14, and the RTL is frozen at commit f8f1efe.
 
-5.1 Contents
+6.1 Contents
 ------------
 
 The release holds the items listed below.
@@ -357,7 +438,7 @@ Documents                  design specification, interface specification,
 Sign-off                   ``signoff/`` configuration and locked limits
 =========================  =================================================
 
-5.2 Runs
+6.2 Runs
 --------
 
 The runs that make up the release are listed below.
@@ -379,7 +460,7 @@ Clean checkout rebuild      ``make release`` of commit 1294959: every run
 ``make ci``                 passes on a clean checkout
 ==========================  ==============================================
 
-5.3 Listed misses and known weaknesses
+6.3 Listed misses and known weaknesses
 --------------------------------------
 
 No check fails and ``signoff/pending`` is empty.  The weaknesses that

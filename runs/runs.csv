@@ -96,3 +96,18 @@ top_1g15_signoff_3,7cc0d3a,trf_top_1g15,signoff,8.7,0.0,5.9,0,0,2571.9,16725,"wh
 tile_1g15_release_2,7cc0d3a,trf_tile_1g15,signoff --release,11.2,0.0,5.6,,0,2457.9,11432,"release bars SIGNOFF PASS 28 checks in the same make"
 top_1g15_release_1,7cc0d3a,trf_top_1g15,signoff --release,8.7,0.0,5.9,0,0,2571.9,16725,"release bars SIGNOFF PASS 30 checks in the same make"
 release_1_3,7cc0d3a,both,make release,8.7,0.0,5.6,0,0,,108189,"clean checkout and empty build; make release THREADS=8 SIGNOFF_ARGS=--record; exit 0 in 85 min 6 s; 1.2, 1.2.1 and the 1.15 GHz grade signed off (runs above); grade flat func SS +1.24 ps, FF hold +6.0 ps; skew 22.8/33.2 ps; drop 1.134%; band 0 over on the final guides; leakage 1.09/1.76/1.28 times 1.2's; top Liberty within 2.63 ps of flat; pins equal to 1.0; census 108,189; only two new pictures left git status unclean (runs/grade_1g15.rst)"
+tile_1g15_layout_3,683d3fa+uncommitted,trf_tile_1g15,signoff,3.2,0.0,5.1,,0,,,"release 1.4 layout row 2 (input registers gated in 16-flop groups by pin slice, gate flops pulled within 40 um, ICG*DC barred): whole run without --record, all checks but rebuilt and record pass; 3.471 mW; leakage 0.0400 mW, 140 SLVT cells"
+tile_1g15_layout_4,683d3fa+uncommitted,trf_tile_1g15,signoff,6.2,0.0,8.6,,0,,,"release 1.4 layout row 5 (held write select, wb_new_* 40 ps minimum): whole run without --record; 3.422 mW; leakage 0.0410 mW"
+tile_1g15_layout_5,01bf01e+uncommitted,trf_tile_1g15,signoff,19.6,0.0,6.9,,0,,,"release 1.4 layout row 9 (writeback valids 619 ps): whole run without --record; 3.283 mW; leakage 0.0350 mW (limit 0.0349)"
+tile_1g15_layout_6,47003ac,trf_tile_1g15,signoff,14.8,0.0,6.9,,0,2415.5,10771,"release 1.4 layout row 11 (tile recovery at 10 ps): whole run without --record, 28 checks pass, record fails as expected; 3.276 mW; leakage 0.0327 mW; 13 SLVT cells"
+top_1g15_layout_3,47003ac,trf_top_1g15,signoff,11.1,0.0,5.7,0,0,,,"release 1.4 layout row 11 against tile_1g15_layout_6: whole run without --record; levels and record fail as expected without the tile's record; block 39.119 mW; top leakage 0.1963 mW; flat +8.23/+5.9 ps; top skew SS 51.2 ps"
+tile_1g15_layout_7,227f722+uncommitted,trf_tile_1g15,signoff,10.5,0.0,5.1,,0,,,"release 1.4 layout row 13 (replay valid at the gate enable, new writeback at the test enable): whole run without --record; 3.420 mW with 80 tree buffers; leakage 0.0310 mW; not kept"
+tile_signoff_9,509eac9,trf_tile,signoff,6.8,0.0,5.1,,0,2457.1,11436,"whole sign-off SIGNOFF PASS 27 checks with --record in the clean-checkout make release of 509eac9; stream 22add86d and figures equal to tile_signoff_8"
+top_signoff_11,509eac9,trf_top,signoff,17.8,0.0,4.6,0,0,2515.2,16917,"whole sign-off SIGNOFF PASS 29 checks with --record in the same make; stream a0f371aa and figures equal to top_signoff_10; block 39.213 mW"
+eco_signoff_5,509eac9,trf_top_eco1,signoff,12.1,0.0,4.5,0,0,2515.2,16917,"whole sign-off SIGNOFF PASS 30 checks with --record in the same make; stream f5bc22c0 equal to eco_signoff_4; block 39.219 mW"
+eco_release_3,509eac9,trf_top_eco1,signoff --release,12.1,0.0,4.5,0,0,2515.2,16917,"SIGNOFF PASS 31 checks in the same make (make eco-release)"
+tile_1g15_signoff_3,509eac9,trf_tile_1g15,signoff,14.8,0.0,6.9,,0,2415.5,10771,"release 1.4: whole sign-off SIGNOFF PASS 27 checks with --record in the clean-checkout make release; 3.276 mW; clock network 0.717 mW (53 tree buffers); leakage 0.0327 mW; stream 3f84b24a equal to a second clean build"
+top_1g15_signoff_4,509eac9,trf_top_1g15,signoff,11.1,0.0,5.7,0,0,2510.4,16316,"release 1.4: whole sign-off SIGNOFF PASS 29 checks with --record in the same make; block 39.119 mW; top's own 12.914 mW; leakage 0.1963 mW (open in signoff/pending); stream e38356e9 equal to a second clean build"
+tile_1g15_release_3,509eac9,trf_tile_1g15,signoff --release,14.8,0.0,6.9,,0,2415.5,10771,"release bars SIGNOFF PASS 28 checks in the same make"
+top_1g15_release_2,509eac9,trf_top_1g15,signoff --release,11.1,0.0,5.7,0,0,2510.4,16316,"release bars SIGNOFF PASS 30 checks in the same make"
+release_1_4,509eac9,both,make release,11.1,0.0,5.7,0,0,,102484,"clean checkout and empty build and HOME; make release THREADS=8 SIGNOFF_ARGS=--record; exit 0 in 109 min 4 s; 1.2, 1.2.1 and the 1.15 GHz grade SIGNOFF PASS (runs above); 1.2/1.2.1 streams equal to the recorded SHA-256; grade flat func SS +8.23 ps (writeback port data to tile 0), FF hold +5.9 ps; skew tile 16.4 ps, top 51.2 ps SS (open); drop 1.151%; band 0 over on the final guides; block 39.119 mW; leakage tile 0.0327, top 0.1963 (open), block 0.4580 mW (open); top Liberty within 2.10 ps of flat; pins equal to 1.0; census 102,484; git status after the make showed only runs/signoff.csv and the run names in doc/generated"

@@ -21,18 +21,18 @@ trf_tile_1g15,bench_operand_rows_per_kcycle,16000
 trf_tile_1g15,bench_row_latency_cycles,4
 trf_tile_1g15,bench_workload_end_ns,1776
 trf_tile_1g15,bench_workload_start_ns,36
-trf_tile_1g15,cell_area_um2,2457.88
+trf_tile_1g15,cell_area_um2,2415.48
 trf_tile_1g15,core_area_um2,4427.89
 trf_tile_1g15,die_area_um2,4733.13
 trf_tile_1g15,excepted_endpoints,0
 trf_tile_1g15,exceptions,2
-trf_tile_1g15,hold_slack_ns,0.005626
+trf_tile_1g15,hold_slack_ns,0.006925
 trf_tile_1g15,period_ns,0.869
-trf_tile_1g15,power_mw,4.16081
-trf_tile_1g15,setup_slack_ns,0.011166
-trf_tile_1g15,synth_cells,9768
-trf_tile_1g15,timed_endpoints,19580
-trf_tile_1g15,wire_length_um,138710
+trf_tile_1g15,power_mw,3.27567
+trf_tile_1g15,setup_slack_ns,0.014798
+trf_tile_1g15,synth_cells,8916
+trf_tile_1g15,timed_endpoints,19632
+trf_tile_1g15,wire_length_um,133951
 trf_top,bench_input_rows_per_kcycle,2000
 trf_top,bench_operand_rows_per_kcycle,16000
 trf_top,bench_row_latency_cycles,4
@@ -55,18 +55,18 @@ trf_top_1g15,bench_operand_rows_per_kcycle,16000
 trf_top_1g15,bench_row_latency_cycles,4
 trf_top_1g15,bench_workload_end_ns,1776
 trf_top_1g15,bench_workload_start_ns,36
-trf_top_1g15,cell_area_um2,2571.88
+trf_top_1g15,cell_area_um2,2510.36
 trf_top_1g15,core_area_um2,51921.8
 trf_top_1g15,die_area_um2,52209.8
 trf_top_1g15,excepted_endpoints,0
 trf_top_1g15,exceptions,2
-trf_top_1g15,hold_slack_ns,0.005883
+trf_top_1g15,hold_slack_ns,0.005697
 trf_top_1g15,period_ns,0.869
-trf_top_1g15,power_mw,46.3235
-trf_top_1g15,setup_slack_ns,0.008688
+trf_top_1g15,power_mw,39.119
+trf_top_1g15,setup_slack_ns,0.011107
 trf_top_1g15,synth_cells,6911
 trf_top_1g15,timed_endpoints,25198
-trf_top_1g15,wire_length_um,295876
+trf_top_1g15,wire_length_um,295407
 trf_top_eco1,bench_input_rows_per_kcycle,2000
 trf_top_eco1,bench_operand_rows_per_kcycle,16000
 trf_top_eco1,bench_row_latency_cycles,4

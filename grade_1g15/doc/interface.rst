@@ -162,6 +162,14 @@ writes at the same edge:
 Bank contents are not reset.  A row that has not been written since
 power-up reads an unknown value.
 
+From release 1.4 each tile's input registers take a row only in a cycle
+in which the row targets that tile: a load to the tile, a configuration
+packet to it or to every tile, or a writeback or replay to it.  An
+untargeted tile's input registers hold the last row that targeted it, or
+the values on its buses in the last reset cycle, and nothing in the tile
+reads them until a row targets it again.  None of this is visible at the
+block's ports.
+
 4.2 Reads and configuration
 ---------------------------
 
