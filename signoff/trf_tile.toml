@@ -10,17 +10,19 @@ synth = "build/synth/trf_tile/trf_tile.v"
 def   = "build/trf_tile/9_final.def"
 gds   = "build/trf_tile/trf_tile.gds"
 
-# Both modes read one file, which picks the mode from TIMING_MODE
+# Both modes read one file, which picks the mode from TIMING_MODE and
+# the period and port budgets from TRF_GRADE: 1g0, the 1.0 GHz grade,
+# whatever the shell exports
 
 [[mode]]
 name = "func"
 sdc  = ["constraints/trf_tile.sdc"]
-vars = { TIMING_MODE = "func" }
+vars = { TIMING_MODE = "func", TRF_GRADE = "1g0" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/trf_tile.sdc"]
-vars = { TIMING_MODE = "shift" }
+vars = { TIMING_MODE = "shift", TRF_GRADE = "1g0" }
 
 # Scan flops are swapped in after the floorplan and chained after the
 # first global placement

@@ -16,17 +16,19 @@ synth = "build/synth/trf_top/trf_top.v"
 def   = "build/trf_top/9_final.def"
 gds   = "build/trf_top/trf_top.gds"
 
-# Both modes read one file, which picks the mode from TIMING_MODE
+# Both modes read one file, which picks the mode from TIMING_MODE and
+# the period and port budgets from TRF_GRADE: 1g0, the 1.0 GHz grade,
+# whatever the shell exports
 
 [[mode]]
 name = "func"
 sdc  = ["constraints/trf_top.sdc"]
-vars = { TIMING_MODE = "func" }
+vars = { TIMING_MODE = "func", TRF_GRADE = "1g0" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/trf_top.sdc"]
-vars = { TIMING_MODE = "shift" }
+vars = { TIMING_MODE = "shift", TRF_GRADE = "1g0" }
 
 # Scan flops are swapped in after the floorplan and chained after the
 # first global placement

@@ -39,6 +39,7 @@ step tile_function signoff run signoff/trf_tile.toml --only lock,design,bench,co
 # sign-off configuration against its generator
 step eco_source make eco-source
 step eco_function signoff run signoff/trf_top_eco1.toml --only lock,design,bench,coverage,mutants --out "$out/eco_function"
+step grade_config_bad_inputs tests/targets/grade_config_bad_inputs.sh
 step eco_config bash -c 'python3 scripts/eco_config.py signoff/trf_top.toml "$0" && diff -u signoff/trf_top_eco1.toml "$0"' "$out/trf_top_eco1.toml"
 
 # Function of the 1.15 GHz grade: its sign-off's function checks, the
