@@ -103,6 +103,16 @@ GRADE_1G15_GATE_SPREAD_UM = 40
 # 60 ps for the others, and the input registers' gates take their enable
 # late in the cycle
 GRADE_1G15_GATE_DONT_USE = ICG*DC_ASAP7*
+# Release 1.4.1 (runs/closure_1_4_1.rst).  The collision buffer's entry
+# registers and the replay cells from them to the tiles' pins are drawn
+# toward the middle of the south band by this factor of their distance
+# from it after global placement (flow/top/6_place.tcl); a top clock
+# gate's copy drives flops within this span in x (flow/top/7_cts.tcl);
+# and the top's leaf clock drivers are sized in up to this many steps on
+# the first extracted wires (flow/top/clock_balance.tcl).
+GRADE_1G15_REPLAY_PULL = 0.7
+GRADE_1G15_TOP_GATE_SPAN_UM = 40
+GRADE_1G15_CLOCK_BALANCE = 100
 GRADE_1G15_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_1G15_DIR) TRF_GRADE=1g15 \
                   GRADE_INPUTS="flow/grade/grade.mk designs/trf_tile_1g15.json designs/trf_top_1g15.json" \
                   FLOW_VTS="$(GRADE_1G15_VTS)" \
@@ -114,7 +124,9 @@ GRADE_1G15_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_1G15_DIR) TRF_G
                   CTS_GATE_WIDE_UM=$(GRADE_1G15_GATE_WIDE_UM) TOP_SETUP_MARGIN_ROUTED=$(GRADE_1G15_TOP_ROUTED_MARGIN) \
                   TOP_SETUP_MARGIN_FRESH=$(GRADE_1G15_TOP_FRESH_MARGIN) \
                   BAND_FRESH_ROUTE=1 GATE_SPREAD_UM=$(GRADE_1G15_GATE_SPREAD_UM) \
-                  GATE_DONT_USE_CELLS="$(GRADE_1G15_GATE_DONT_USE)" SCAN_END_AT_PORT=1 SCAN_END_GROUP="u_input.*"
+                  GATE_DONT_USE_CELLS="$(GRADE_1G15_GATE_DONT_USE)" SCAN_END_AT_PORT=1 SCAN_END_GROUP="u_input.*" \
+                  TOP_GATE_SPAN_UM=$(GRADE_1G15_TOP_GATE_SPAN_UM) \
+                  TOP_REPLAY_PULL=$(GRADE_1G15_REPLAY_PULL) TOP_CLOCK_BALANCE=$(GRADE_1G15_CLOCK_BALANCE)
 
 .PHONY: tile-1g15 top-1g15 tile-1g15-signoff top-1g15-signoff handoff-1g15 grade-1g15-make \
         signoff-1g15 grade-release-bars checks-1g15 grade-power grade-power-kinds grade-power-split grade-gate-bench handoff-compare-1g15 census-1g15 figures-1g15 grade-figures
@@ -253,3 +265,47 @@ grade-figures:
 	DEF_FILE=$(TILE_DIR)/9_final.def WIDTH=300 \
 	    IMAGE=doc/figures/trf_tile$(HANDOFF_VIEW_SUFFIX)_final.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) flow/common/figure.tcl > $(BUILD_DIR)/figures_tile.log 2>&1
+
+# --------------------------------------------------------------------
+# The top's clock paths and SLVT cells, for the closure record
+# --------------------------------------------------------------------
+
+# Flat with the eight tiles at SS, from the inputs of a grade build's
+# checks across the hierarchy: CLOSURE_BUILD is that build's grade
+# folder, CLOSURE_SDC the top's SDC of the same commit, CLOSURE_LABEL the
+# release.  make closure-tables CLOSURE_BUILD=/path/build/1g15 \
+#   CLOSURE_SDC=/path/constraints/trf_top.sdc CLOSURE_LABEL=1.3
+CLOSURE_BUILD ?= $(GRADE_1G15_DIR)
+CLOSURE_SDC   ?= constraints/trf_top.sdc
+CLOSURE_LABEL ?= this
+CLOSURE_DIR    = $(BUILD_DIR)/closure
+CLOSURE_TOP_NETLIST ?= $(CLOSURE_BUILD)/hier/inputs/trf_top.v
+CLOSURE_TOP_SPEF    ?= $(CLOSURE_BUILD)/hier/inputs/trf_top.spef
+CLOSURE_VT_OUT      ?= $(CLOSURE_DIR)/slvt_$(CLOSURE_LABEL).tsv
+CLOSURE_LIBS   = $(foreach lib,$(foreach vt,$(GRADE_1G15_VTS),$(call asap7_libs,$(vt),SS)),$(if $(findstring _SEQ_,$(lib)),$(CLOSURE_BUILD)/hier/liberty/$(notdir $(lib)),$(lib)))
+
+.PHONY: closure-tables
+closure-tables:
+	@mkdir -p $(CLOSURE_DIR)
+	TRF_GRADE=1g15 HIER_LIBS="$(CLOSURE_LIBS)" \
+	    HIER_TILE_NETLIST=$(CLOSURE_BUILD)/hier/inputs/trf_tile.v HIER_TILE_SPEF=$(CLOSURE_BUILD)/hier/inputs/trf_tile.spef \
+	    HIER_TOP_NETLIST=$(CLOSURE_TOP_NETLIST) HIER_TOP_SPEF=$(CLOSURE_TOP_SPEF) \
+	    CLOSURE_SDC=$(CLOSURE_SDC) CLOSURE_CLOCK_OUT=$(CLOSURE_DIR)/clock_$(CLOSURE_LABEL).tsv \
+	    CLOSURE_VT_OUT=$(CLOSURE_VT_OUT) \
+	    $(HIER_STA) scripts/closure_tables.tcl > $(CLOSURE_DIR)/tables_$(CLOSURE_LABEL).log 2>&1 \
+	    || { tail -n 5 $(CLOSURE_DIR)/tables_$(CLOSURE_LABEL).log; exit 1; }
+	@tail -n 1 $(CLOSURE_DIR)/tables_$(CLOSURE_LABEL).log
+
+# The same clock table on the top's tree stage, with the top's wires
+# estimated from placement as the tree builder saw them (no SLVT table)
+.PHONY: closure-tables-at-tree
+closure-tables-at-tree:
+	@mkdir -p $(CLOSURE_DIR)/at_tree_$(CLOSURE_LABEL)
+	HIER_OUT=$(CLOSURE_DIR)/at_tree_$(CLOSURE_LABEL) HIER_TOP_DEF=$(CLOSURE_BUILD)/trf_top/7_cts.def \
+	    HIER_TILE_LEF=$(CLOSURE_BUILD)/trf_tile/trf_tile.lef HIER_TILE_LIB_SS=$(CLOSURE_BUILD)/trf_tile/trf_tile_ss.lib \
+	    HIER_LIBS_SS="$(CLOSURE_LIBS)" SC_LEF="$(foreach vt,$(GRADE_1G15_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
+	    $(HIER_OPENROAD) scripts/hier_top_estimate.tcl > $(CLOSURE_DIR)/at_tree_$(CLOSURE_LABEL).log 2>&1 \
+	    || { tail -n 5 $(CLOSURE_DIR)/at_tree_$(CLOSURE_LABEL).log; exit 1; }
+	$(MAKE) --no-print-directory closure-tables CLOSURE_LABEL=at_tree_$(CLOSURE_LABEL) CLOSURE_VT_OUT=none \
+	    CLOSURE_TOP_NETLIST=$(CLOSURE_DIR)/at_tree_$(CLOSURE_LABEL)/trf_top.v \
+	    CLOSURE_TOP_SPEF=$(CLOSURE_DIR)/at_tree_$(CLOSURE_LABEL)/trf_top.spef

@@ -38,6 +38,63 @@ global_placement -timing_driven -routability_driven -density $place_density \
     -routability_inflation_ratio_coef $inflation_exponent
 
 # --------------------------------------------------------------------
+# Replay multiplexers drawn toward the band's middle
+# --------------------------------------------------------------------
+
+# Each replay bit's multiplexer drives all eight tiles, so its output
+# net's half perimeter is the same anywhere between the end tiles, and
+# the placer leaves it by that bit's entry registers, which it spreads to
+# the band's ends.  The select then runs from the buffer's control in the
+# middle out to the bit and the bit runs back to the far tile.  With
+# TOP_REPLAY_PULL set to a factor, the entry registers and the cells
+# from them up to the nets on the tiles' pins move toward the die's
+# middle in x by that factor of their distance from it; the detailed
+# placement below makes them legal.
+if {[info exists ::env(TOP_REPLAY_PULL)] && $::env(TOP_REPLAY_PULL) ne ""} {
+    set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+    set moved [dict create]
+    set front {}
+    foreach inst [$block getInsts] {
+        if {[string match {u_buffer.g_entry*} [$inst getName]] && [[$inst getMaster] isSequential]
+            && ![string match ICG* [[$inst getMaster] getName]]} {
+            dict set moved [$inst getName] $inst
+            lappend front $inst
+        }
+    }
+    for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+        set next {}
+        foreach inst $front {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                set net [$iterm getNet]
+                # A net on a tile pin ends the cone
+                set on_tile 0
+                foreach load [$net getITerms] {
+                    if {[[$load getInst] getMaster] ne "" && [[[$load getInst] getMaster] getName] eq "trf_tile"} {
+                        set on_tile 1
+                    }
+                }
+                if {$on_tile} continue
+                foreach load [$net getITerms] {
+                    set cell [$load getInst]
+                    if {![$load isInputSignal] || [[$cell getMaster] isSequential]
+                        || [[$cell getMaster] getName] eq "trf_tile" || [dict exists $moved [$cell getName]]} continue
+                    dict set moved [$cell getName] $cell
+                    lappend next $cell
+                }
+            }
+        }
+        set front $next
+    }
+    dict for {name inst} $moved {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {round($middle + ($x - $middle) * $::env(TOP_REPLAY_PULL))}] $y
+    }
+    puts [format "entry registers and replay cone drawn toward the middle by %.2f: %d cells" \
+              $::env(TOP_REPLAY_PULL) [dict size $moved]]
+}
+
+# --------------------------------------------------------------------
 # Spare clusters
 # --------------------------------------------------------------------
 

@@ -15,6 +15,31 @@ open_top_stage 6_place
 # gate gets a copy for every run of up to gate_flops of its flops in x,
 # at their centre and with the same enables, and every copy drives its
 # flops directly, as a leaf of the tree.
+# Runs of {x iterm} pairs, each cut at its widest gap in x while it
+# spans more than span
+proc split_wide_runs {runs span} {
+    set done {}
+    while {[llength $runs]} {
+        set runs [lassign $runs run]
+        set width [expr {[lindex $run end 0] - [lindex $run 0 0]}]
+        if {$width <= $span || [llength $run] < 2} {
+            lappend done $run
+            continue
+        }
+        set cut 1
+        set widest -1
+        for {set at 1} {$at < [llength $run]} {incr at} {
+            set gap [expr {[lindex $run $at 0] - [lindex $run [expr {$at - 1}] 0]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set cut $at
+            }
+        }
+        set runs [linsert $runs 0 [lrange $run 0 [expr {$cut - 1}]] [lrange $run $cut end]]
+    }
+    return $done
+}
+
 set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster $gate_cell]
 set leaf_gates {}
@@ -27,9 +52,21 @@ foreach gate [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst get
     }
     set flops [lsort -integer -index 0 $flops]
     set parts [expr {([llength $flops] + $gate_flops - 1) / $gate_flops}]
+    set runs {}
     for {set part 0} {$part < $parts} {incr part} {
-        set members [lmap item [lrange $flops [expr {$part * [llength $flops] / $parts}] \
-                                    [expr {($part + 1) * [llength $flops] / $parts - 1}]] { lindex $item 1 }]
+        lappend runs [lrange $flops [expr {$part * [llength $flops] / $parts}] \
+                          [expr {($part + 1) * [llength $flops] / $parts - 1}]]
+    }
+    # With TOP_GATE_SPAN_UM, a run whose flops spread wider in x is cut
+    # at its widest gap until none does: in release 1.4 one copy of each
+    # entry's gate drove 12 flops over 60 um, and its 70 ps delay set the
+    # latest of the top's registers.
+    if {[info exists ::env(TOP_GATE_SPAN_UM)] && $::env(TOP_GATE_SPAN_UM) ne ""} {
+        set runs [split_wide_runs $runs [ord::microns_to_dbu $::env(TOP_GATE_SPAN_UM)]]
+        set parts [llength $runs]
+    }
+    for {set part 0} {$part < $parts} {incr part} {
+        set members [lmap item [lindex $runs $part] { lindex $item 1 }]
         if {$part == 0} {
             set copy $gate
             $copy swapMaster $master

@@ -147,10 +147,23 @@ if {!$band_fresh && ([sta::worst_slack -max] < $setup_margin_routed || [sta::wor
 # the steering to the tiles lost 34 ps with it.  Where
 # TOP_SETUP_MARGIN_FRESH is set, the new wires are extracted, and setup
 # under that margin takes one more round of repair and fresh route.
+#
+# Where TOP_CLOCK_BALANCE is set (a number of steps), the leaf clock
+# drivers are sized on these extracted wires first (clock_balance.tcl),
+# and a resized leaf makes at least one round of repair and fresh route.
+set force_fresh 0
+if {$band_fresh && [info exists ::env(TOP_CLOCK_BALANCE)] && $::env(TOP_CLOCK_BALANCE) ne ""} {
+    source flow/top/clock_balance.tcl
+    if {[balance_clock_leaves $::env(TOP_CLOCK_BALANCE) $reports_dir/8_route_clock_balance.rpt]} {
+        detailed_placement
+        set force_fresh 1
+    }
+}
 set fresh_rounds 0
 set fresh_limit [expr {[info exists ::env(TOP_SETUP_MARGIN_FRESH)] ? 2 : 1}]
 while {$band_fresh && $fresh_rounds < $fresh_limit
-       && ([sta::worst_slack -max] < $setup_margin_routed || [sta::worst_slack -min] < $hold_margin_routed)} {
+       && ($force_fresh || [sta::worst_slack -max] < $setup_margin_routed || [sta::worst_slack -min] < $hold_margin_routed)} {
+    set force_fresh 0
     repair_timing -setup -setup_margin $setup_margin_routed
     repair_hold $hold_margin_routed
     detailed_placement

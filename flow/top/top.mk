@@ -67,7 +67,7 @@ top-cts: top-place
 	$(call top_stage,7_cts,$(TOP_DIR)/6_place.odb)
 
 top-route: top-cts
-	$(call top_stage,8_route,$(TOP_DIR)/7_cts.odb scripts/band_capacity.py,$(TOP_DIR)/8_route.guide)
+	$(call top_stage,8_route,$(TOP_DIR)/7_cts.odb scripts/band_capacity.py flow/top/clock_balance.tcl,$(TOP_DIR)/8_route.guide)
 	$(call run_if_changed,$(TOP_DIR)/8_congestion_picture.sha,\
 	    $(TOP_DIR)/8_route.def $(TILE_LEF) $(TOP_DIR)/reports/8_route_congestion.rpt $(TOP_DIR)/8_route.guide \
 	    scripts/top_congestion_map.py,\
