@@ -1219,3 +1219,46 @@ fresh route.  The grade's files are ``grade_1g15/rtl/trf_tile_input.sv``,
 ``grade_1g15/rtl/trf_tile_write.sv`` and ``grade_1g15/rtl/trf_tile.sv``
 beside those of section 12.2.  The attempts, their figures and the worst
 paths are in the run record of 1.4 (runs/power_1_4.rst).
+
+13.9 Release 1.4.1: replay placement and the top's clock leaves
+----------------------------------------------------------------
+
+Release 1.4.1 changes neither RTL nor the tile (its stream is 1.4's);
+the top is laid out again with three changes to its flow, each set in
+the grade's make and left out of the 1.0 GHz grade.
+
+Replay placement.  Each bit of the replay bus leaves the top from a
+multiplexer that drives the same pin of all eight tiles.  The
+multiplexer's output net has one half perimeter wherever the multiplexer
+stands between the end tiles, so the placer leaves it by that bit's
+entry registers, and in 1.3 and 1.4 it put 58% of the entry data
+registers in the south band's outer fifths (25% in 1.4.1).  The select
+comes from the collision buffer's control in the band's middle, so the
+replay path of a bit at one end runs out to that end and back across the
+band to the far tile, and the top met it with SLVT repeaters: in 1.4 532
+of the top's 579 SLVT cells sit on replay paths.  In 1.4.1, after the
+second global placement, the entry registers and the cells from them up
+to the nets on the tiles' replay pins (2,320 cells) are drawn toward the
+die's middle in x to 0.7 of their distance from it
+(``TOP_REPLAY_PULL``), and the legalizer and repair follow.  A fence of
+the entries over the band's middle 160 or 240 um kept other cells out of
+it and overflowed global placement; a factor of 0.5 left flat timing at
+-8.7 ps.
+
+Gate copies.  Section 12.4's copies of the top's clock gates each took
+a run of up to 12 flops in x.  Some runs reached 60 to 85 um, and their
+copies drove them 69 to 71 ps after the clock, the latest of the top's
+registers in 1.4.  A run wider than 40 um in x is now cut at its widest
+gap (``TOP_GATE_SPAN_UM``).
+
+Clock leaves on extracted wires.  The tree is built on wires estimated
+from placement, against which the extracted wires of 1.4 read each leaf
+27 to 79 ps earlier, not by one offset.  After the first detailed route
+and extraction, the leaf driver of the top's latest register goes one
+size up (or its parent does) and that of the earliest one size down
+(or gets a delay buffer in front), one step at a time, while the spread
+of the top's registers narrows (``TOP_CLOCK_BALANCE``); the repair and
+fresh route that follow route the changes.
+
+What the three changes gave, and the rows that stay open, are in the run
+record of 1.4.1 (runs/closure_1_4_1.rst).
