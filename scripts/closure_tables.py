@@ -7,11 +7,16 @@
 
     closure_tables.py clock LABEL=FILE [LABEL=FILE ...]
     closure_tables.py vt LABEL=TSV:POWER [LABEL=TSV:POWER ...]
+    closure_tables.py gates COUNT LABEL=FILE [LABEL=FILE ...]
 
 clock: for each file (one line a top register), the late arrival at SS by
 register group, with the tree levels above the register, the gate cells,
 the mean arrival at the gates' clock pins and the mean delay of the leaf
 driver (gate or buffer) from its input to the registers.
+
+gates: from the same files as clock, the COUNT clock gate copies whose
+registers arrive latest and the COUNT earliest, with their cells, flops,
+clock pin arrival and delay.
 
 vt: for each file (one line an SLVT cell of the top), the cells and their
 leakage by path group, the leakage read from the sign-off power file
@@ -124,6 +129,34 @@ def clock(args):
         print()
 
 
+def gates(args):
+    try:
+        count = int(args[0])
+    except (IndexError, ValueError):
+        fail("gates needs a COUNT")
+    for arg in args[1:]:
+        label, _, path = arg.partition("=")
+        rows = read_tsv(path, CLOCK_FIELDS)
+        copies = collections.defaultdict(list)
+        for row in rows:
+            if row["gate"] != "-":
+                copies[row["gate_inst"]].append(row)
+        if not copies:
+            fail(f"{path} has no gated register")
+        listed = []
+        for name, members in copies.items():
+            arrivals = [number(path, row, "arrival") for row in members]
+            clk = number(path, members[0], "gate_clk_arrival")
+            listed.append((max(arrivals), min(arrivals), name, members[0]["gate"].replace("_ASAP7_75t_R", ""),
+                           len(members), clk, number(path, members[0], "leaf_out_arrival") - clk))
+        listed.sort()
+        out = [[name, cell, str(flops), f"{clk:.1f}", f"{delay:.1f}", f"{low:.1f}", f"{high:.1f}"]
+               for high, low, name, cell, flops, clk, delay in listed[-count:][::-1] + listed[:count]]
+        print(f"{label}: the {count} latest and the {count} earliest of {len(listed)} gate copies\n")
+        print(table(["Gate copy", "Cell", "Flops", "CLK", "Delay", "Earliest", "Latest"], out))
+        print()
+
+
 def vt(args):
     for arg in args:
         label, _, paths = arg.partition("=")
@@ -168,10 +201,10 @@ def vt(args):
 
 
 def main():
-    if len(sys.argv) < 3 or sys.argv[1] not in ("clock", "vt"):
+    if len(sys.argv) < 3 or sys.argv[1] not in ("clock", "vt", "gates"):
         print(__doc__)
         sys.exit(2)
-    {"clock": clock, "vt": vt}[sys.argv[1]](sys.argv[2:])
+    {"clock": clock, "vt": vt, "gates": gates}[sys.argv[1]](sys.argv[2:])
 
 
 if __name__ == "__main__":

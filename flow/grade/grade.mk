@@ -309,3 +309,12 @@ closure-tables-at-tree:
 	$(MAKE) --no-print-directory closure-tables CLOSURE_LABEL=at_tree_$(CLOSURE_LABEL) CLOSURE_VT_OUT=none \
 	    CLOSURE_TOP_NETLIST=$(CLOSURE_DIR)/at_tree_$(CLOSURE_LABEL)/trf_top.v \
 	    CLOSURE_TOP_SPEF=$(CLOSURE_DIR)/at_tree_$(CLOSURE_LABEL)/trf_top.spef
+
+# Spread in x of the flops under each of the top's clock gate copies
+.PHONY: closure-gate-spans
+closure-gate-spans:
+	@mkdir -p $(CLOSURE_DIR)
+	CLOSURE_ODB=$(CLOSURE_BUILD)/trf_top/9_final.odb CLOSURE_SPANS_OUT=$(CLOSURE_DIR)/gate_spans_$(CLOSURE_LABEL).tsv \
+	    $(HIER_PNR) scripts/closure_gate_spans.tcl > $(CLOSURE_DIR)/gate_spans_$(CLOSURE_LABEL).log 2>&1 \
+	    || { tail -n 5 $(CLOSURE_DIR)/gate_spans_$(CLOSURE_LABEL).log; exit 1; }
+	@tail -n 1 $(CLOSURE_DIR)/gate_spans_$(CLOSURE_LABEL).log
