@@ -441,3 +441,25 @@ top's Liberty of 1.4 was within 2.10 ps of flat timing on 336 figures
 (``make handoff-compare-1g15``), and its views come from ``make
 handoff-1g15`` into ``build/1g15/handoff`` with a manifest.  The 1.0
 GHz grade keeps 1.2's free-running input stage.
+
+Release 1.4.1 keeps 1.4's ports, pins, outlines, budgets, function, tile
+and tile views; only the top is laid out again, so for chip integration
+it differs from 1.4 in the figures below and in the top's Liberty
+views, which ``views/trf_top_1g15`` now holds (those of 1.4 build from
+commit 509eac9).
+
+===============================  ======================  ======================
+Item                             1.4                     1.4.1
+===============================  ======================  ======================
+Block power, peak load           39.119 mW               39.093 mW
+Leakage at SS, block             0.458 mW                0.369 mW
+Mean clock arrival at the top's  425 ps at SS (flat      406 ps at SS (flat
+registers                        timing)                 timing)
+Top Liberty against flat timing  within 2.10 ps          within 1.58 ps
+Top setup at sign-off, SS        +11.1 ps                +6.0 ps
+===============================  ======================  ======================
+
+The chip's tree balances ``clk`` to the grade's own mean arrival, which
+the top's Liberty views of 1.4.1 carry; a chip that balanced to 1.4's
+views sees the top's registers 19 ps earlier with 1.4.1's, which its
+own timing against the new views shows.

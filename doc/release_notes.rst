@@ -6,7 +6,87 @@
 Finial-TRF release notes
 =========================
 
-1 Release 1.4
+1 Release 1.4.1
+===============
+
+Release 1.4.1 closes the three targets of the 1.15 GHz grade that 1.4
+left open: the top's own leakage, the block's leakage and the spread of
+the top's register clock arrivals.  The RTL, the tile (its stream is
+1.4's), the function, the outlines, the block's pins and the locked
+limits are those of 1.4; the top is laid out again.  Both grade levels
+are signed off from commit 4512ac7: a clean-checkout ``make release``
+ran their whole sign-off with ``--record`` (runs
+``tile_1g15_signoff_4`` and ``top_1g15_signoff_5``) and then with the
+release bars (``tile_1g15_release_4`` and ``top_1g15_release_3``),
+each ``SIGNOFF PASS`` (``runs/closure_1_4_1.rst``).  Releases 1.2 and
+1.2.1 rebuilt in the same make with their recorded streams; release 1.4
+builds from its commit 509eac9 with its recorded streams.
+
+1.1 Changes
+-----------
+
+The changes are listed below, each with its record.
+
+- The collision buffer's entry registers and the replay cells from them
+  up to the tiles' replay nets are drawn toward the south band's middle
+  after global placement (``TOP_REPLAY_PULL`` 0.7): in 1.4 58% of the
+  entry data registers sat in the band's outer fifths, and the replay
+  paths carried 532 of the top's 579 SLVT cells (specification, section
+  13.9).
+- A top clock gate copy drives flops within 40 um in x
+  (``TOP_GATE_SPAN_UM``), and after the first detailed route the leaf
+  clock drivers of the top's latest and earliest registers are sized,
+  one step at a time, while the spread narrows (``TOP_CLOCK_BALANCE``,
+  ``flow/top/clock_balance.tcl``).
+- The three 1.0 GHz sign-off configurations set ``TRF_GRADE = "1g0"`` in
+  each mode, so that a ``signoff run`` started by hand times 1.0 ns
+  whatever the shell exports; ``scripts/grade_config_check.py`` checks
+  every configuration's grade in CI.
+- New tools of analysis: ``make closure-tables``,
+  ``closure-tables-at-tree`` and ``closure-gate-spans``
+  (``scripts/closure_tables.tcl``, ``.py`` and
+  ``scripts/closure_gate_spans.tcl``).
+- ``signoff/pending`` is removed.
+
+1.2 Figures
+-----------
+
+The grade's figures are listed below beside those of release 1.4.
+
+==============================  ===============  ===============
+Figure                          1.4              1.4.1
+==============================  ===============  ===============
+Tile setup SS / hold FF (ps)    +14.8 / +6.9     +14.8 / +6.9
+Top setup SS / hold FF (ps)     +11.1 / +5.7     +6.0 / +5.3
+Flat setup SS / hold FF (ps)    +8.2 / +5.9      +9.5 / +7.1
+Register skew SS, tile / top    16.4 / 51.2 ps   16.4 / 49.7 ps
+Tile power (mW)                 3.276            3.276
+Top's own power (mW)            12.914           12.888
+Block power (mW)                39.119           39.093
+Leakage tile / top / block      0.0327 / 0.1963  0.0327 / 0.1076
+(mW)                            / 0.4580         / 0.3694
+SLVT tile / top / block         0.1 / 3.6 / 0.7  0.1 / 0.9 / 0.2
+(%)
+Placed cells, block             102,484          102,486
+==============================  ===============  ===============
+
+1.3 For chip integration
+------------------------
+
+Pins, outlines, bumps, grid, reset, scan lengths, the tile and its
+views are those of 1.4.  The top's Liberty views change (within 1.58 ps
+of flat timing), the block's leakage at SS falls to 0.369 mW, and the
+top's registers take the clock about 19 ps earlier on average.  The
+integration notes, section 8, list what differs.
+
+1.4 Open
+--------
+
+No target of 1.4.1 is open.  The top's register spread is met by 0.3
+ps, and the top's sign-off setup fell to +6.0 ps; both are listed in
+the README, section 3.
+
+2 Release 1.4
 =============
 
 Release 1.4 is a power recovery of the 1.15 GHz grade.  Each tile's
@@ -22,7 +102,7 @@ release bars (``tile_1g15_release_3`` and ``top_1g15_release_2``), each ``SIGNOF
 make with their recorded streams; release 1.3 builds from its commit
 7cc0d3a.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes are listed below, each with its record.
@@ -49,7 +129,7 @@ The changes are listed below, each with its record.
   ``scripts/power_split.py``, 1.4's power targets in ``grade-power``,
   and pending rows read by ``grade-power`` and the skew check.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The grade's figures are listed below beside those of release 1.3.
@@ -71,7 +151,7 @@ SLVT tile / top / block         0.2 / 2.4 / 0.5  0.1 / 3.6 / 0.7
 Placed cells, block             108,189          102,484
 ==============================  ===============  ===============
 
-1.3 For chip integration
+2.3 For chip integration
 ------------------------
 
 Pins, outlines, bumps, grid, reset and scan lengths are those of 1.3.
@@ -80,14 +160,14 @@ for the writeback valids), and the block draws 39.119 mW at the
 peak-load workload.  The integration notes, section 8, list what
 differs.
 
-1.4 Open
+2.4 Open
 --------
 
 The top's own leakage (0.1963 mW against 0.1763), the block's (0.4580
 mW against 0.4550) and the top's register skew at SS (51.2 ps against
 50) stand in ``signoff/pending`` with what was tried for each.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 is the 1.15 GHz grade of both levels (period 869 ps) on the
@@ -101,7 +181,7 @@ release`` ran the whole sign-off of both grade levels with ``--record``
 the release bars (``tile_1g15_release_2`` and ``top_1g15_release_1``),
 each ``SIGNOFF PASS`` (``runs/grade_1g15.rst``).
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes are listed below, each with its record.
@@ -127,7 +207,7 @@ The changes are listed below, each with its record.
   class), ``top-band-final`` (band on the final guides),
   ``grade-power`` (power and leakage against 1.2) and ``grade-bench``.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The grade's figures are listed below beside those of release 1.2.
@@ -149,7 +229,7 @@ Block placed cells              108,413          108,189
 South band, edges over          16 (final)       0 (final guides)
 ==============================  ===============  ===============
 
-2.3 For chip integration
+3.3 For chip integration
 ------------------------
 
 The grade has release 1.2's outlines, pins (``make pins-check``) and
@@ -161,13 +241,13 @@ the broadcast in its RTL, as 1.2.1 carries it by metal on the 1.0 GHz
 top, so a matrix engine must keep bit 16 clear on one-tile packets.
 The integration notes, section 8, list what differs.
 
-2.4 Open
+3.4 Open
 --------
 
 Nothing of the grade is open in ``signoff/pending``.  The known
 weaknesses are listed in the README.
 
-3 Release 1.2.1
+4 Release 1.2.1
 ===============
 
 Release 1.2.1 makes a configuration packet with ``ld_data`` bit 16 set
@@ -178,7 +258,7 @@ release`` ran its whole sign-off with ``--record`` (run ``eco_signoff_3``,
 ``SIGNOFF PASS``) and ``signoff run ... --release`` on the same build
 (run ``eco_release_1``, ``SIGNOFF PASS``), ``runs/release_1_2_1.rst``.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes are listed below, each with its run record.
@@ -197,7 +277,7 @@ The changes are listed below, each with its run record.
 - The run ``broadcast`` ends with a directed case of a broadcast
   accepted beside a writeback while two or three tiles are held.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The figures of release 1.2, the first form of 1.2.1 and release 1.2.1
@@ -216,7 +296,7 @@ Masks changed                 none             M2-M7, V1-V6     M2-M7, V1-V6
 South band, edges over        0 (route stage)  16 (all nets)    0 of its nets
 ============================  ===============  ===============  ===============
 
-3.3 For chip integration
+4.3 For chip integration
 ------------------------
 
 The LEF abstract of 1.2.1 equals 1.2's, and the tile is unchanged.  The
@@ -226,7 +306,7 @@ engine built for 1.2 must keep bit 16 clear on one-tile packets.  The
 five spare flops that hold the broadcast register are off the scan
 chains, whose order and lengths are those of 1.2.
 
-3.4 Open
+4.4 Open
 --------
 
 Nothing of 1.2.1 is open in ``signoff/pending``.  The 1.2 top's own
@@ -236,7 +316,7 @@ before its routed repair, did not show; detailed routing is clean.  The
 locked testbench fails on the 1.2.1 RTL, since it sends random data in
 bit 16 of one-tile packets.
 
-4 Release 1.2 and the first form of 1.2.1
+5 Release 1.2 and the first form of 1.2.1
 =========================================
 
 Release 1.2 adds spare cells to both levels on the outline, pins, port
@@ -251,7 +331,7 @@ configure every tile, as a metal-only change of the 1.2 top.  It is
 proved equal to its RTL and keeps every base layer, but misses setup
 and is not signed off (run ``eco_signoff_2``, ``SIGNOFF OPEN``).
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes are listed below, each with its run record.
@@ -272,7 +352,7 @@ The changes are listed below, each with its run record.
   ``signoff/trf_top_eco1.toml`` with a [frozen] table on the 1.2 top
   (``runs/eco_1_2_1.rst``).
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The figures of releases 1.1, 1.2 and 1.2.1 are listed below.
@@ -293,7 +373,7 @@ South band, edges over        0                0                16 (global)
 Hand-off files                173.3 MB         174.9 MB         top rebuilt
 ============================  ===============  ===============  ===============
 
-4.3 For chip integration
+5.3 For chip integration
 ------------------------
 
 Release 1.2 keeps the outline and pins of 1.0 (``make pins-check``) and
@@ -304,7 +384,7 @@ notes, section 4.2).  Release 1.2.1 changes the top's metal and via
 masks M2 to M7 and V1 to V6 only; its LEF equals 1.2's, and its Liberty
 views are in ``views/trf_top_eco1/``.  The tile is unchanged by 1.2.1.
 
-4.4 Open
+5.4 Open
 --------
 
 Release 1.2.1's setup (-161 ps at SS on 16 registers) and its south band
@@ -313,7 +393,7 @@ Release 1.2.1's setup (-161 ps at SS on 16 registers) and its south band
 since it sends random data in bit 16 of one-tile packets; the patched
 testbench keeps it clear.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 takes back the cells and power that layout added in release
@@ -325,7 +405,7 @@ are signed off on the locked limits from commit c4ff641: a clean-checkout
 ``tile_release_3`` and ``top_release_3``, ``runs/release_1_1.rst``).
 The RTL stays frozen at commit f8f1efe.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes are listed below, each with its run record.
@@ -356,7 +436,7 @@ The changes are listed below, each with its run record.
 - ``make census`` counts cells, power and hold chains by kind
   (``runs/census_1_0.rst``, ``runs/census_1_1.rst``).
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The figures of both releases are listed below.
@@ -386,7 +466,7 @@ South band edges over         0                0
 
 Times are in ps and drops in percent of the supply.
 
-5.3 For chip integration
+6.3 For chip integration
 ------------------------
 
 The outline, the pin shapes and the rest of both LEF abstracts equal
@@ -396,14 +476,14 @@ and the input constraints all changed), the new insertion delays and
 the supply current of ``doc/integration.rst``, and balance ``clk`` to
 the new mean arrival.
 
-5.4 Open
+6.4 Open
 --------
 
 No target is open, and ``signoff/pending`` is empty.  The margins of
 block power (0.09 mW) and of the top's register skew (1.8 ps) are thin;
 these and the other weaknesses are listed in the README.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 of Finial-TRF is the transposing matrix-fragment register
@@ -412,7 +492,7 @@ top (``trf_top``), 145,657 placed cells, full scan, with its grid fed
 from the bump array.  Both levels are signed off on the current locked
 limits from commit ad5ee14, and the RTL is frozen at commit f8f1efe.
 
-6.1 Contents
+7.1 Contents
 ------------
 
 The release holds the items listed below.
@@ -438,7 +518,7 @@ Documents                  design specification, interface specification,
 Sign-off                   ``signoff/`` configuration and locked limits
 =========================  =================================================
 
-6.2 Runs
+7.2 Runs
 --------
 
 The runs that make up the release are listed below.
@@ -460,7 +540,7 @@ Clean checkout rebuild      ``make release`` of commit 1294959: every run
 ``make ci``                 passes on a clean checkout
 ==========================  ==============================================
 
-6.3 Listed misses and known weaknesses
+7.3 Listed misses and known weaknesses
 --------------------------------------
 
 No check fails and ``signoff/pending`` is empty.  The weaknesses that

@@ -1246,10 +1246,12 @@ it and overflowed global placement; a factor of 0.5 left flat timing at
 -8.7 ps.
 
 Gate copies.  Section 12.4's copies of the top's clock gates each took
-a run of up to 12 flops in x.  Some runs reached 60 to 85 um, and their
-copies drove them 69 to 71 ps after the clock, the latest of the top's
-registers in 1.4.  A run wider than 40 um in x is now cut at its widest
-gap (``TOP_GATE_SPAN_UM``).
+a run of up to 12 flops in x.  Some runs reached 55 to 84 um, and the
+copies of runs of 55 to 63 um drove their flops 69 to 71 ps after their
+clock pins, the latest of the top's registers in 1.4.  A run wider than
+40 um in x is now cut at its widest gap (``TOP_GATE_SPAN_UM``).  In
+1.4.1 that did not lower the latest copies' delay, which reached 72.9
+ps on a run of 37 um with 58 um of clock wire.
 
 Clock leaves on extracted wires.  The tree is built on wires estimated
 from placement, against which the extracted wires of 1.4 read each leaf
@@ -1260,5 +1262,5 @@ size up (or its parent does) and that of the earliest one size down
 of the top's registers narrows (``TOP_CLOCK_BALANCE``); the repair and
 fresh route that follow route the changes.
 
-What the three changes gave, and the rows that stay open, are in the run
-record of 1.4.1 (runs/closure_1_4_1.rst).
+What the three changes gave, and how much margin each row keeps, is in
+the run record of 1.4.1 (runs/closure_1_4_1.rst).

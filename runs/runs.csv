@@ -111,3 +111,13 @@ top_1g15_signoff_4,509eac9,trf_top_1g15,signoff,11.1,0.0,5.7,0,0,2510.4,16316,"r
 tile_1g15_release_3,509eac9,trf_tile_1g15,signoff --release,14.8,0.0,6.9,,0,2415.5,10771,"release bars SIGNOFF PASS 28 checks in the same make"
 top_1g15_release_2,509eac9,trf_top_1g15,signoff --release,11.1,0.0,5.7,0,0,2510.4,16316,"release bars SIGNOFF PASS 30 checks in the same make"
 release_1_4,509eac9,both,make release,11.1,0.0,5.7,0,0,,102484,"clean checkout and empty build and HOME; make release THREADS=8 SIGNOFF_ARGS=--record; exit 0 in 109 min 4 s; 1.2, 1.2.1 and the 1.15 GHz grade SIGNOFF PASS (runs above); 1.2/1.2.1 streams equal to the recorded SHA-256; grade flat func SS +8.23 ps (writeback port data to tile 0), FF hold +5.9 ps; skew tile 16.4 ps, top 51.2 ps SS (open); drop 1.151%; band 0 over on the final guides; block 39.119 mW; leakage tile 0.0327, top 0.1963 (open), block 0.4580 mW (open); top Liberty within 2.10 ps of flat; pins equal to 1.0; census 102,484; git status after the make showed only runs/signoff.csv and the run names in doc/generated"
+tile_signoff_10,4512ac7,trf_tile,signoff,6.8,0.0,5.1,,0,2457.1,11436,"whole sign-off SIGNOFF PASS 27 checks with --record in the clean-checkout make release of 4512ac7; stream 22add86d and figures equal to tile_signoff_9"
+top_signoff_12,4512ac7,trf_top,signoff,17.8,0.0,4.6,0,0,2515.2,16917,"whole sign-off SIGNOFF PASS 29 checks with --record in the same make; stream a0f371aa and figures equal to top_signoff_11; block 39.213 mW"
+eco_signoff_6,4512ac7,trf_top_eco1,signoff,12.1,0.0,4.5,0,0,2515.2,16917,"whole sign-off SIGNOFF PASS 30 checks with --record in the same make; stream f5bc22c0 equal to eco_signoff_5; block 39.219 mW"
+eco_release_4,4512ac7,trf_top_eco1,signoff --release,12.1,0.0,4.5,0,0,2515.2,16917,"SIGNOFF PASS 31 checks in the same make (make eco-release)"
+tile_1g15_signoff_4,4512ac7,trf_tile_1g15,signoff,14.8,0.0,6.9,,0,2415.5,10771,"release 1.4.1: whole sign-off SIGNOFF PASS 27 checks with --record in the clean-checkout make release; the tile of 1.4 (stream 3f84b24a); 3.276 mW; leakage 0.0327 mW"
+top_1g15_signoff_5,4512ac7,trf_top_1g15,signoff,6.0,0.0,5.3,0,0,2497.4,16310,"release 1.4.1: whole sign-off SIGNOFF PASS 29 checks with --record in the same make; block 39.093 mW; top's own 12.888 mW; leakage top 0.1076 mW, block 0.3694 mW; stream 66c556c4 equal to a second clean build"
+tile_1g15_release_4,4512ac7,trf_tile_1g15,signoff --release,14.8,0.0,6.9,,0,2415.5,10771,"release bars SIGNOFF PASS 28 checks in the same make"
+top_1g15_release_3,4512ac7,trf_top_1g15,signoff --release,6.0,0.0,5.3,0,0,2497.4,16310,"release bars SIGNOFF PASS 30 checks in the same make"
+release_1_4_1,4512ac7,both,make release,6.0,0.0,5.3,0,0,,102486,"clean checkout and empty build and HOME; make release THREADS=8 SIGNOFF_ARGS=--record; exit 0 in 100 min 11 s; 1.2, 1.2.1 and the 1.15 GHz grade SIGNOFF PASS (runs above); 1.2/1.2.1 streams equal to the recorded SHA-256; grade tile 3f84b24a (1.4's), top 66c556c4, both equal in a second clean clone; grade flat func SS +9.48 ps (inside tile 6), FF hold +7.14 ps; skew tile 16.4 ps, top 49.7 ps SS, 33.8 ps FF; drop 1.068%; band 0 over on the final guides; block 39.093 mW; leakage tile 0.0327, top 0.1076, block 0.3694 mW; SLVT 0.1/0.9/0.2%; top Liberty within 1.58 ps of flat; pins equal to 1.0; census 102,486; signoff/pending removed; git status after the make showed only runs/signoff.csv and the grade top's picture"
+release_1_4_check,509eac9,both,make tile-1g15 top-1g15,,,,,,,,"clean clone of release 1.4's commit with an empty build folder and HOME, THREADS=8: grade streams 3f84b24a (tile) and e38356e9 (top), equal to release_1_4's"

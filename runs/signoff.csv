@@ -55,18 +55,18 @@ trf_top_1g15,bench_operand_rows_per_kcycle,16000
 trf_top_1g15,bench_row_latency_cycles,4
 trf_top_1g15,bench_workload_end_ns,1776
 trf_top_1g15,bench_workload_start_ns,36
-trf_top_1g15,cell_area_um2,2510.36
+trf_top_1g15,cell_area_um2,2497.36
 trf_top_1g15,core_area_um2,51921.8
 trf_top_1g15,die_area_um2,52209.8
 trf_top_1g15,excepted_endpoints,0
 trf_top_1g15,exceptions,2
-trf_top_1g15,hold_slack_ns,0.005697
+trf_top_1g15,hold_slack_ns,0.005307
 trf_top_1g15,period_ns,0.869
-trf_top_1g15,power_mw,39.119
-trf_top_1g15,setup_slack_ns,0.011107
+trf_top_1g15,power_mw,39.0931
+trf_top_1g15,setup_slack_ns,0.00597
 trf_top_1g15,synth_cells,6911
-trf_top_1g15,timed_endpoints,25198
-trf_top_1g15,wire_length_um,295407
+trf_top_1g15,timed_endpoints,25226
+trf_top_1g15,wire_length_um,284033
 trf_top_eco1,bench_input_rows_per_kcycle,2000
 trf_top_eco1,bench_operand_rows_per_kcycle,16000
 trf_top_eco1,bench_row_latency_cycles,4
