@@ -31,7 +31,7 @@
     "top": "trf_tb",
     "files": [
       "model/trf_ref_model.sv",
-      "tb/trf_tb.sv"
+      "tb/trf_tb_broadcast.sv"
     ],
     "inc": [],
     "data": [],
@@ -47,7 +47,8 @@
       "+test=range +seed=7",
       "+test=reset +seed=8",
       "+test=starve +seed=9",
-      "+test=model_cases +seed=10"
+      "+test=model_cases +seed=10",
+      "+test=broadcast +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

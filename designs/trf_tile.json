@@ -38,7 +38,7 @@
       "rtl/trf_top_output.sv",
       "rtl/trf_top.sv",
       "model/trf_ref_model.sv",
-      "tb/trf_tb.sv"
+      "tb/trf_tb_broadcast.sv"
     ],
     "inc": [],
     "instance": "dut.g_tile[0].u_tile",
@@ -53,7 +53,8 @@
       "+test=range +seed=7",
       "+test=reset +seed=8",
       "+test=starve +seed=9",
-      "+test=model_cases +seed=10"
+      "+test=model_cases +seed=10",
+      "+test=broadcast +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,13 +1,13 @@
 {
   "top": "trf_tile",
   "files": [
-    "grade_1g15/rtl/trf_pkg.sv",
+    "rtl/trf_pkg.sv",
     "rtl/trf_clock_gate.sv",
-    "grade_1g15/rtl/trf_tile_input.sv",
-    "grade_1g15/rtl/trf_tile_write.sv",
+    "rtl/trf_tile_input.sv",
+    "rtl/trf_tile_write.sv",
     "rtl/trf_tile_bank.sv",
     "rtl/trf_tile_config.sv",
-    "grade_1g15/rtl/trf_tile.sv"
+    "rtl/trf_tile.sv"
   ],
   "inc": [],
   "clocks": [
@@ -25,19 +25,19 @@
   "bench": {
     "top": "trf_tb",
     "files": [
-      "grade_1g15/rtl/trf_pkg.sv",
+      "rtl/trf_pkg.sv",
       "rtl/trf_clock_gate.sv",
-      "grade_1g15/rtl/trf_tile_input.sv",
-      "grade_1g15/rtl/trf_tile_write.sv",
+      "rtl/trf_tile_input.sv",
+      "rtl/trf_tile_write.sv",
       "rtl/trf_tile_bank.sv",
       "rtl/trf_tile_config.sv",
-      "grade_1g15/rtl/trf_tile.sv",
-      "grade_1g15/rtl/trf_top_port.sv",
-      "grade_1g15/rtl/trf_top_buffer.sv",
+      "rtl/trf_tile.sv",
+      "rtl/trf_top_port.sv",
+      "rtl/trf_top_buffer.sv",
       "rtl/trf_top_steer.sv",
       "rtl/trf_top_output.sv",
-      "grade_1g15/rtl/trf_top.sv",
-      "grade_1g15/model/trf_ref_model.sv",
+      "rtl/trf_top.sv",
+      "model/trf_ref_model.sv",
       "tb/trf_tb_broadcast.sv"
     ],
     "inc": [],
@@ -58,7 +58,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "grade_1g15/model/trf_ref_model.sv",
+  "model": "model/trf_ref_model.sv",
   "platform": "asap7",
   "flow": null,
   "goal": null,

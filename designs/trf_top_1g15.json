@@ -1,18 +1,18 @@
 {
   "top": "trf_top",
   "files": [
-    "grade_1g15/rtl/trf_pkg.sv",
+    "rtl/trf_pkg.sv",
     "rtl/trf_clock_gate.sv",
-    "grade_1g15/rtl/trf_tile_input.sv",
-    "grade_1g15/rtl/trf_tile_write.sv",
+    "rtl/trf_tile_input.sv",
+    "rtl/trf_tile_write.sv",
     "rtl/trf_tile_bank.sv",
     "rtl/trf_tile_config.sv",
-    "grade_1g15/rtl/trf_tile.sv",
-    "grade_1g15/rtl/trf_top_port.sv",
-    "grade_1g15/rtl/trf_top_buffer.sv",
+    "rtl/trf_tile.sv",
+    "rtl/trf_top_port.sv",
+    "rtl/trf_top_buffer.sv",
     "rtl/trf_top_steer.sv",
     "rtl/trf_top_output.sv",
-    "grade_1g15/rtl/trf_top.sv"
+    "rtl/trf_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -30,7 +30,7 @@
   "bench": {
     "top": "trf_tb",
     "files": [
-      "grade_1g15/model/trf_ref_model.sv",
+      "model/trf_ref_model.sv",
       "tb/trf_tb_broadcast.sv"
     ],
     "inc": [],
@@ -52,7 +52,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "grade_1g15/model/trf_ref_model.sv",
+  "model": "model/trf_ref_model.sv",
   "platform": "asap7",
   "macros": [
     "trf_tile"

@@ -162,6 +162,14 @@ writes at the same edge:
 Bank contents are not reset.  A row that has not been written since
 power-up reads an unknown value.
 
+From release 1.4 each tile's input registers take a row only in a cycle
+in which the row targets that tile: a load to the tile, a configuration
+packet to it or to every tile, or a writeback or replay to it.  An
+untargeted tile's input registers hold the last row that targeted it, or
+the values on its buses in the last reset cycle, and nothing in the tile
+reads them until a row targets it again.  None of this is visible at the
+block's ports.
+
 4.2 Reads and configuration
 ---------------------------
 
@@ -178,8 +186,10 @@ A read that is made in the cycle in which its row is written returns the
 old contents.
 
 A configuration packet sets the read enable and fragment of both banks of
-the tile that ``ld_tile`` names.  Its fields are listed below.  All other
-bits of ``ld_data``, and ``ld_layout``, are ignored.
+the tile that ``ld_tile`` names.  With the broadcast bit (``ld_data`` bit
+16) set, it sets them in every tile and ``ld_tile`` is ignored.  Its
+fields are listed below.  All other bits of ``ld_data``, and
+``ld_layout``, are ignored.
 
 ==============  =====================================================
 ``ld_data``     Field
@@ -188,6 +198,7 @@ bits of ``ld_data``, and ``ld_layout``, are ignored.
 1               Row bank read enable
 11:8            Lane bank fragment.  Bits above bit 0 are ignored
 15:12           Row bank fragment.  Bits above bit 0 are ignored
+16              Broadcast to every tile
 ==============  =====================================================
 
 Reset clears both read enables and both fragments of every tile.  For a
@@ -195,7 +206,8 @@ packet accepted at edge ``a``, the new setting is in force for every
 operand output registered at or after the first edge ``e >= a+4`` at
 which ``op_phase`` becomes 0, until a later packet to the same tile takes
 effect by the same rule.  Where two packets to one tile take effect at
-the same edge, the later packet wins.
+the same edge, the later packet wins, whether either is a broadcast or
+not.  For the collision buffer a broadcast is a load to every tile.
 
 4.3 Latency
 -----------
@@ -252,7 +264,8 @@ outcome for each pair of requests.
 5.4 Maximum hold time
 ---------------------
 
-A held writeback is passed over while every load targets its tile.  The
+A held writeback is passed over while every load targets its tile.  A
+broadcast configuration packet targets every tile.  The
 top counts the consecutive steering cycles in which the oldest held
 writeback is passed over.  The count is cleared when the oldest held
 writeback leaves the buffer or the buffer is empty.  ``ld_ready`` is low
@@ -315,6 +328,17 @@ M15  Held writebacks and reset            Discarded, unless replayed before
                                           the reset edge (section 7).
 M16  Writeback passed over by a stream    Replayed within the maximum hold
      of loads to its tile                 time of section 5.4.
+M17  Broadcast packet and writeback to    The packet counts as a load to
+     any tile, same edge                  every tile.  The writeback is held,
+                                          as in M1.
+M18  Broadcast packet and held            No held writeback is replayed in
+     writebacks                           the packet's steering cycle.  The
+                                          oldest is passed over and counts
+                                          toward the maximum hold time of
+                                          section 5.4.
+M19  Broadcast and one-tile packet        At a shared phase 0 boundary the
+     before they take effect              later packet wins in the tile that
+                                          both set, as in M11.
 ===  ===================================  ===================================
 
 7 Reset

@@ -32,11 +32,12 @@ module trf_ref_model (
   output logic          check_outputs
 );
 
-  localparam int TILES      = 8;
-  localparam int BANK_ROWS  = 16;
-  localparam int DEPTH      = 8;
-  localparam int CONFIG_ROW = 31;
-  localparam int HOLD_LIMIT = 8;
+  localparam int TILES         = 8;
+  localparam int BANK_ROWS     = 16;
+  localparam int DEPTH         = 8;
+  localparam int CONFIG_ROW    = 31;
+  localparam int HOLD_LIMIT    = 8;
+  localparam int BROADCAST_BIT = 16;
 
   typedef struct packed {
     logic         valid;
@@ -104,6 +105,9 @@ module trf_ref_model (
   int           max_hold_wait;
   int           overlap_total;
   int           alarm_total;
+  int           broadcast_total;
+  int           broadcast_passes;
+  int           broadcast_holds;
   int           phase_hold;
 
   initial begin
@@ -148,6 +152,9 @@ module trf_ref_model (
     max_hold_wait   = 0;
     overlap_total   = 0;
     alarm_total     = 0;
+    broadcast_total  = 0;
+    broadcast_passes = 0;
+    broadcast_holds  = 0;
     ld_ready        = 1'b0;
     wb_ready        = 1'b0;
     ld_row_error    = 1'b0;
@@ -173,6 +180,15 @@ module trf_ref_model (
 
   function automatic logic targets_tile(input request_t load);
     return load.valid && (load.row < BANK_ROWS || load.row == CONFIG_ROW);
+  endfunction
+
+  function automatic logic is_broadcast(input request_t load);
+    return load.valid && load.row == CONFIG_ROW && load.data[BROADCAST_BIT];
+  endfunction
+
+  // A broadcast packet is a load to every tile
+  function automatic logic load_targets(input request_t load, input logic [2:0] tile);
+    return targets_tile(load) && (is_broadcast(load) || load.tile == tile);
   endfunction
 
   task automatic alarm(input string text);
@@ -261,14 +277,12 @@ module trf_ref_model (
   // ==================================================================
 
   task automatic steer();
-    logic load_hit;
     logic tile_held;
     logic hold_new;
     int   replay;
 
     for (int t = 0; t < TILES; t++)
       tile_input[t] = '0;
-    load_hit = targets_tile(load_port);
 
     // Load row
     if (load_port.valid && is_bank_row(load_port.row))
@@ -277,7 +291,7 @@ module trf_ref_model (
     // Replay row: oldest held writeback that the load does not target
     replay = -1;
     for (int i = 0; i < occupancy; i++) begin
-      if (replay < 0 && !(load_hit && held[i].tile == load_port.tile))
+      if (replay < 0 && !load_targets(load_port, held[i].tile))
         replay = i;
     end
 
@@ -289,7 +303,7 @@ module trf_ref_model (
         if (held[i].tile == wb_port.tile)
           tile_held = 1'b1;
       end
-      if (tile_held || (load_hit && load_port.tile == wb_port.tile))
+      if (tile_held || load_targets(load_port, wb_port.tile))
         hold_new = 1'b1;
       else
         route(wb_port);
@@ -297,6 +311,13 @@ module trf_ref_model (
 
     if (replay >= 0)
       route(held[replay]);
+
+    if (is_broadcast(load_port)) begin
+      if (occupancy != 0)
+        broadcast_passes++;
+      if (hold_new)
+        broadcast_holds++;
+    end
 
     // Starvation count of the oldest entry
     if (occupancy == 0 || replay == 0)
@@ -425,8 +446,13 @@ module trf_ref_model (
         load_port = {1'b1, ld_data, ld_tile, ld_row, ld_layout};
       if (wb_take)
         wb_port = {1'b1, wb_data, wb_tile, wb_row, wb_layout};
-      if (load_take && ld_row == CONFIG_ROW)
+      if (load_take && ld_row == CONFIG_ROW && ld_data[BROADCAST_BIT]) begin
+        broadcast_total++;
+        for (int t = 0; t < TILES; t++)
+          schedule_setting(t, ld_data);
+      end else if (load_take && ld_row == CONFIG_ROW) begin
         schedule_setting(ld_tile, ld_data);
+      end
     end
 
     // Ready registers
@@ -438,8 +464,7 @@ module trf_ref_model (
     for (int i = 0; i < occupancy; i++)
       held_tiles[held[i].tile] = 1'b1;
     wb_port_holds = wb_port.valid && is_bank_row(wb_port.row)
-                    && (held_tiles[wb_port.tile]
-                        || (targets_tile(load_port) && load_port.tile == wb_port.tile));
+                    && (held_tiles[wb_port.tile] || load_targets(load_port, wb_port.tile));
 
     if (running && in_reset)
       started = 1'b1;

@@ -28,6 +28,7 @@ package trf_pkg;
   localparam int ROW_ENABLE_BIT    = 1;
   localparam int LANE_FRAGMENT_LSB = 8;
   localparam int ROW_FRAGMENT_LSB  = 12;
+  localparam int BROADCAST_BIT     = 16;
 
   // Collision buffer
   localparam int BUFFER_ENTRIES  = 8;

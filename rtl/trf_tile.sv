@@ -65,6 +65,7 @@ module trf_tile
   trf_tile_input u_input (
     .clk           (clk),
     .reset_n       (reset_n_q),
+    .scan_en       (scan_en),
     .ld_valid      (ld_valid),
     .ld_data       (ld_data),
     .ld_row        (ld_row),
@@ -89,6 +90,8 @@ module trf_tile
 
   // Collision decision and write selects
   trf_tile_write u_write (
+    .clk          (clk),
+    .reset_n      (reset_n_q),
     .ld_valid_q   (ld_valid_q),
     .ld_data_q    (ld_data_q),
     .ld_row_q     (ld_row_q),

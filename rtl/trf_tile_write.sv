@@ -1,10 +1,13 @@
 // ====================================================================
-// trf_tile_write.sv   Tile collision decision and bank write selects
+// trf_tile_write.sv   Tile collision decision and write selects
 // ====================================================================
 
 module trf_tile_write
   import trf_pkg::*;
 (
+  input  logic                      clk,
+  input  logic                      reset_n,
+
   input  logic                      ld_valid_q,
   input  logic [ROW_BITS-1:0]       ld_data_q,
   input  logic [ROW_INDEX_BITS-1:0] ld_row_q,
@@ -25,6 +28,8 @@ module trf_tile_write
   logic [BANK_ROWS-1:0]                   row_hot;
   logic [FRAGMENTS-1:0]                   fragment_hot;
   logic [ELEMENTS-1:0]                    element_hot;
+  logic                                   select_load;
+  logic                                   select_load_q;
   logic [BANKS-1:0]                       load_direct;
   logic [BANKS-1:0]                       load_transposed;
   logic [BANKS-1:0]                       writeback_direct;
@@ -66,11 +71,24 @@ module trf_tile_write
   end
 
   // Source selects
+  // The sources hold the last write's register while no row is valid, so
+  // that the bank D pins stay still between writes and do not swing from
+  // a load's row back to the held writeback.
+  assign select_load = ld_valid_q | (!wb_valid_q & select_load_q);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      select_load_q <= 1'b0;
+    end else begin
+      select_load_q <= select_load;
+    end
+  end
+
   for (genvar b = 0; b < BANKS; b++) begin : g_select
-    assign load_direct[b]          = ld_valid_q & (ld_layout_q == 1'(b));
-    assign load_transposed[b]      = ld_valid_q & (ld_layout_q != 1'(b));
-    assign writeback_direct[b]     = !ld_valid_q & (wb_layout_q == 1'(b));
-    assign writeback_transposed[b] = !ld_valid_q & (wb_layout_q != 1'(b));
+    assign load_direct[b]          = select_load & (ld_layout_q == 1'(b));
+    assign load_transposed[b]      = select_load & (ld_layout_q != 1'(b));
+    assign writeback_direct[b]     = !select_load & (wb_layout_q == 1'(b));
+    assign writeback_transposed[b] = !select_load & (wb_layout_q != 1'(b));
   end
 
   // Write sources

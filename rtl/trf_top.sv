@@ -40,6 +40,8 @@ module trf_top
   logic                           ld_ready_next;
   logic                           ld_target_valid_next;
   logic [TILES-1:0]               ld_target_q;
+  logic                           ld_broadcast;
+  logic [TILES-1:0]               ld_steer_target;
   logic [ROW_BITS-1:0]            ld_data_q;
   logic [ROW_INDEX_BITS-1:0]      ld_row_q;
   logic                           ld_layout_q;
@@ -82,6 +84,7 @@ module trf_top
     .ready_next        (ld_ready_next),
     .ready_q           (ld_ready),
     .target_valid_next (ld_target_valid_next),
+    .broadcast_q       (ld_broadcast),
     .target_q          (ld_target_q),
     .data_q            (ld_data_q),
     .row_q             (ld_row_q),
@@ -105,6 +108,7 @@ module trf_top
     .ready_q           (wb_ready),
     /* verilator lint_off PINCONNECTEMPTY */
     .target_valid_next (),
+    .broadcast_q       (),
     /* verilator lint_on PINCONNECTEMPTY */
     .target_q          (wb_target_q),
     .data_q            (wb_data_q),
@@ -113,14 +117,18 @@ module trf_top
     .row_error_q       (wb_row_error)
   );
 
+  // A broadcast counts as a load to every tile
+  assign ld_steer_target = ld_target_q | {TILES{ld_broadcast}};
+
   // Collision buffer
   trf_top_buffer u_buffer (
     .clk                  (clk),
     .reset_n_q            (reset_n_q),
     .scan_en              (scan_en),
     .ld_target_valid_next (ld_target_valid_next),
+    .ld_broadcast         (ld_broadcast),
     .ld_tile              (ld_tile),
-    .ld_target            (ld_target_q),
+    .ld_target            (ld_steer_target),
     .wb_target            (wb_target_q),
     .wb_data              (wb_data_q),
     .wb_row               (wb_row_q),
@@ -137,7 +145,7 @@ module trf_top
   // Steering
   trf_top_steer u_steer (
     .reset_n_q      (reset_n_q),
-    .ld_target      (ld_target_q),
+    .ld_target      (ld_steer_target),
     .wb_target      (wb_target_q),
     .held_tiles     (held_tiles),
     .replay_tiles   (replay_tiles),

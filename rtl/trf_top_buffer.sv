@@ -10,6 +10,7 @@ module trf_top_buffer
   input  logic                      scan_en,
 
   input  logic                      ld_target_valid_next,
+  input  logic                      ld_broadcast,
   input  logic [TILE_BITS-1:0]      ld_tile,
   input  logic [TILES-1:0]          ld_target,
   input  logic [TILES-1:0]          wb_target,
@@ -118,8 +119,10 @@ module trf_top_buffer
     assign free_hot[i] = !valid_q[i] & (&valid_q[i-1:0]);
   end
 
+  // A broadcast replays no entry.  Every tile takes the packet and drops
+  // a replay in that cycle, so each entry stays.
   assign insert_hot = {ENTRIES{hold}} & free_hot;
-  assign valid_next = (valid_q & ~replay_hot) | insert_hot;
+  assign valid_next = (valid_q & ~replay_hot) | insert_hot | (valid_q & {ENTRIES{ld_broadcast}});
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_order_row
     for (genvar j = i + 1; j < ENTRIES; j++) begin : g_order_column
@@ -128,8 +131,9 @@ module trf_top_buffer
   end
 
   // Starvation count
-  // The oldest entry is passed over whenever the load targets its tile.
-  assign passed_over     = |(oldest_hot & load_hits_q);
+  // The oldest entry is passed over whenever the load targets its tile,
+  // and by every broadcast.
+  assign passed_over     = |(oldest_hot & load_hits_q) | (ld_broadcast & (|valid_q));
   assign pass_count_next = passed_over ? pass_count_q + 1'b1 : '0;
 
   always_ff @(posedge clk) begin

@@ -21,6 +21,7 @@ module trf_top_port
 
   output logic                      ready_q,
   output logic                      target_valid_next,
+  output logic                      broadcast_q,
   output logic [TILES-1:0]          target_q,
   output logic [ROW_BITS-1:0]       data_q,
   output logic [ROW_INDEX_BITS-1:0] row_q,
@@ -54,6 +55,15 @@ module trf_top_port
     ready_q  <= rst_n & ready_next;
     target_q <= {TILES{target_valid_next}} & tile_hot;
     error_q  <= rst_n & accept & !targets_tile;
+  end
+
+  // Broadcast register
+  // A configuration packet with the broadcast bit is registered here and
+  // acts in the steering cycle, so that nothing is added to the next
+  // state of the tile targets.  The raw reset is left out: all that the
+  // register drives in the steering cycle is gated by the reset register.
+  always_ff @(posedge clk) begin
+    broadcast_q <= accept & CONFIG_PACKETS & (row == ROW_INDEX_BITS'(CONFIG_ROW)) & data[BROADCAST_BIT];
   end
 
   // Error pulse

@@ -118,7 +118,7 @@ module trf_top
   );
 
   // A broadcast counts as a load to every tile
-  assign ld_steer_target = ld_target_q | {TILES{ld_broadcast}};
+  assign ld_steer_target = ld_target_q;  // broken copy: the broadcast term removed
 
   // Collision buffer
   trf_top_buffer u_buffer (

@@ -1,5 +1,5 @@
 // ====================================================================
-// trf_tile_input.sv   Tile input registers gated by row target (1.4)
+// trf_tile_input.sv   Tile input registers gated by row target
 // ====================================================================
 
 module trf_tile_input
@@ -66,8 +66,8 @@ module trf_tile_input
   logic                gate_open;
   logic [ROW_BITS-1:0] wb_data;
 
-  assign ld_enable = ld_valid;
-  assign wb_enable = wb_valid;
+  assign ld_enable = 1'b1;  // broken copy: ungated, as release 1.3
+  assign wb_enable = 1'b1;  // broken copy: ungated, as release 1.3
 
   // The gates also open in shift and while reset is held, so that a
   // chain that ends at an input register leaves reset with a known bit.

@@ -1,23 +1,24 @@
 #!/usr/bin/env bash
 # ====================================================================
-# grade_gate_bench.sh   Input gate bench on the grade RTL and mutants
+# gate_bench.sh   Input gate bench on the RTL, its mutants and the
+#                 committed ungated copy
 # ====================================================================
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-build=${1:?usage: tests/targets/grade_gate_bench.sh BUILD_DIR}
+build=${1:?usage: tests/targets/gate_bench.sh BUILD_DIR}
 mkdir -p "$build" && build=$(cd "$build" && pwd) || { echo "FAIL  cannot use $build"; exit 1; }
 
 cells=${PLATFORM_DIR:-${FLOW_HOME:-}/platforms/asap7}/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 [ -f "$cells" ] || { echo "FAIL  no cell models at $cells"; exit 1; }
 
-bench="grade_1g15/model/trf_ref_model.sv grade_1g15/tb/trf_tb_input_gate.sv"
-input=grade_1g15/rtl/trf_tile_input.sv
+bench="model/trf_ref_model.sv tb/trf_tb_input_gate.sv"
+input=rtl/trf_tile_input.sv
 files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-        designs/trf_top_1g15.json) || { echo "FAIL  cannot read designs/trf_top_1g15.json"; exit 1; }
+        design.json) || { echo "FAIL  cannot read design.json"; exit 1; }
 case " $files " in
     *" $input "*) ;;
-    *) echo "FAIL  $input is not in the grade's file list"; exit 1 ;;
+    *) echo "FAIL  $input is not in the design's file list"; exit 1 ;;
 esac
 
 cases=("+test=p1 +seed=1" "+test=wb_broadcast +seed=2" "+test=replay_broadcast +seed=3"
@@ -42,15 +43,15 @@ simulate() {
 }
 
 # --------------------------------------------------------------------
-# Grade RTL: every case passes
+# The RTL: every case passes
 # --------------------------------------------------------------------
 
 for run in "${cases[@]}"; do
-    simulate grade "$files" "$run"
+    simulate rtl "$files" "$run"
     if [ $code = 0 ] && [[ $result == "BENCH PASS"* ]]; then
-        echo "PASS  grade RTL, $run ($seconds s): $result"
+        echo "PASS  RTL, $run ($seconds s): $result"
     else
-        echo "FAIL  grade RTL, $run ($seconds s, exit $code): ${result:-no BENCH line}, log $log"
+        echo "FAIL  RTL, $run ($seconds s, exit $code): ${result:-no BENCH line}, log $log"
         status=1
     fi
 done
@@ -103,7 +104,7 @@ expect_caught() {
     fi
 }
 
-# mutant NAME DESCRIPTION FILE SED CHECK builds a copy of one grade file
+# mutant NAME DESCRIPTION FILE SED CHECK builds a copy of one RTL file
 # with the one line that SED changes
 mutant() {
     local name=$1 text=$2 source=$3 edit=$4 check=$5 copy
@@ -118,7 +119,7 @@ mutant() {
     expect_caught "$name" "$text" "${files/$source/$copy}" "$check"
 }
 
-write=grade_1g15/rtl/trf_tile_write.sv
+write=rtl/trf_tile_write.sv
 mutant mutant_a "mutant a, load gate drops configuration packets" "$input" \
     "s/^  assign ld_enable = ld_valid;/  assign ld_enable = ld_valid \& (ld_row != 5'd31);/" ""
 mutant mutant_b "mutant b, writeback gate without the replay" "$input" \
@@ -130,14 +131,17 @@ mutant mutant_d "mutant d, load register ungated" "$input" \
 mutant mutant_e "mutant e, write select never returns to the writeback" "$write" \
     "s/^  assign select_load = ld_valid_q | (!wb_valid_q \& select_load_q);/  assign select_load = ld_valid_q | select_load_q;/" ""
 
-# Release 1.3's tile, whose input registers take every row
-release_1_3=$(sed 's#grade_1g15/rtl/trf_tile_input.sv#rtl/trf_tile_input.sv#; s#grade_1g15/rtl/trf_tile_write.sv#rtl/trf_tile_write.sv#;
-                   s#grade_1g15/rtl/trf_tile.sv#rtl/trf_tile.sv#' <<< "$files")
-if [ "$(tr ' ' '\n' <<< "$release_1_3" | grep -cxF -e rtl/trf_tile.sv -e rtl/trf_tile_input.sv -e rtl/trf_tile_write.sv)" != 3 ]; then
-    echo "FAIL  release 1.3 tile RTL: the grade's file list has no tile files to replace"
+# The committed ungated copy of the input stage (tests/broken/ungated),
+# whose input registers take every row as release 1.3's did.  It must
+# differ from the RTL in the two gate enables alone, so that it follows
+# the RTL.
+ungated=tests/broken/ungated/trf_tile_input.sv
+changed=$(diff "$input" "$ungated" | grep -c '^>')
+if [ ! -f "$ungated" ] || [ "$changed" != 2 ] || [ "$(diff "$input" "$ungated" | grep '^>' | grep -c "= 1'b1;  // broken copy")" != 2 ]; then
+    echo "FAIL  $ungated is not the RTL with its two gate enables tied high (lines changed: $changed)"
     status=1
 else
-    expect_caught release_1_3 "release 1.3 tile RTL, ungated" "$release_1_3" gate
+    expect_caught ungated "committed ungated copy of the input stage" "${files/$input/$ungated}" gate
 fi
 
 exit $status
