@@ -110,25 +110,26 @@ if {$timing_mode eq "shift"} {
 
 set_input_delay  {*}$outside -max $broadcast_ps $broadcast_inputs
 set_input_delay  {*}$outside -min 0             $broadcast_inputs
-# In the 1.15 GHz grade the writeback valids end at the input register's
-# clock gates, which need about 66 ps of enable setup one gate delay
-# before the registers' edge, against 17 ps at a flop.  The two valids
-# therefore take 20 ps more of the tile's share (619 ps, top 569 ps), and
-# the top's own timing at the tile's view holds them to it.
-if {$grade eq "1g15" && $timing_mode ne "shift"} {
-    set_input_delay {*}$outside -max 619 [get_ports {wb_rep_valid wb_new_valid}]
+# The writeback valids end at the input registers' clock gates, which
+# need about 66 ps of enable setup one gate delay before the registers'
+# edge, against 17 ps at a flop.  At both grades the two valids therefore
+# take 20 ps more of the tile's share: the tile keeps 220 ps from pin to
+# gate at either period, since its gate paths do not scale with the
+# clock (750 ps at 1.0 GHz, 619 ps at 1.15 GHz).  The top's own timing at
+# the tile's view holds them to it; its steering to the valids measured
+# well inside both (design specification, release 2.0 section).
+if {$timing_mode ne "shift"} {
+    set_input_delay {*}$outside -max [dict get {1g0 750 1g15 619} $grade] \
+        [get_ports {wb_rep_valid wb_new_valid}]
 }
-# In the 1.15 GHz grade both writeback buses keep a minimum of 40 ps: the
-# replay bus from the top's replay select (entry register and select
-# gates), the new writeback from the top's writeback port register and
-# its repeaters across the south band (about 40 to 55 ps at FF in 1.3).
-# The tile then adds no hold buffer ahead of its writeback select, whose
-# gated register has the tile's tightest setup.  The top's own timing
-# holds both at the tile's view, and flat timing checks hold at FF across
-# the edge.
-if {$grade eq "1g15"} {
-    set_input_delay {*}$outside -min 40 [get_ports {wb_rep_* wb_new_*}]
-}
+# Both writeback buses keep a minimum of 40 ps at both grades: the replay
+# bus from the top's replay select (entry register and select gates), the
+# new writeback from the top's writeback port register and its repeaters
+# across the south band (about 40 to 55 ps at FF in 1.3).  The tile then
+# adds no hold buffer ahead of its writeback select, whose gated register
+# has the tile's tightest setup.  The top's own timing holds both at the
+# tile's view, and flat timing checks hold at FF across the edge.
+set_input_delay {*}$outside -min 40 [get_ports {wb_rep_* wb_new_*}]
 set_input_delay  {*}$outside -max $scan_ps      $scan_inputs
 set_input_delay  {*}$outside -min 0             $scan_inputs
 set_output_delay {*}$outside -max $broadcast_ps $read_outputs

@@ -43,6 +43,34 @@ output_ns = [0.0, 0.6]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
+# The writeback valids end at the input registers' clock gates and take
+# 20 ps more of the tile's share in mode func
+
+[[timing.port]]
+name      = "wb_*_valid"
+modes     = ["func"]
+input_ns  = [0.04, 0.75]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+# Both writeback buses keep 40 ps after the mean clock arrival, which the
+# top's replay select and writeback port register give, so that the tile
+# needs no hold buffer ahead of its writeback select
+
+[[timing.port]]
+name      = "wb_rep_*"
+modes     = ["func", "shift"]
+input_ns  = [0.04, 0.77]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "wb_new_*"
+modes     = ["func", "shift"]
+input_ns  = [0.04, 0.77]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
