@@ -75,7 +75,6 @@ include tests/checks.mk
 include scripts/hier.mk
 include scripts/census.mk
 include flow/handoff/handoff.mk
-include flow/eco/eco.mk
 include flow/grade/grade.mk
 
 # --------------------------------------------------------------------
@@ -92,22 +91,26 @@ figures:
 	    $(OPENROAD) flow/common/figure.tcl > $(BUILD_DIR)/figures_tile.log 2>&1
 	python3 scripts/spare_picture.py --def $(BUILD_DIR)/trf_tile/9_final.def --lef $(SC_LEF) \
 	    --image doc/figures/trf_tile_spares.png --scale 5
-	python3 scripts/spare_picture.py --def $(ECO_TOP_DIR)/9_final.def --lef $(SC_LEF) $(TILE_LEF) \
-	    --used $(ECO_TOP_DIR)/reports/eco_map.rpt --image doc/figures/trf_top_eco1_spares.png --scale 2.5
+	python3 scripts/spare_picture.py --def $(BUILD_DIR)/trf_top/9_final.def --lef $(SC_LEF) $(TILE_LEF) \
+	    --image doc/figures/trf_top_spares.png --scale 2.5
 
 # --------------------------------------------------------------------
 # Whole sign-off of both levels and the project's own checks
 # --------------------------------------------------------------------
 
 # The tile's run comes first, since the top's levels check reads it.
+# Both grades' whole runs, the project's own checks on their layouts, the
+# release bars of each level in a run of its own after its recorded run,
+# and the checks of the one RTL.
 # signoff/ is also a folder, so the target must be phony.
 .PHONY: signoff figures
 signoff:
 	$(MAKE) tile-signoff
 	$(MAKE) top-signoff
-	$(MAKE) eco-signoff
-	$(MAKE) -k checks hier-checks tile-targets top-check eco-masks eco-masks-moved eco-band eco-hier eco-release
+	$(MAKE) -k checks hier-checks hier-selftest tile-targets top-check top-band-final power-check
+	$(MAKE) release-bars
 	$(MAKE) signoff-1g15
+	$(MAKE) -k rtl-checks
 
 # Drop maps of both levels at 1.25 times the peak-load power, from the
 # drop of their whole sign-off runs at the peak-load workload and the SS
@@ -157,6 +160,6 @@ integration-tables: ir-maps $(filter $(HIER_LIB_DIR)/%,$(call hier_libs,$(LIB_FI
 .PHONY: release
 release:
 	$(MAKE) signoff
-	$(MAKE) handoff handoff-compare eco-handoff-compare
+	$(MAKE) handoff handoff-compare
 	$(MAKE) integration-tables figures pins-check census
-	$(MAKE) handoff-compare-1g15 census-1g15 figures-1g15 grade-paths grade-worst-paths
+	$(MAKE) handoff-compare-1g15 census-1g15 figures-1g15 grade-worst-paths

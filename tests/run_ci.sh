@@ -35,25 +35,28 @@ step elab_bank_rows tclsh tests/elab/bank_rows.tcl
 step top_function  signoff run signoff/trf_top.toml  --only lock,design,bench,coverage,mutants --out "$out/top_function"
 step tile_function signoff run signoff/trf_tile.toml --only lock,design,bench,coverage,mutants --out "$out/tile_function"
 
-# Function of the 1.2.1 change on its patched copy, and its generated
-# sign-off configuration against its generator
-step eco_source make eco-source
-step eco_function signoff run signoff/trf_top_eco1.toml --only lock,design,bench,coverage,mutants --out "$out/eco_function"
+# Sign-off configurations name their grades
 step grade_config_bad_inputs tests/targets/grade_config_bad_inputs.sh
-step eco_config bash -c 'python3 scripts/eco_config.py signoff/trf_top.toml "$0" && diff -u signoff/trf_top_eco1.toml "$0"' "$out/trf_top_eco1.toml"
 
-# Function of the 1.15 GHz grade: its sign-off's function checks, the
-# locked bench on its RTL and on 1.2's, and its synthesis and placement
+# The 1.15 GHz grade's sign-off function checks on the one RTL, the
+# locked bench on the RTL and on its copy without the broadcast term, the
+# input gate bench on the RTL, its mutants and the ungated copy, and the
+# grade's synthesis and placement
 step grade_function signoff run signoff/trf_top_1g15.toml --only lock,design,bench,coverage,mutants --out "$out/grade_function"
-step grade_bench make grade-bench
+step rtl_bench make rtl-bench
+step gate_bench make gate-bench
 step grade_tile_flow make grade-1g15-make GRADE_TARGET=tile-scan-stitch
 step grade_tile_equivalence make grade-1g15-make GRADE_TARGET=tile-equivalence
 step grade_power_bad_inputs tests/targets/grade_power_bad_inputs.sh
-step grade_gate_bench make grade-gate-bench
 step power_split_bad_inputs tests/targets/power_split_bad_inputs.sh
 
 # Tile flow through global placement and scan stitching
 step tile_flow make tile-scan-stitch
+
+# The tile's floorplan stops on any width but the outline's
+step tile_width_bad_input bash -c '! make tile-floorplan CORE_SITES=900 TILE_DIR=build/ci/width_bad > build/ci/width_bad.log 2>&1 \
+    && grep -q "not the tile outline" build/ci/width_bad/logs/1_floorplan.log \
+    && grep -m1 "not the tile outline" build/ci/width_bad/logs/1_floorplan.log'
 
 # Equivalence of the stitched netlist with the RTL
 step tile_equivalence make tile-equivalence

@@ -1,25 +1,16 @@
 # ====================================================================
-# grade.mk   The 1.15 GHz grade: its build, checks and the timing of
-#            the 1.0 GHz layouts at its constraints
+# grade.mk   The grades: the 1.15 GHz build, each grade's power check
+#            and release bars, the benches of the one RTL and the
+#            closure tables
 # ====================================================================
 
-# The constraints read TRF_GRADE for the func period and the port
-# budgets.  It is 1g0 here whatever the shell holds, and the grade's
-# targets set it on the command line.
-TRF_GRADE = 1g0
-export TRF_GRADE
-
 # --------------------------------------------------------------------
-# Paths of the 1.0 GHz layouts at the grade's constraints
+# Worst paths of the grade's layouts
 # --------------------------------------------------------------------
 
-comma := ,
-
-# The released layouts, each level alone and flat with the eight tiles,
-# at SS in mode func, with the 1.15 GHz period and budgets: the 1.2 top
-# (TOP_DIR) and the 1.2.1 top (ECO_TOP_DIR), which carries the broadcast.
-# Every failing endpoint is written out and sorted into the classes of
-# scripts/grade_paths.py.
+# Each level alone and flat with the eight tiles, at SS in mode func,
+# with the 1.15 GHz period and budgets, sorted into the classes of
+# scripts/grade_paths.py
 GRADE_PATHS_DIR ?= $(BUILD_DIR)/grade_paths
 GRADE_PATHS_ENV ?=
 
@@ -31,22 +22,6 @@ grade_paths_run = TRF_GRADE=1g15 TIMING_MODE=func PATHS_LEVEL=$(1) $(GRADE_PATHS
                   PATHS_OUT=$(GRADE_PATHS_DIR)/$(3)_1g15.setup.rpt PATHS_HOLD_OUT=$(GRADE_PATHS_DIR)/$(3)_1g15.hold.rpt \
                   $(HIER_STA) scripts/grade_paths.tcl > $(GRADE_PATHS_DIR)/$(3)_1g15.log 2>&1 \
                   || { tail -n 5 $(GRADE_PATHS_DIR)/$(3)_1g15.log; exit 1; }
-
-GRADE_PATHS_RUNS = tile,$(TOP_DIR),tile top,$(TOP_DIR),top flat,$(TOP_DIR),flat \
-                   top,$(ECO_TOP_DIR),top_1_2_1 flat,$(ECO_TOP_DIR),flat_1_2_1
-
-.PHONY: grade-paths grade-worst-paths grade-worst-paths-run
-grade-paths: $(HIER_SEQ_LIBS)
-	@mkdir -p $(GRADE_PATHS_DIR)
-	@for file in $(TILE_DIR)/trf_tile.v $(TILE_DIR)/trf_tile.spef $(TILE_DIR)/trf_tile_ss.lib \
-	             $(TOP_DIR)/trf_top.v $(TOP_DIR)/trf_top.spef $(ECO_TOP_DIR)/trf_top.v $(ECO_TOP_DIR)/trf_top.spef; do \
-	    [ -f $$file ] || { echo "FAIL  missing $$file"; exit 1; }; \
-	done
-	@status=0; pids=; \
-	$(foreach run,$(GRADE_PATHS_RUNS),( $(call grade_paths_run,$(word 1,$(subst $(comma), ,$(run))),$(word 2,$(subst $(comma), ,$(run))),$(word 3,$(subst $(comma), ,$(run)))) ) & pids="$$pids $$!";) \
-	for pid in $$pids; do wait $$pid || status=1; done; exit $$status
-	python3 scripts/grade_paths.py --dir $(GRADE_PATHS_DIR) --grade 1g15 --levels tile,top,flat,top_1_2_1,flat_1_2_1 \
-	    --out runs/grade_1g15_paths.rst
 
 # The grade's own worst path at each level and flat, in the grade's make
 grade-worst-paths:
@@ -69,67 +44,17 @@ grade-worst-paths-run: $(HIER_SEQ_LIBS)
 # thresholds and build folder.  The sign-off configurations name that
 # folder, so BUILD_DIR stays build.
 GRADE_1G15_DIR  = build/1g15
-GRADE_1G15_VTS = R L SL
-# The tile's core of 1.0 GHz, 49.248 um of 0.054 um sites
-GRADE_1G15_TILE_SITES = 912
-# Setup margin of the tile's repair, for the gap between the flow's timing and
-# sign-off's
-GRADE_1G15_SETUP_MARGIN = 10
-# A bank clock gate whose 16 flops spread over 97 um (half perimeter)
-# drove them at a 63.6 ps edge at TT, over the 60 ps limit, and a stronger
-# gate cell gave 68.6 ps (sign-off of the tile's first two layouts); the
-# widest of release 1.2 spread over 87 um.  Gates over 70 um get buffers
-# below them.
-GRADE_1G15_GATE_WIDE_UM = 70
-# Setup slack that the threshold recovery of the final stage keeps at each
-# level (flow/common/leakage.tcl).  The tile keeps 10 ps in release 1.4:
-# its gated input registers hold more L and SLVT cells than 1.3's, its
-# leakage limit is 5% over 1.3's, and sign-off read its setup 2 to 6 ps
-# above the flow's in each of 1.4's layouts.  The top keeps 15 ps, since
-# its final extraction read 4 to 7 ps under the recovery's and flat
-# timing fell to +4.7 ps with 10.
-GRADE_1G15_LEAKAGE_MARGIN = 15
-GRADE_1G15_TILE_LEAKAGE_MARGIN = 10
-# Setup margin of the top's repair on extracted wires: sign-off read the
-# broadcast to tile 7 11 ps under that extraction (first layout)
-GRADE_1G15_TOP_ROUTED_MARGIN = 25
-# Setup on the wires of the fresh route under which the top is repaired
-# once more (ps)
-GRADE_1G15_TOP_FRESH_MARGIN = 10
-# Flops of a clock gate spread over more than this, in half perimeter,
-# are pulled together after global placement (R14-3)
-GRADE_1G15_GATE_SPREAD_UM = 40
-# The kit's ICG*DC gates need about 107 ps of enable setup at SS against
-# 60 ps for the others, and the input registers' gates take their enable
-# late in the cycle
-GRADE_1G15_GATE_DONT_USE = ICG*DC_ASAP7*
-# Release 1.4.1 (runs/closure_1_4_1.rst).  The collision buffer's entry
-# registers and the replay cells from them to the tiles' pins are drawn
-# toward the middle of the south band by this factor of their distance
-# from it after global placement (flow/top/6_place.tcl); a top clock
-# gate's copy drives flops within this span in x (flow/top/7_cts.tcl);
-# and the top's leaf clock drivers are sized in up to this many steps on
-# the first extracted wires (flow/top/clock_balance.tcl).
-GRADE_1G15_REPLAY_PULL = 0.7
-GRADE_1G15_TOP_GATE_SPAN_UM = 40
-GRADE_1G15_CLOCK_BALANCE = 100
+# The grade's layout settings stand by stage in flow/tile/config.mk,
+# flow/top/config.tcl and flow/common/platform.mk, each beside the 1.0
+# GHz value; TRF_GRADE picks them.
 GRADE_1G15_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_1G15_DIR) TRF_GRADE=1g15 \
                   GRADE_INPUTS="flow/grade/grade.mk designs/trf_tile_1g15.json designs/trf_top_1g15.json" \
-                  FLOW_VTS="$(GRADE_1G15_VTS)" \
                   TILE_DESIGN=designs/trf_tile_1g15.json TOP_DESIGN=designs/trf_top_1g15.json \
                   TILE_SIGNOFF_CONFIG=signoff/trf_tile_1g15.toml TOP_SIGNOFF_CONFIG=signoff/trf_top_1g15.toml \
-                  HANDOFF_VIEW_SUFFIX=_1g15 CORE_SITES=$(GRADE_1G15_TILE_SITES) \
-                  SETUP_SLACK_MARGIN=$(GRADE_1G15_SETUP_MARGIN) LEAKAGE_MARGIN=$(GRADE_1G15_LEAKAGE_MARGIN) \
-                  TILE_LEAKAGE_MARGIN=$(GRADE_1G15_TILE_LEAKAGE_MARGIN) \
-                  CTS_GATE_WIDE_UM=$(GRADE_1G15_GATE_WIDE_UM) TOP_SETUP_MARGIN_ROUTED=$(GRADE_1G15_TOP_ROUTED_MARGIN) \
-                  TOP_SETUP_MARGIN_FRESH=$(GRADE_1G15_TOP_FRESH_MARGIN) \
-                  BAND_FRESH_ROUTE=1 GATE_SPREAD_UM=$(GRADE_1G15_GATE_SPREAD_UM) \
-                  GATE_DONT_USE_CELLS="$(GRADE_1G15_GATE_DONT_USE)" SCAN_END_AT_PORT=1 SCAN_END_GROUP="u_input.*" \
-                  TOP_GATE_SPAN_UM=$(GRADE_1G15_TOP_GATE_SPAN_UM) \
-                  TOP_REPLAY_PULL=$(GRADE_1G15_REPLAY_PULL) TOP_CLOCK_BALANCE=$(GRADE_1G15_CLOCK_BALANCE)
+                  HANDOFF_VIEW_SUFFIX=_1g15
 
 .PHONY: tile-1g15 top-1g15 tile-1g15-signoff top-1g15-signoff handoff-1g15 grade-1g15-make \
-        signoff-1g15 grade-release-bars checks-1g15 grade-power grade-power-kinds grade-power-split grade-gate-bench handoff-compare-1g15 census-1g15 figures-1g15 grade-figures
+        signoff-1g15 handoff-compare-1g15 census-1g15 figures-1g15 grade-figures
 
 tile-1g15:
 	$(GRADE_1G15_MAKE) tile
@@ -151,98 +76,121 @@ grade-1g15-make:
 	$(GRADE_1G15_MAKE) $(GRADE_TARGET)
 
 # --------------------------------------------------------------------
-# The grade's bench on its RTL and on release 1.2's
+# Benches of the one RTL and its committed broken copies
 # --------------------------------------------------------------------
 
-# Every run of the locked broadcast bench must pass on the grade's RTL,
-# and its run broadcast must fail on 1.2's RTL, which has no broadcast.
-# The RTL's clock gate is the kit's cell, whose model is read with it.
-GRADE_BENCH_DIR   = $(BUILD_DIR)/grade_bench
-GRADE_BENCH_FILES = grade_1g15/model/trf_ref_model.sv tb/trf_tb_broadcast.sv
-GRADE_BENCH_CELLS = $(KIT_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
-grade_bench_runs  = $(shell python3 -c 'import json, sys; print(" ".join(run.replace(" ", "@") \
-                      for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' designs/trf_top_1g15.json)
+# Every run of the locked broadcast bench must pass on the RTL, and its
+# run broadcast must fail on the committed copy whose broadcast term is
+# removed (tests/broken/no_broadcast), which must differ from the RTL in
+# that line alone.  The RTL's clock gate is the kit's cell, whose model
+# is read with it.
+RTL_BENCH_DIR    = $(BUILD_DIR)/rtl_bench
+RTL_BENCH_FILES  = model/trf_ref_model.sv tb/trf_tb_broadcast.sv
+RTL_BENCH_CELLS  = $(KIT_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+NO_BROADCAST_TOP = tests/broken/no_broadcast/trf_top.sv
+rtl_bench_runs   = $(shell python3 -c 'import json, sys; print(" ".join(run.replace(" ", "@") \
+                       for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' design.json)
 
-# $(call grade_bench,DESIGN,PLUSARGS,LOG)
-grade_bench = THREADS=2 SIM_CELLS=$(GRADE_BENCH_CELLS) tools/simulate.sh trf_tb $(call design_files,$(1)) \
-              $(GRADE_BENCH_FILES) $(2) > $(3) 2>&1
+# $(call rtl_bench,FILES,PLUSARGS,LOG)
+rtl_bench = THREADS=2 SIM_CELLS=$(RTL_BENCH_CELLS) tools/simulate.sh trf_tb $(1) $(RTL_BENCH_FILES) $(2) > $(3) 2>&1
 
-.PHONY: grade-bench
-grade-bench:
-	@mkdir -p $(GRADE_BENCH_DIR)
-	@status=0; for token in $(grade_bench_runs); do \
-	    run="$${token//@/ }"; log=$(GRADE_BENCH_DIR)/$$(echo $$token | tr -c 'a-z0-9\n' _).log; \
-	    if $(call grade_bench,designs/trf_top_1g15.json,$$run,$$log) && grep -q '^BENCH PASS' $$log; then \
-	        echo "PASS  grade RTL, $$run"; \
-	    else echo "FAIL  grade RTL, $$run (log $$log)"; status=1; fi; \
+.PHONY: rtl-bench gate-bench rtl-checks
+rtl-bench:
+	@mkdir -p $(RTL_BENCH_DIR)
+	@status=0; for token in $(rtl_bench_runs); do \
+	    run="$${token//@/ }"; log=$(RTL_BENCH_DIR)/$$(echo $$token | tr -c 'a-z0-9\n' _).log; \
+	    if $(call rtl_bench,$(call design_files,design.json),$$run,$$log) && grep -q '^BENCH PASS' $$log; then \
+	        echo "PASS  RTL, $$run"; \
+	    else echo "FAIL  RTL, $$run (log $$log)"; status=1; fi; \
 	done; exit $$status
-	@if $(call grade_bench,design.json,+test=broadcast +seed=11,$(GRADE_BENCH_DIR)/release_1_2.log); then \
-	    echo "FAIL  the bench passed on 1.2's RTL"; exit 1; fi
-	@grep -q '^BENCH FAIL' $(GRADE_BENCH_DIR)/release_1_2.log || \
-	    { echo "FAIL  the bench did not run on 1.2's RTL"; tail -n 5 $(GRADE_BENCH_DIR)/release_1_2.log; exit 1; }
-	@echo "PASS  1.2's RTL fails the bench: $$(grep -m1 '^BENCH FAIL' $(GRADE_BENCH_DIR)/release_1_2.log)"
+	@[ "$$(diff rtl/trf_top.sv $(NO_BROADCAST_TOP) | grep -c '^>')" = 1 ] \
+	    && diff rtl/trf_top.sv $(NO_BROADCAST_TOP) | grep -q '^>   assign ld_steer_target = ld_target_q;  // broken copy' \
+	    || { echo "FAIL  $(NO_BROADCAST_TOP) is not the RTL with the broadcast term removed"; exit 1; }
+	@if $(call rtl_bench,$(subst rtl/trf_top.sv,$(NO_BROADCAST_TOP),$(call design_files,design.json)),+test=broadcast +seed=11,$(RTL_BENCH_DIR)/no_broadcast.log); then \
+	    echo "FAIL  the bench passed on the copy without the broadcast term"; exit 1; fi
+	@grep -q '^BENCH FAIL' $(RTL_BENCH_DIR)/no_broadcast.log || \
+	    { echo "FAIL  the bench did not run on the copy without the broadcast term"; tail -n 5 $(RTL_BENCH_DIR)/no_broadcast.log; exit 1; }
+	@echo "PASS  the copy without the broadcast term fails the bench: $$(grep -m1 '^BENCH FAIL' $(RTL_BENCH_DIR)/no_broadcast.log)"
+
+# The input gating bench on the RTL, on broken copies of its input stage
+# and write select, and on the committed ungated copy
+gate-bench:
+	tests/targets/gate_bench.sh $(BUILD_DIR)/gate_bench
+
+rtl-checks: rtl-bench gate-bench
 
 # --------------------------------------------------------------------
-# Sign-off of the grade and its own checks
+# Power, leakage and threshold mix of a grade
 # --------------------------------------------------------------------
 
-# Both levels' whole runs, then the checks of the 1.0 GHz grade on the
-# grade's layouts, the band on the final guides, the pins, power and
-# leakage against release 1.2, and the bench
+# Release 1.2's figures, typed in from the design specification's
+# release notes (release 1.3 section): leakage at SS of the tile, the
+# top's own cells and the block, and power at the peak-load workload
+BASE_1_2_LEAKAGE = 0.0305,0.0956,0.339
+BASE_1_2_POWER   = 3.490,11.293,39.213
+
+# Targets of release 2.0 at 1.0 GHz: block, tile and the top's own power
+# at the peak-load workload, and leakage at most 5% over 1.2's.  At 1.15
+# GHz, release 1.4's: leakage at most 5% over release 1.3's whole runs
+# (tile_1g15_signoff_2 and top_1g15_signoff_3: tile, top, block).
+POWER_TARGETS_1g0  = --power-max 35.0 --tile-power-max 2.95 --top-power-max 11.40 \
+                     --previous $(BASE_1_2_LEAKAGE) --rise 1.05
+POWER_TARGETS_1g15 = --power-max 40.0 --tile-power-max 3.35 --top-power-max 13.10 \
+                     --previous 0.0332,0.1679,0.4333 --rise 1.05
+
+.PHONY: power-check power-compare power-compare-run release-bars
+power-check:
+	python3 scripts/grade_power.py --tile $(TILE_DIR)/signoff --top $(TOP_DIR)/signoff_full \
+	    --base-leakage $(BASE_1_2_LEAKAGE) --base-power $(BASE_1_2_POWER) $(POWER_TARGETS_$(TRF_GRADE)) \
+	    $(if $(wildcard signoff/pending),--pending signoff/pending --key-prefix power-$(TRF_GRADE)) \
+	    --table $(BUILD_DIR)/power_check.rst
+
+# Power by part of the tile (input registers, their fan-out, the banks,
+# the input gates and the clock) and by cell kind at each level, against
+# a build of release 1.2 with its sign-off runs: make power-compare
+# BASE_1_2_BUILD=/path/build, whose trf_tile/signoff and
+# trf_top/signoff_full hold at least the power check's output
+BASE_1_2_BUILD ?=
+power-compare:
+	@[ -n "$(BASE_1_2_BUILD)" ] || { echo "FAIL  set BASE_1_2_BUILD to a build of release 1.2"; exit 1; }
+	$(MAKE) --no-print-directory power-compare-run POWER_COMPARE_LABEL=1g0
+	$(GRADE_1G15_MAKE) power-compare-run POWER_COMPARE_LABEL=1g15
+
+power-compare-run:
+	python3 scripts/power_split.py --netlist $(TILE_DIR)/trf_tile.v \
+	    --power $(TILE_DIR)/signoff/power/instances.tsv --label "2.0 tile, $(POWER_COMPARE_LABEL)" \
+	    --out $(BUILD_DIR)/power_split_tile.rst
+	python3 scripts/power_split.py --netlist $(BASE_1_2_BUILD)/trf_tile/trf_tile.v \
+	    --power $(BASE_1_2_BUILD)/trf_tile/signoff/power/instances.tsv --label "1.2 tile" \
+	    --out $(BUILD_DIR)/power_split_tile_1_2.rst
+	python3 scripts/power_by_kind.py --before $(BASE_1_2_BUILD)/trf_tile/9_final.def \
+	    $(BASE_1_2_BUILD)/trf_tile/signoff/power/instances.tsv \
+	    --after $(TILE_DIR)/9_final.def $(TILE_DIR)/signoff/power/instances.tsv \
+	    --labels 1.2 2.0 > $(BUILD_DIR)/power_kinds_tile.txt
+	python3 scripts/power_by_kind.py --before $(BASE_1_2_BUILD)/trf_top/9_final.def \
+	    $(BASE_1_2_BUILD)/trf_top/signoff_full/power/instances.tsv \
+	    --after $(TOP_DIR)/9_final.def $(TOP_DIR)/signoff_full/power/instances.tsv \
+	    --labels 1.2 2.0 > $(BUILD_DIR)/power_kinds_top.txt
+	@cat $(BUILD_DIR)/power_split_tile.rst $(BUILD_DIR)/power_split_tile_1_2.rst \
+	    $(BUILD_DIR)/power_kinds_tile.txt $(BUILD_DIR)/power_kinds_top.txt
+
 # The release bars compare a run's figures with the record, so they run
-# after the recorded whole runs, each in a run of its own
-signoff-1g15:
-	$(GRADE_1G15_MAKE) tile-signoff
-	$(GRADE_1G15_MAKE) top-signoff
-	$(MAKE) -k checks-1g15
-	$(GRADE_1G15_MAKE) grade-release-bars
-
-grade-release-bars:
+# after the recorded whole runs, each level in a run of its own
+release-bars:
 	$(SIGNOFF) run -j $(THREADS) $(TILE_SIGNOFF_CONFIG) --release --out $(TILE_DIR)/signoff_release
 	$(SIGNOFF) run -j $(THREADS) $(TOP_SIGNOFF_CONFIG) --release --out $(TOP_DIR)/signoff_release
 
-checks-1g15:
-	$(GRADE_1G15_MAKE) -k checks hier-checks tile-targets top-check top-band-final
-	$(MAKE) -k grade-power grade-power-kinds grade-power-split grade-bench grade-gate-bench
+# --------------------------------------------------------------------
+# Sign-off of the 1.15 GHz grade and its own checks
+# --------------------------------------------------------------------
 
-GRADE_1G15_POWER = $(GRADE_1G15_DIR)/grade_power.rst
-
-# Release 1.4's targets: block, tile and the top's own power at the
-# peak-load workload, and leakage at most 5% over release 1.3's whole
-# runs (tile_1g15_signoff_2 and top_1g15_signoff_3: tile, top, block)
-GRADE_1G15_POWER_TARGETS = --power-max 40.0 --tile-power-max 3.35 --top-power-max 13.10 \
-                           --previous 0.0332,0.1679,0.4333 --rise 1.05
-
-grade-power:
-	python3 scripts/grade_power.py --tile $(GRADE_1G15_DIR)/trf_tile/signoff \
-	    --top $(GRADE_1G15_DIR)/trf_top/signoff_full --base-tile $(TILE_SIGNOFF_DIR) \
-	    --base-top $(TOP_SIGNOFF_DIR) $(GRADE_1G15_POWER_TARGETS) $(if $(wildcard signoff/pending),--pending signoff/pending) \
-	    --table $(GRADE_1G15_POWER)
-
-# The tile's sign-off power by part: input registers, their fan-out, the
-# banks, the input gates and the clock, for the grade and for 1.2
-grade-power-split:
-	python3 scripts/power_split.py --netlist $(GRADE_1G15_DIR)/trf_tile/trf_tile.v \
-	    --power $(GRADE_1G15_DIR)/trf_tile/signoff/power/instances.tsv --label "1.15 GHz grade tile" \
-	    --out $(GRADE_1G15_DIR)/power_split_tile.rst
-	python3 scripts/power_split.py --netlist $(TILE_DIR)/trf_tile.v \
-	    --power $(TILE_SIGNOFF_DIR)/power/instances.tsv --label "1.0 GHz tile" \
-	    --out $(GRADE_1G15_DIR)/power_split_tile_1_0.rst
-
-# The input gating bench on the grade's RTL, on broken copies of its
-# input stage and write select, and on 1.3's tile
-grade-gate-bench:
-	tests/targets/grade_gate_bench.sh $(BUILD_DIR)/grade_gate_bench
-
-# Power by cell kind, 1.2 against the grade, at each level
-grade-power-kinds:
-	python3 scripts/power_by_kind.py --before $(TILE_DIR)/9_final.def $(TILE_SIGNOFF_DIR)/power/instances.tsv \
-	    --after $(GRADE_1G15_DIR)/trf_tile/9_final.def $(GRADE_1G15_DIR)/trf_tile/signoff/power/instances.tsv \
-	    --labels 1.2 1.4 > $(GRADE_1G15_DIR)/power_kinds_tile.txt
-	python3 scripts/power_by_kind.py --before $(TOP_DIR)/9_final.def $(TOP_SIGNOFF_DIR)/power/instances.tsv \
-	    --after $(GRADE_1G15_DIR)/trf_top/9_final.def $(GRADE_1G15_DIR)/trf_top/signoff_full/power/instances.tsv \
-	    --labels 1.2 1.4 > $(GRADE_1G15_DIR)/power_kinds_top.txt
-	@cat $(GRADE_1G15_DIR)/power_kinds_tile.txt $(GRADE_1G15_DIR)/power_kinds_top.txt
+# Both levels' whole runs, the project's own checks on the grade's
+# layouts, and the release bars
+signoff-1g15:
+	$(GRADE_1G15_MAKE) tile-signoff
+	$(GRADE_1G15_MAKE) top-signoff
+	$(GRADE_1G15_MAKE) -k checks hier-checks tile-targets top-check top-band-final power-check
+	$(GRADE_1G15_MAKE) release-bars
 
 # Hand-off views of the grade, their pins against release 1.0 and the
 # top's Liberty against flat timing
@@ -282,7 +230,8 @@ CLOSURE_DIR    = $(BUILD_DIR)/closure
 CLOSURE_TOP_NETLIST ?= $(CLOSURE_BUILD)/hier/inputs/trf_top.v
 CLOSURE_TOP_SPEF    ?= $(CLOSURE_BUILD)/hier/inputs/trf_top.spef
 CLOSURE_VT_OUT      ?= $(CLOSURE_DIR)/slvt_$(CLOSURE_LABEL).tsv
-CLOSURE_LIBS   = $(foreach lib,$(foreach vt,$(GRADE_1G15_VTS),$(call asap7_libs,$(vt),SS)),$(if $(findstring _SEQ_,$(lib)),$(CLOSURE_BUILD)/hier/liberty/$(notdir $(lib)),$(lib)))
+CLOSURE_VTS    = R L SL
+CLOSURE_LIBS   = $(foreach lib,$(foreach vt,$(CLOSURE_VTS),$(call asap7_libs,$(vt),SS)),$(if $(findstring _SEQ_,$(lib)),$(CLOSURE_BUILD)/hier/liberty/$(notdir $(lib)),$(lib)))
 
 .PHONY: closure-tables
 closure-tables:
@@ -303,7 +252,7 @@ closure-tables-at-tree:
 	@mkdir -p $(CLOSURE_DIR)/at_tree_$(CLOSURE_LABEL)
 	HIER_OUT=$(CLOSURE_DIR)/at_tree_$(CLOSURE_LABEL) HIER_TOP_DEF=$(CLOSURE_BUILD)/trf_top/7_cts.def \
 	    HIER_TILE_LEF=$(CLOSURE_BUILD)/trf_tile/trf_tile.lef HIER_TILE_LIB_SS=$(CLOSURE_BUILD)/trf_tile/trf_tile_ss.lib \
-	    HIER_LIBS_SS="$(CLOSURE_LIBS)" SC_LEF="$(foreach vt,$(GRADE_1G15_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
+	    HIER_LIBS_SS="$(CLOSURE_LIBS)" SC_LEF="$(foreach vt,$(CLOSURE_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
 	    $(HIER_OPENROAD) scripts/hier_top_estimate.tcl > $(CLOSURE_DIR)/at_tree_$(CLOSURE_LABEL).log 2>&1 \
 	    || { tail -n 5 $(CLOSURE_DIR)/at_tree_$(CLOSURE_LABEL).log; exit 1; }
 	$(MAKE) --no-print-directory closure-tables CLOSURE_LABEL=at_tree_$(CLOSURE_LABEL) CLOSURE_VT_OUT=none \

@@ -44,14 +44,18 @@ set margin     $::env(CORE_MARGIN)
 set core_area   [expr {($cell_area + $scan_growth) / ($::env(CORE_UTILIZATION) / 100.0)}]
 set core_height [expr {$::env(CORE_ROWS) * $row_height}]
 set core_sites  [expr {int(ceil($core_area / $core_height / $site_width))}]
-# CORE_SITES, where set, fixes the width: the 1.15 GHz grade keeps the
-# outline of the 1.0 GHz tile
-if {[info exists ::env(CORE_SITES)] && $::env(CORE_SITES) ne ""} {
-    set core_sites $::env(CORE_SITES)
-}
+# CORE_SITES fixes the width at both grades (flow/tile/config.mk); the
+# width that the area gives is reported beside it.  Any die width but
+# TILE_DIE_WIDTH_UM, release 1.2's, stops the flow here.
+set area_sites  $core_sites
+set core_sites  $::env(CORE_SITES)
 set core_width  [expr {$core_sites * $site_width}]
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
+if {abs($die_width - $::env(TILE_DIE_WIDTH_UM)) > 0.0005} {
+    error [format "die width %.3f um from %d sites, not the tile outline's %.3f um" \
+               $die_width $core_sites $::env(TILE_DIE_WIDTH_UM)]
+}
 
 initialize_floorplan -site $::env(PLACE_SITE) \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -64,6 +68,7 @@ lappend lines [format "synthesized_cell_area_um2  %.1f" $cell_area]
 lappend lines [format "scan_growth_um2            %.1f" $scan_growth]
 lappend lines [format "core_area_um2              %.1f" [expr {$core_width * $core_height}]]
 lappend lines [format "core_um                    %.3f x %.3f" $core_width $core_height]
+lappend lines [format "sites_from_area            %d" $area_sites]
 lappend lines [format "die_um                     %.3f x %.3f" $die_width $die_height]
 lappend lines [format "utilization_pct            %.1f" [expr {100 * ($cell_area + $scan_growth) / ($core_width * $core_height)}]]
 set channel [open $reports_dir/floorplan.rpt w]

@@ -5,21 +5,16 @@
 source flow/common/flow.tcl
 open_stage 8_hold_eco 1
 
-# Threshold recovery where LEAKAGE_MARGIN is set (the 1.15 GHz grade), on
-# the hold ECO's extracted wires, which it leaves as they are.  No
-# extraction runs in this session before the database is saved, since it
-# would drop the router's patches.
-if {[info exists ::env(LEAKAGE_MARGIN)] && $::env(LEAKAGE_MARGIN) ne ""} {
+# Threshold recovery where TILE_LEAKAGE_MARGIN is set (the 1.15 GHz
+# grade, flow/tile/config.mk), on the hold ECO's extracted wires, which it
+# leaves as they are.  No extraction runs in this session before the
+# database is saved, since it would drop the router's patches.
+if {[info exists ::env(TILE_LEAKAGE_MARGIN)] && $::env(TILE_LEAKAGE_MARGIN) ne ""} {
     source flow/common/leakage.tcl
     foreach corner {slow fast} {
         read_spef -corner $corner $results_dir/8_hold_eco.spef
     }
-    # TILE_LEAKAGE_MARGIN, where set, is the tile's own margin
-    set margin $::env(LEAKAGE_MARGIN)
-    if {[info exists ::env(TILE_LEAKAGE_MARGIN)] && $::env(TILE_LEAKAGE_MARGIN) ne ""} {
-        set margin $::env(TILE_LEAKAGE_MARGIN)
-    }
-    recover_leakage $margin $reports_dir/9_final.leakage.rpt
+    recover_leakage $::env(TILE_LEAKAGE_MARGIN) $reports_dir/9_final.leakage.rpt
 }
 
 filler_placement $::env(FILL_CELLS)

@@ -4,6 +4,10 @@
 
 export DESIGN = trf_tile
 
+# Settings that differ between the grades take $(call by_grade,1G0,1G15)
+# (flow/common/platform.mk), with the reason beside them; an empty value
+# leaves the step out.
+
 # --------------------------------------------------------------------
 # Floorplan
 # --------------------------------------------------------------------
@@ -16,6 +20,13 @@ export CORE_UTILIZATION = 52
 # band make a strip of about 3.6:1 under 150 um tall.
 export CORE_ROWS        = 333
 export CORE_MARGIN      = 1.08
+# The core is 912 sites (49.248 um) at both grades: the outline of release
+# 1.2, on which the top's tile slots, channels, bump feed points and both
+# LEF pin sets stand.  The gated input registers' clock gates would move
+# the width that the area gives, so the floorplan takes this width and
+# stops on any die width but 1.2's 51.408 um.
+export CORE_SITES       = 912
+export TILE_DIE_WIDTH_UM = 51.408
 # Pins alternate over two vertical layers, since the south edge has
 # 416 of them
 export IO_PIN_LAYERS    = M5 M3
@@ -40,8 +51,18 @@ export PDN_M6_OFFSET  = 0.513
 # --------------------------------------------------------------------
 
 export PLACE_DENSITY      = 0.62
-export SETUP_SLACK_MARGIN = 0
+# Setup margin of the tile's repair: 10 ps at 1.15 GHz for the gap
+# between the flow's timing and sign-off's there (release 1.3)
+export SETUP_SLACK_MARGIN = $(call by_grade,0,10)
 export SCAN_CHAINS        = 4
+# Each chain ends with an input register run, whose gates open in reset,
+# so that scan_out is known after reset (both grades: the RTL's gated
+# input registers; the four-state reset run relies on it)
+export SCAN_END_GROUP     = u_input.*
+# The flops of a clock gate that spread over more than this half
+# perimeter after global placement are pulled together, so that every
+# bank and input register gate drives its flops as a leaf (both grades)
+export GATE_SPREAD_UM     = 40
 
 # Spare clusters in three columns and five rows (fractions of the core):
 # one just north of the input registers, three over the bank rows and
@@ -66,6 +87,11 @@ export CTS_MAX_SKEW      = 30
 # Each bank clock gate drives a row of 16 flops about 40 um long; ICGx5
 # gives them a 72 ps edge at SS (46 ps at TT, under the 60 ps limit)
 export CTS_GATE_CELL     = ICGx5_ASAP7_75t_R
+# A bank clock gate whose 16 flops spread over 97 um (half perimeter)
+# drove them at a 63.6 ps edge at TT, over the 60 ps limit, and a stronger
+# gate cell gave 68.6 ps; gates over 70 um get buffers below them.  The
+# limit is the clock edge's, not the period's, so both grades take it.
+export CTS_GATE_WIDE_UM  = 70
 
 # --------------------------------------------------------------------
 # Hold and the routed ECO
@@ -89,6 +115,14 @@ export ROUTING_ADJUSTMENT    = 0.25
 # --------------------------------------------------------------------
 # Final
 # --------------------------------------------------------------------
+
+# Threshold recovery keeps this setup slack (flow/common/leakage.tcl) at
+# both grades.  The gated input registers hold more L cells than 1.2's
+# input stage: at 1.15 GHz sign-off read setup 2 to 6 ps above the flow's
+# (release 1.4), and at 1.0 GHz the first layout of the one RTL leaked
+# 0.0377 mW at SS, 0.0095 mW of it in 2,190 L cells, against 0.0320 mW
+# (release 2.0).
+export TILE_LEAKAGE_MARGIN = 10
 
 # Fill and decap cells of each threshold in use
 export FILL_CELLS = $(foreach vt,$(FLOW_VTS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \

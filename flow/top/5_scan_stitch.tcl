@@ -36,13 +36,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # Chain ends by their scan-out pins
-# Where SCAN_END_AT_PORT is set (the 1.15 GHz grade), each chain ends at
+# With scan_end_at_port (config.tcl), each chain ends at
 # the flop nearest its scan_out pin, taken from whichever chain holds it.
 # A strip whose east half holds only operand registers otherwise ends its
 # chain in the north band, and in mode func that flop's path across the
 # strip to the pin was the worst of flat timing; the nearest flop of the
 # chain's own strip still stood 71 um away.
-if {[info exists ::env(SCAN_END_AT_PORT)] && $::env(SCAN_END_AT_PORT)} {
+if {$::scan_end_at_port} {
     set port $first_scan_chain
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set box [[lindex [[$block findBTerm "scan_out\[$port\]"] getBPins] 0] getBBox]

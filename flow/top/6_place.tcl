@@ -46,11 +46,11 @@ global_placement -timing_driven -routability_driven -density $place_density \
 # the placer leaves it by that bit's entry registers, which it spreads to
 # the band's ends.  The select then runs from the buffer's control in the
 # middle out to the bit and the bit runs back to the far tile.  With
-# TOP_REPLAY_PULL set to a factor, the entry registers and the cells
+# replay_pull set to a factor (config.tcl), the entry registers and the cells
 # from them up to the nets on the tiles' pins move toward the die's
 # middle in x by that factor of their distance from it; the detailed
 # placement below makes them legal.
-if {[info exists ::env(TOP_REPLAY_PULL)] && $::env(TOP_REPLAY_PULL) ne ""} {
+if {$::replay_pull ne ""} {
     set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
     set moved [dict create]
     set front {}
@@ -88,10 +88,10 @@ if {[info exists ::env(TOP_REPLAY_PULL)] && $::env(TOP_REPLAY_PULL) ne ""} {
     }
     dict for {name inst} $moved {
         lassign [$inst getLocation] x y
-        $inst setLocation [expr {round($middle + ($x - $middle) * $::env(TOP_REPLAY_PULL))}] $y
+        $inst setLocation [expr {round($middle + ($x - $middle) * $::replay_pull)}] $y
     }
     puts [format "entry registers and replay cone drawn toward the middle by %.2f: %d cells" \
-              $::env(TOP_REPLAY_PULL) [dict size $moved]]
+              $::replay_pull [dict size $moved]]
 }
 
 # --------------------------------------------------------------------

@@ -57,12 +57,12 @@ foreach gate [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst get
         lappend runs [lrange $flops [expr {$part * [llength $flops] / $parts}] \
                           [expr {($part + 1) * [llength $flops] / $parts - 1}]]
     }
-    # With TOP_GATE_SPAN_UM, a run whose flops spread wider in x is cut
+    # With gate_span_um (config.tcl), a run whose flops spread wider in x is cut
     # at its widest gap until none does: in release 1.4 one copy of each
     # entry's gate drove 12 flops over 60 um, and its 70 ps delay set the
     # latest of the top's registers.
-    if {[info exists ::env(TOP_GATE_SPAN_UM)] && $::env(TOP_GATE_SPAN_UM) ne ""} {
-        set runs [split_wide_runs $runs [ord::microns_to_dbu $::env(TOP_GATE_SPAN_UM)]]
+    if {$::gate_span_um ne ""} {
+        set runs [split_wide_runs $runs [ord::microns_to_dbu $::gate_span_um]]
         set parts [llength $runs]
     }
     for {set part 0} {$part < $parts} {incr part} {

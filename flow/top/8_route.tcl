@@ -128,7 +128,7 @@ foreach corner {slow fast} {
 set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_margin}] [all_inputs -no_clocks]
 puts [format "extracted setup and hold before repair: %.1f and %.1f ps" \
     [sta::worst_slack -max] [sta::worst_slack -min]]
-set band_fresh [expr {[info exists ::env(BAND_FRESH_ROUTE)] && $::env(BAND_FRESH_ROUTE)}]
+set band_fresh $::band_fresh_route
 if {!$band_fresh && ([sta::worst_slack -max] < $setup_margin_routed || [sta::worst_slack -min] < $hold_margin_routed)} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin_routed
@@ -139,28 +139,28 @@ if {!$band_fresh && ([sta::worst_slack -max] < $setup_margin_routed || [sta::wor
     save_stage 8_route
 }
 
-# Where BAND_FRESH_ROUTE is set (the 1.15 GHz grade), the repair is routed
+# With band_fresh_route (config.tcl, both grades), the repair is routed
 # afresh with the band rounds, so that the guides that detailed routing
 # follows are those that the band check passed.  The incremental route
 # had left south-band edges over, and rerouting the nets across them made
 # more.  The fresh route moves wires that the repair judged, and in one layout
 # the steering to the tiles lost 34 ps with it.  Where
-# TOP_SETUP_MARGIN_FRESH is set, the new wires are extracted, and setup
+# setup_margin_fresh is set, the new wires are extracted, and setup
 # under that margin takes one more round of repair and fresh route.
 #
-# Where TOP_CLOCK_BALANCE is set (a number of steps), the leaf clock
+# Where clock_balance_steps is set (a number of steps), the leaf clock
 # drivers are sized on these extracted wires first (clock_balance.tcl),
 # and a resized leaf makes at least one round of repair and fresh route.
 set force_fresh 0
-if {$band_fresh && [info exists ::env(TOP_CLOCK_BALANCE)] && $::env(TOP_CLOCK_BALANCE) ne ""} {
+if {$band_fresh && $::clock_balance_steps ne ""} {
     source flow/top/clock_balance.tcl
-    if {[balance_clock_leaves $::env(TOP_CLOCK_BALANCE) $reports_dir/8_route_clock_balance.rpt]} {
+    if {[balance_clock_leaves $::clock_balance_steps $reports_dir/8_route_clock_balance.rpt]} {
         detailed_placement
         set force_fresh 1
     }
 }
 set fresh_rounds 0
-set fresh_limit [expr {[info exists ::env(TOP_SETUP_MARGIN_FRESH)] ? 2 : 1}]
+set fresh_limit [expr {$::setup_margin_fresh ne "" ? 2 : 1}]
 while {$band_fresh && $fresh_rounds < $fresh_limit
        && ($force_fresh || [sta::worst_slack -max] < $setup_margin_routed || [sta::worst_slack -min] < $hold_margin_routed)} {
     set force_fresh 0
@@ -186,7 +186,7 @@ while {$band_fresh && $fresh_rounds < $fresh_limit
     }
     puts [format "extracted setup and hold after fresh route %d: %.1f and %.1f ps" \
         $fresh_rounds [sta::worst_slack -max] [sta::worst_slack -min]]
-    if {[sta::worst_slack -max] >= $::env(TOP_SETUP_MARGIN_FRESH)} break
+    if {[sta::worst_slack -max] >= $::setup_margin_fresh} break
 }
 
 set violations 0
@@ -197,10 +197,10 @@ if {[file exists $reports_dir/8_route_drc.rpt]} {
 }
 puts "detailed route violations: $violations"
 
-# The threshold recovery of the 1.15 GHz grade (9_final, where
-# LEAKAGE_MARGIN is set) times the routed wires as saved: they are
+# The threshold recovery (9_final, where leakage_margin is set in
+# config.tcl) times the routed wires as saved: they are
 # extracted once more, after the last save
-if {[info exists ::env(LEAKAGE_MARGIN)] && $::env(LEAKAGE_MARGIN) ne ""} {
+if {$::leakage_margin ne ""} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $results_dir/8_route_final.spef
 }

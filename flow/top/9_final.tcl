@@ -5,16 +5,16 @@
 source flow/top/top.tcl
 open_top_stage 8_route 1
 
-# Threshold recovery where LEAKAGE_MARGIN is set (the 1.15 GHz grade), on
+# Threshold recovery where leakage_margin is set (config.tcl), on
 # the routed stage's last extraction, which it leaves as it is.  No
 # extraction runs in this session before the database is saved, since it
 # would drop the router's patches.
-if {[info exists ::env(LEAKAGE_MARGIN)] && $::env(LEAKAGE_MARGIN) ne ""} {
+if {$::leakage_margin ne ""} {
     source flow/common/leakage.tcl
     foreach corner {slow fast} {
         read_spef -corner $corner $results_dir/8_route_final.spef
     }
-    recover_leakage $::env(LEAKAGE_MARGIN) $reports_dir/9_final.leakage.rpt
+    recover_leakage $::leakage_margin $reports_dir/9_final.leakage.rpt
 }
 
 filler_placement $fill_cells

@@ -2,6 +2,18 @@
 # config.tcl   Top layout settings by stage
 # ====================================================================
 
+# Settings that differ between the grades are read by grade_setting,
+# with each grade's value beside the other and the reason beside them.
+# TRF_GRADE, which make sets, names the grade in build: 1g0 (1.0 GHz) or
+# 1g15 (1.15 GHz).  An empty value leaves the step out.  A trial may set
+# the setting's own name in the environment, which then wins.
+set ::flow_grade 1g0
+if {[info exists ::env(TRF_GRADE)] && $::env(TRF_GRADE) ne ""} { set ::flow_grade $::env(TRF_GRADE) }
+proc grade_setting {name values} {
+    if {[info exists ::env($name)]} { return $::env($name) }
+    return [dict get $values $::flow_grade]
+}
+
 # --------------------------------------------------------------------
 # Floorplan
 # --------------------------------------------------------------------
@@ -48,6 +60,19 @@ set scan_chains         4
 set first_scan_chain    32
 set scan_band_um        5.4
 
+# Each chain ends at the flop nearest its scan_out pin (5_scan_stitch),
+# at both grades: a strip whose east half holds only operand registers
+# otherwise ends its chain in the north band, and that flop's path
+# across the strip to the pin was the worst of flat timing
+set scan_end_at_port    1
+
+# The collision buffer's entry registers and the replay cells from them
+# to the tiles' pins are drawn toward the band's middle by this factor
+# of their distance from it after global placement (6_place).  At 1.15
+# GHz 532 of the top's 579 SLVT cells sat on replay paths whose entry
+# registers stood in the band's outer fifths (release 1.4.1).
+set replay_pull         [grade_setting TOP_REPLAY_PULL {1g0 {} 1g15 0.7}]
+
 # Spare clusters every half tile along the south band, in two rows over
 # the port registers and the collision buffer's control (x from 68 to
 # 272 um) and in one row elsewhere, and one cluster in the north band
@@ -81,6 +106,11 @@ set cts_cluster_size    32
 set gate_cell           ICGx5_ASAP7_75t_R
 set gate_flops          12
 
+# A gate copy drives flops within this span in x (7_cts): at 1.15 GHz
+# one copy of each entry's gate drove 12 flops over 60 um, and its 70 ps
+# delay set the latest of the top's registers (release 1.4.1)
+set gate_span_um        [grade_setting TOP_GATE_SPAN_UM {1g0 {} 1g15 40}]
+
 set setup_margin        0
 set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_buffer_percent 40
@@ -93,13 +123,19 @@ set hold_margin_route   3
 set hold_margin_routed  8
 
 # The broadcast to tile 0 came out of routing 5.5 ps short of the flat
-# timing's 6.2 ps, so setup is repaired on the routed wires to 10 ps.
-set setup_margin_routed 10
-# The 1.15 GHz grade's sign-off read the broadcast to tile 7 11 ps under
-# this stage's extraction, so it sets TOP_SETUP_MARGIN_ROUTED to 25
-if {[info exists ::env(TOP_SETUP_MARGIN_ROUTED)]} {
-    set setup_margin_routed $::env(TOP_SETUP_MARGIN_ROUTED)
-}
+# timing's 6.2 ps, so setup is repaired on the routed wires to 10 ps.  At
+# 1.15 GHz sign-off read the broadcast to tile 7 11 ps under this stage's
+# extraction, so the margin there is 25 ps.
+set setup_margin_routed [grade_setting TOP_SETUP_MARGIN_ROUTED {1g0 10 1g15 25}]
+# Setup on the wires of the fresh route (below) under which the top is
+# repaired once more: at 1.15 GHz the fresh route moved wires that the
+# repair had judged and the steering to the tiles lost 34 ps with it
+set setup_margin_fresh  [grade_setting TOP_SETUP_MARGIN_FRESH {1g0 {} 1g15 10}]
+# The leaf clock drivers are sized in up to this many steps on the first
+# extracted wires (clock_balance.tcl): at 1.15 GHz the leaves' order after
+# extraction differed from the tree builder's estimate by 11 ps (s.d.)
+# and the top's register spread reached 53 ps (release 1.4.1)
+set clock_balance_steps [grade_setting TOP_CLOCK_BALANCE {1g0 {} 1g15 100}]
 set port_hold_margin    15
 
 # --------------------------------------------------------------------
@@ -128,9 +164,20 @@ set layer_adjustments  { M2     0.35
 set band_route_rounds 4
 set band_edge_derate  0.5
 
+# The routed repair is routed afresh with the band rounds, at both
+# grades, so that the guides that detailed routing follows are those that
+# the band check passed: the incremental route of release 1.2 left 16
+# south-band edges one track over on the final guides
+set band_fresh_route 1
+
 # --------------------------------------------------------------------
 # Final
 # --------------------------------------------------------------------
+
+# Threshold recovery keeps this setup slack (9_final, leakage.tcl): 15 ps
+# at 1.15 GHz, since the final extraction read 4 to 7 ps under the
+# recovery's and flat timing fell to +4.7 ps with 10; left out at 1.0 GHz
+set leakage_margin [grade_setting LEAKAGE_MARGIN {1g0 {} 1g15 15}]
 
 # Fill and decap cells of each threshold in use (FLOW_VTS)
 set fill_vts {R L}

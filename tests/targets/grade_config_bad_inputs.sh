@@ -14,7 +14,7 @@ trap 'rm -rf "$work"' EXIT
 status=0
 check=scripts/grade_config_check.py
 
-if python3 $check 1g0 signoff/trf_tile.toml signoff/trf_top.toml signoff/trf_top_eco1.toml \
+if python3 $check 1g0 signoff/trf_tile.toml signoff/trf_top.toml \
    && python3 $check 1g15 signoff/trf_tile_1g15.toml signoff/trf_top_1g15.toml; then
     echo "PASS  the committed configurations name their grades"
 else
