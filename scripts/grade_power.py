@@ -5,6 +5,9 @@
 """Compare a grade's whole sign-off runs with those of release 1.2.
 
 Each run folder holds sign-off's report.json and power/instances.tsv.
+Release 1.2's figures come from its run folders (--base-tile and
+--base-top) or are typed in with their source (--base-leakage and
+--base-power, tile, top's own and block in mW).
 Leakage is sign-off's leakage_power_mw of each level at its power corner
 (SS); the block's is eight tiles and the top's own cells.  The check
 fails where a level or the block leaks more than --ceiling times 1.2,
@@ -16,7 +19,8 @@ tiles) exceeds --top-power-max, or a level leaks more than --rise times
 the leakage that --previous gives for it (tile, top and block, in mW).
 
 A miss whose key stands in the --pending file as a row
-"grade-power:KEY  reason" is printed as OPEN and does not fail the check;
+"PREFIX:KEY  reason" (PREFIX from --key-prefix, grade-power unless
+given) is printed as OPEN and does not fail the check;
 a row whose miss is gone fails it, so that the row is removed.  The keys
 are LEVEL-leakage, LEVEL-slvt, LEVEL-leakage-previous, block-power,
 tile-power and top-power.
@@ -58,8 +62,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--tile", required=True, help="the grade's tile run")
     parser.add_argument("--top", required=True, help="the grade's top run")
-    parser.add_argument("--base-tile", required=True, help="release 1.2's tile run")
-    parser.add_argument("--base-top", required=True, help="release 1.2's top run")
+    parser.add_argument("--base-tile", help="release 1.2's tile run")
+    parser.add_argument("--base-top", help="release 1.2's top run")
+    parser.add_argument("--base-leakage", help="release 1.2's leakage typed in: TILE,TOP,BLOCK in mW")
+    parser.add_argument("--base-power", help="release 1.2's power typed in: TILE,TOP,BLOCK in mW")
     parser.add_argument("--ceiling", type=float, default=2.5)
     parser.add_argument("--power-max", type=float, default=46.5)
     parser.add_argument("--slvt-max", type=float, default=25.0)
@@ -68,6 +74,7 @@ def main():
     parser.add_argument("--previous", help="leakage of an earlier release: TILE,TOP,BLOCK in mW")
     parser.add_argument("--rise", type=float, default=1.05)
     parser.add_argument("--pending", help="the project's pending list (signoff/pending)")
+    parser.add_argument("--key-prefix", default="grade-power", help="prefix of this check's rows in --pending")
     parser.add_argument("--table", help="reStructuredText table to write")
     args = parser.parse_args()
     pending = {}
@@ -75,7 +82,7 @@ def main():
         try:
             for line in open(args.pending):
                 key, _, reason = line.strip().partition(" ")
-                if key.startswith("grade-power:"):
+                if key.startswith(f"{args.key_prefix}:"):
                     pending[key.split(":", 1)[1]] = reason.strip()
         except OSError as error:
             sys.exit(f"FAIL  {error}")
@@ -90,8 +97,27 @@ def main():
             sys.exit(f"FAIL  --previous {args.previous} is not three numbers")
 
     grade = {"tile": load(args.tile), "top": load(args.top)}
-    base = {"tile": load(args.base_tile), "top": load(args.base_top)}
-    for runs in (grade, base):
+    typed = None
+    if args.base_tile and args.base_top and not (args.base_leakage or args.base_power):
+        base = {"tile": load(args.base_tile), "top": load(args.base_top)}
+        bases = (grade, base)
+    elif args.base_leakage and args.base_power and not (args.base_tile or args.base_top):
+        typed = {}
+        for name, text in (("leakage", args.base_leakage), ("power", args.base_power)):
+            try:
+                values = [float(value) for value in text.split(",")]
+            except ValueError:
+                values = []
+            if len(values) != 3:
+                sys.exit(f"FAIL  --base-{name} {text} is not three numbers")
+            typed[name] = dict(zip(("tile", "top", "block"), values))
+        base = {level: dict(leakage=typed["leakage"][level], power=typed["power"][level])
+                for level in ("tile", "top", "block")}
+        bases = (grade,)
+    else:
+        sys.exit("FAIL  give release 1.2's runs (--base-tile and --base-top) or its figures "
+                 "(--base-leakage and --base-power), not both")
+    for runs in bases:
         block = dict(power=runs["top"]["power"],
                      leakage=TILES * runs["tile"]["leakage"] + runs["top"]["leakage"],
                      count=Counter(), leak=Counter())
@@ -139,13 +165,13 @@ def main():
         misses["top-power"] = f"top's own power {top_power:.3f} mW over {args.top_power_max} mW"
     for key, text in misses.items():
         if key in pending:
-            print(f"OPEN  {text} (signoff/pending grade-power:{key})")
+            print(f"OPEN  {text} (signoff/pending {args.key_prefix}:{key})")
         else:
             print(f"FAIL  {text}")
             failed = True
     for key in pending:
         if key not in misses:
-            print(f"FAIL  signoff/pending row grade-power:{key} names no miss; remove it")
+            print(f"FAIL  signoff/pending row {args.key_prefix}:{key} names no miss; remove it")
             failed = True
     print("\n".join(lines))
     if args.table:

@@ -177,4 +177,10 @@ hier-selftest: hier-top-inputs
 	$(call hier_must_fail,tile_skew,$(call hier_skew_test)) \
 	$(call hier_must_fail,flat_period,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory hier-flat-timing \
 	    HIER_CORNERS=SS HIER_MODES=func HIER_PERIOD_PS=800 HIER_DIR=$(HIER_DIR)/selftest) \
+	$(call hier_must_fail,flat_setup_bar,env HIER_FLAT_SETUP_BAR=1000 $(MAKE) -f $(firstword $(MAKEFILE_LIST)) \
+	    --no-print-directory hier-flat-timing HIER_CORNERS=SS HIER_MODES=func HIER_DIR=$(HIER_DIR)/selftest_bar) \
+	$(call hier_must_fail,flat_hold_bar,env HIER_FLAT_HOLD_BAR=1000 $(MAKE) -f $(firstword $(MAKEFILE_LIST)) \
+	    --no-print-directory hier-flat-timing HIER_CORNERS=FF HIER_MODES=func HIER_DIR=$(HIER_DIR)/selftest_hold) \
+	$(call hier_must_fail,flat_scan_port,env HIER_FLAT_ALL_FROM='scan_in*' $(MAKE) -f $(firstword $(MAKEFILE_LIST)) \
+	    --no-print-directory hier-flat-timing HIER_CORNERS=SS HIER_MODES=func HIER_DIR=$(HIER_DIR)/selftest_scan) \
 	exit $$status

@@ -110,6 +110,9 @@ proc read_path {text} {
     regexp {Endpoint:\s*(\S+)} $text -> end
     dict set path start $start
     dict set path end $end
+    # Ports are those whose point the report calls an input or output port
+    dict set path start_port [regexp {^\s*\S+\s+\((input|output) port} $text]
+    dict set path end_port [regexp {Endpoint:\s*\S+\s+\((input|output) port} $text]
     set section launch
     foreach line [split $text \n] {
         if {[regexp {data arrival time} $line]} {
@@ -186,8 +189,15 @@ set tile_inputs  [get_pins {g_tile*/ld_* g_tile*/wb_rep_* g_tile*/wb_new_* g_til
 set tile_outputs [get_pins {g_tile*/op_*}]
 set path_count   10
 
+# HIER_FLAT_ALL_FROM (a port pattern) limits the group of all paths to
+# those from these ports, to see the scan port bar fail; never set for
+# sign-off
+set all_options {}
+if {[info exists ::env(HIER_FLAT_ALL_FROM)] && $::env(HIER_FLAT_ALL_FROM) ne ""} {
+    set all_options [list -from [get_ports $::env(HIER_FLAT_ALL_FROM)]]
+}
 set groups [dict create \
-    all         {} \
+    all         $all_options \
     top_to_tile [list -through $tile_inputs] \
     tile_to_top [list -through $tile_outputs]]
 
@@ -290,11 +300,57 @@ foreach {group direction budget} $budgets {
 # Verdict
 # --------------------------------------------------------------------
 
+# Bars of the grade in TRF_GRADE (design specification, targets): setup
+# in mode func at SS at least 6.2 ps at 1.0 GHz and 5 ps at 1.15 GHz, with
+# its worst path neither starting nor ending at a scan port; hold in mode
+# func at FF at least 2.2 ps at 1.0 GHz and 0 ps at 1.15 GHz; 0 ps in
+# every other mode and corner.  HIER_FLAT_SETUP_BAR, HIER_FLAT_HOLD_BAR
+# and HIER_FLAT_SCAN_PORTS (a pattern) replace them to see the check fail.
+set flat_grade 1g0
+if {[info exists ::env(TRF_GRADE)] && $::env(TRF_GRADE) ne ""} { set flat_grade $::env(TRF_GRADE) }
+set setup_bar 0.0
+set hold_bar  0.0
+set scan_ports {}
+if {$mode eq "func" && $corner eq "SS"} {
+    set setup_bar  [dict get {1g0 6.2 1g15 5.0} $flat_grade]
+    set scan_ports {scan_*}
+}
+if {$mode eq "func" && $corner eq "FF"} {
+    set hold_bar [dict get {1g0 2.2 1g15 0.0} $flat_grade]
+}
+if {[info exists ::env(HIER_FLAT_SETUP_BAR)] && $::env(HIER_FLAT_SETUP_BAR) ne ""} { set setup_bar $::env(HIER_FLAT_SETUP_BAR) }
+if {[info exists ::env(HIER_FLAT_HOLD_BAR)] && $::env(HIER_FLAT_HOLD_BAR) ne ""} { set hold_bar $::env(HIER_FLAT_HOLD_BAR) }
+if {[info exists ::env(HIER_FLAT_SCAN_PORTS)] && $::env(HIER_FLAT_SCAN_PORTS) ne ""} { set scan_ports $::env(HIER_FLAT_SCAN_PORTS) }
+
 set setup_slack [dict get $worst all max,slack]
 set hold_slack  [dict get $worst all min,slack]
-set failed [expr {$setup_slack eq "none" || $hold_slack eq "none" || $setup_slack < 0 || $hold_slack < 0}]
+set faults {}
+if {$setup_slack eq "none"} {
+    lappend faults "no setup path"
+} elseif {$setup_slack < $setup_bar} {
+    lappend faults "setup under the bar of $setup_bar ps"
+}
+if {$hold_slack eq "none"} {
+    lappend faults "no hold path"
+} elseif {$hold_slack < $hold_bar} {
+    lappend faults "hold under the bar of $hold_bar ps"
+}
+set scan_end ""
+if {$scan_ports ne "" && $setup_slack ne "none"} {
+    set first [lindex [dict get $worst all max] 0]
+    foreach point [list [dict get $first start] [dict get $first end]] \
+            port [list [dict get $first start_port] [dict get $first end_port]] {
+        if {$port && [string match $scan_ports $point]} {
+            lappend faults "worst setup path at scan port $point"
+        }
+    }
+}
+set failed [expr {[llength $faults] > 0}]
 line ""
-line [format "%s  flat %s %s  setup %s ps  hold %s ps" [expr {$failed ? "FAIL" : "PASS"}] $mode $corner $setup_slack $hold_slack]
+line [format "Bars of grade %s: setup %s ps, hold %s ps, worst setup path at no port matching '%s'" \
+          $flat_grade $setup_bar $hold_bar $scan_ports]
+line [format "%s  flat %s %s  setup %s ps  hold %s ps%s" [expr {$failed ? "FAIL" : "PASS"}] $mode $corner \
+          $setup_slack $hold_slack [expr {$failed ? " ([join $faults {; }])" : ""}]]
 
 set text [join $lines \n]
 puts $text

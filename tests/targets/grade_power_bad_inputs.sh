@@ -13,8 +13,11 @@ run() {
     local name=$1 expected=$2 tile=$3 top=$4
     shift 4
     local output
+    local base=(--base-tile "$cases/base_tile" --base-top "$cases/base_top")
+    # Release 1.2's figures typed in, in place of its runs
+    [[ " $* " == *" --base-leakage "* ]] && base=()
     output=$(python3 scripts/grade_power.py --tile "$cases/$tile" --top "$cases/$top" \
-             --base-tile "$cases/base_tile" --base-top "$cases/base_top" "$@" 2>&1)
+             "${base[@]}" "$@" 2>&1)
     local result=$?
     if [ "$expected" = pass ]; then
         [ $result = 0 ] && echo "PASS  $name: passes" || { echo "FAIL  $name: failed a good input"; echo "$output"; status=1; }
@@ -44,4 +47,16 @@ run leakage_rise  "top leakage"             ok_tile   ok_top --previous 0.05,0.1
 run previous_bad  "not three numbers"       ok_tile   ok_top --previous 0.05,0.12
 run pending_open  "open:OPEN  top leakage"  ok_tile   ok_top --previous 0.05,0.11,0.52 --pending "$cases/pending_top"
 run pending_stale "names no miss"           ok_tile   ok_top --pending "$cases/pending_top"
+run typed_good    pass                      ok_tile   ok_top --base-leakage 0.0305,0.0956,0.339 \
+                                                             --base-power 3.490,11.293,39.213
+run typed_leakage "tile leakage"            leak_tile ok_top --base-leakage 0.0305,0.0956,0.339 \
+                                                             --base-power 3.490,11.293,39.213 --ceiling 1.05
+run typed_short   "is not three numbers"    ok_tile   ok_top --base-leakage 0.0305,0.0956 \
+                                                             --base-power 3.490,11.293,39.213
+run typed_both    "not both"                ok_tile   ok_top --base-leakage 0.0305,0.0956,0.339 \
+                                                             --base-power 3.490,11.293,39.213 --base-tile "$cases/base_tile"
+run prefix_open   "open:OPEN  top leakage"  ok_tile   ok_top --previous 0.05,0.11,0.52 --pending "$cases/pending_top_1g0" \
+                                                             --key-prefix power-1g0
+run prefix_other  "top leakage"             ok_tile   ok_top --previous 0.05,0.11,0.52 --pending "$cases/pending_top" \
+                                                             --key-prefix power-1g0
 exit $status
