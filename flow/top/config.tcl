@@ -174,10 +174,12 @@ set band_fresh_route 1
 # Final
 # --------------------------------------------------------------------
 
-# Threshold recovery keeps this setup slack (9_final, leakage.tcl): 15 ps
-# at 1.15 GHz, since the final extraction read 4 to 7 ps under the
-# recovery's and flat timing fell to +4.7 ps with 10; left out at 1.0 GHz
-set leakage_margin [grade_setting LEAKAGE_MARGIN {1g0 {} 1g15 15}]
+# Threshold recovery keeps this setup slack (9_final, leakage.tcl) at
+# both grades.  At 1.15 GHz the final extraction read 4 to 7 ps under the
+# recovery's and flat timing fell to +4.7 ps with 10.  At 1.0 GHz the
+# first layout of the one RTL leaked 0.1014 mW at SS, 0.0740 mW of it in
+# 11,101 L cells, against 0.1004 mW (release 2.0).
+set leakage_margin [grade_setting LEAKAGE_MARGIN {1g0 15 1g15 15}]
 
 # Fill and decap cells of each threshold in use (FLOW_VTS)
 set fill_vts {R L}
