@@ -60,8 +60,11 @@ foreach {rows expect_stop} {12 1 16 0} {
     lassign [make_copy $rows] folder files
     set message "BANK_ROWS is $rows, but it must be a multiple of 8"
 
+    # The input registers' groups write disjoint bits of one vector, each
+    # under its own gated clock, which the simulator's lint reports as
+    # MULTIDRIVEN; that warning is not the rule checked here
     set elaborators [dict create \
-        simulator [list verilator --lint-only -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module trf_top \
+        simulator [list verilator --lint-only -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN --top-module trf_top \
                        -Mdir $folder/obj {*}$files -v $cell_model] \
         synthesis [list yosys -p "read_liberty -lib $cell_liberty; read_slang --top trf_top $files"]]
 
