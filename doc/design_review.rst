@@ -321,3 +321,53 @@ Q10    The bench's 1.3 baseline swapped two  minor     All three are swapped and
 Q11    The held select adds a flop to the    minor     Timed in layout.                Tile sign-off setup; flat stage-2
        stage-2 select nets.                                                            paths.
 =====  ====================================  ========  ==============================  ==================================
+
+8 Findings on release 1.4.1 and the plan of release 2.0
+=======================================================
+
+Release 2.0 builds both speed grades from one RTL and lays the 1.0 GHz
+part out again (specification section 14).  The checks named in the
+sections above are those of their releases: the ``eco-*`` targets build
+from release 1.2.1's commit da4ad5a, and ``grade-bench``,
+``grade-gate-bench`` and ``grade-power`` are now ``rtl-bench``,
+``gate-bench`` and ``power-check``.  R20-1 to R20-3 are findings
+on release 1.4.1; U1 to U5 and the minor finding M20 came from reading
+the plan of 2.0 for failures before it was carried out.  The table gives
+each finding, its fix and what covers it.
+
+=====  ====================================  ========  ==============================  ==================================
+#      Failing case                          Severity  Fix                             Covered by
+=====  ====================================  ========  ==============================  ==================================
+R20-1  The README ran to 444 lines with      minor     README cut to the design, one   README length; Known weaknesses;
+       three pictures and 18 weaknesses.               picture, one table of targets   release notes.
+                                                       and pointers; weaknesses and
+                                                       history moved out.
+R20-2  Two RTL trees and three builds in     serious   One RTL in ``rtl/``; 1.2, its   Design descriptions; 1.15 GHz
+       one make hid which RTL is the                   bench and the 1.2.1 patch       streams equal to 1.4.1's;
+       product.                                        leave the tree (14.1).          rebuilds of da4ad5a and 4512ac7.
+R20-3  Thin margins of 1.4.1: top spread     serious   1.0 GHz takes a clock-          Run record of 2.0; hier-clock at
+       49.7 ps against 50, replay pull                 dependent setting only where a  both grades.
+       seen at one factor, top setup                   1.0 GHz report names its cause
+       +6.0 ps.                                        (14.3).
+U1     With one RTL the two benches' 1.2     serious   Committed broken copies: the    rtl-bench and gate-bench in CI,
+       and 1.3 baselines are gone, so                  top without the broadcast term  each seen to fail on its copy.
+       their negative cases pass or catch              and the input stage with its
+       nothing.                                        gates tied open.
+U2     At 1.0 GHz the constraints gave the   serious   Valids 750 ps and the 40 ps     Tile sign-off setup; flat timing,
+       ungated tile's budgets, leaving                 writeback minimum at both       top to tile class (14.2).
+       about 49 ps to the gate's enable.               grades.
+U3     The 1.0 GHz tile's width would        serious   912 sites at both grades; the   CI step tile_width_bad_input;
+       follow its synthesized area and                 floorplan stops on any other    sign-off die area goal;
+       move the top, bumps and pins.                   die width.                      pins-check.
+U4     The power checks' "1.2" folders now   serious   1.2's figures typed in with     power-check on both grades;
+       hold 2.0's layouts.                             their source; comparisons by    power-compare on the rebuild of
+                                                       part and kind read a rebuild    da4ad5a.
+                                                       of da4ad5a.
+U5     A rule of settings by report would    serious   Settings split into those of    Specification 14.3 table;
+       drop settings that the one RTL                  the RTL and shared targets      1.0 GHz sign-off runs.
+       needs at both grades.                           (both grades) and those that
+                                                       depend on the clock.
+M20    Flat bars and "no scan port" were     minor     The flat check fails under the  hier-selftest cases flat_setup_bar,
+       read by hand.                                   grade's bars and on a scan      flat_hold_bar, flat_scan_port.
+                                                       port end.
+=====  ====================================  ========  ==============================  ==================================

@@ -51,6 +51,10 @@ Release 1.3 is the same block at 1.15 GHz, in the same outline with the
 same pins, and carries the broadcast in its RTL.  Section 8 lists what
 differs for chip integration between the grades.
 
+Release 2.0 builds both grades from one RTL, that of the 1.15 GHz grade,
+and replaces 1.2.1 as the 1.0 GHz part.  Section 9 lists what differs
+for chip integration between 1.2.1 and 2.0.
+
 2 Outline and pins
 ==================
 
@@ -305,20 +309,22 @@ signed-off layouts of commit ad5ee14).
 The block is full scan with 36 chains, which start and end at top ports
 and do not cross a tile boundary.  Chains 4k to 4k+3 lie in tile k and
 chains 32 to 35 in the top's own logic.  Their pins are listed in
-section 2.2.  The chains of the final netlists are listed below, from
-the scan shift simulation (check-scan-top on the signed-off layouts of
-commit ad5ee14, 37 checks passed).
+section 2.2.  The chains of release 2.0's final netlists at 1.0 GHz are
+listed below, from the scan shift simulation (check-scan-top in the
+release run of 2.0, 37 checks passed); k is a tile's index, 0 to 7.
 
-==========  =============================  ======  ====================
-Chains      Ports                          Flops   At ``scan_out``
-==========  =============================  ======  ====================
-0 to 31     ``scan_in[31:0]``,             1,159   Inverted
-            ``scan_out[31:0]``
-32 to 34    ``scan_in[34:32]``,            886     True
-            ``scan_out[34:32]``
-35          ``scan_in[35]``,               887     Inverted
-            ``scan_out[35]``
-==========  =============================  ======  ====================
+==========  ========================================  ======  ====================
+Chains      Ports                                     Flops   At ``scan_out``
+==========  ========================================  ======  ====================
+4k          ``scan_in[4k]``, ``scan_out[4k]``         1,151   Inverted
+4k + 1      ``scan_in[4k+1]``, ``scan_out[4k+1]``     1,173   Inverted
+4k + 2      ``scan_in[4k+2]``, ``scan_out[4k+2]``     1,180   True
+4k + 3      ``scan_in[4k+3]``, ``scan_out[4k+3]``     1,133   Inverted
+32          ``scan_in[32]``, ``scan_out[32]``         887     Inverted
+33          ``scan_in[33]``, ``scan_out[33]``         884     True
+34          ``scan_in[34]``, ``scan_out[34]``         887     Inverted
+35          ``scan_in[35]``, ``scan_out[35]``         888     True
+==========  ========================================  ======  ====================
 
 Each scan flop (SDFH) stores its scan input and drives the next flop's
 scan input from its inverting output QN, and no inverter lies between
@@ -463,3 +469,52 @@ The chip's tree balances ``clk`` to the grade's own mean arrival, which
 the top's Liberty views of 1.4.1 carry; a chip that balanced to 1.4's
 views sees the top's registers 19 ps earlier with 1.4.1's, which its
 own timing against the new views shows.
+
+9 Release 2.0 at 1.0 GHz
+========================
+
+Release 2.0 lays the 1.0 GHz block out again from the one RTL on 1.2's
+outline, pins, bumps, grid and spares.  The PIN sections, SIZE and
+ORIGIN of both abstracts equal release 1.0's (``make pins-check``), so
+the chip places 2.0 where it placed 1.2.1.  The Liberty views of both
+levels have the same pins and timing arcs as 1.2.1's (2,422 pins and
+2,737 arcs at the top, 674 and 1,086 in the tile,
+``scripts/liberty_arcs.py``); their values change with the new layout
+and must be taken over with the GDS, netlists, SPEF and constraints of
+``make handoff``.  The differences are listed below (figures of the
+release run of 2.0, ``runs/release_2_0.rst``).
+
+===============================  ======================  ======================
+Item                             1.2.1                   2.0
+===============================  ======================  ======================
+Clock, port budgets at the       1.0 GHz; 450 and 350    the same
+block's pins                     ps
+Tile input budgets (inside the   770 ps, minimum 0       valids 750 ps; writeback
+block)                                                   buses minimum 40 ps
+Configuration broadcast          by metal; 5 spare       in the RTL, as 1.3 and
+(``ld_data`` bit 16)             flops off the chains    1.4; its register on a
+                                                         chain
+Tile input stage                 free-running            clock gated by row
+                                                         target
+Block power, peak load           39.219 mW               33.342 mW
+Leakage at SS, block             0.339 mW (1.2)          0.3027 mW
+Mean clock arrival at the top's  432 ps at SS (1.2)      417.6 ps at SS (flat
+registers                                                timing)
+Summed drop at 1.25 x peak       0.921% (1.2)            0.941%
+Top Liberty against flat timing  within 1.94 ps          within 3.93 ps
+Thresholds                       RVT, LVT                RVT, LVT
+===============================  ======================  ======================
+
+Software sees the function of 1.2.1 and of the 1.15 GHz grade: a
+configuration packet with ``ld_data`` bit 16 set configures every tile.
+The broadcast register and the decode that only it reads are now on the
+scan chains, whose number (36) and balance hold, though their order
+and lengths differ from 1.2.1's (section 6).  The chip's tree must balance ``clk`` to 2.0's mean arrival,
+which the Liberty views carry, and a chip balanced to 1.2.1's views
+sees the top's registers earlier with 2.0's, which its own timing
+against the new views shows.
+
+The 1.15 GHz grade of 2.0 gives release 1.4.1's GDS streams (tile
+3f84b24a..., top 66c556c4...), so its views in ``views/trf_*_1g15`` are
+1.4.1's and section 8 holds for it unchanged.
+

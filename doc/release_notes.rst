@@ -6,7 +6,92 @@
 Finial-TRF release notes
 =========================
 
-1 Release 1.4.1
+1 Release 2.0
+=============
+
+Release 2.0 builds both speed grades from one RTL, the 1.15 GHz grade's
+of release 1.4.1, which carries the configuration broadcast in the
+steering cycle and gates each tile's input registers by row target.  The
+1.0 GHz part is laid out again from it on release 1.2's outlines, pins,
+spares and grid, and replaces 1.2.1; the 1.15 GHz grade gives 1.4.1's
+streams again.  The function at the block's ports, every latency in
+cycles, the outlines, the pins and the locked limits are those of 1.4.1.
+All four levels are signed off from commit bbe15cb: a clean-checkout
+``make release`` ran their whole sign-off with ``--record`` (runs tile_signoff_11, top_signoff_13, tile_1g15_signoff_5 and top_1g15_signoff_6)
+and then the release bars (tile_release_5, top_release_5, tile_1g15_release_5 and top_1g15_release_4), each ``SIGNOFF PASS``
+(``runs/release_2_0.rst``).
+
+1.1 Changes
+-----------
+
+The changes are listed below, each with its record.
+
+- One RTL in ``rtl/`` with its reference model and interface text; the
+  1.2 RTL, its bench, the 1.2.1 patch and its flow leave the tree and
+  build from commit da4ad5a (design specification, section 14.1).
+- The tile's gated input stage takes its port budgets at 1.0 GHz too:
+  valids 750 ps and a 40 ps minimum on both writeback buses (section
+  14.2).
+- The flow's settings stand by stage with both grades' values beside
+  each other (section 14.3).  The 1.0 GHz part takes the settings that
+  the RTL and the shared targets need and, from its first layout's power
+  report, the threshold recovery; the top's clock settings of 1.4.1 stay
+  at 1.15 GHz.
+- The tile's core is 912 sites at both grades, and the floorplan stops
+  on any other width.
+- The flat timing check fails under each grade's bars and where the
+  worst func path at SS starts or ends at a scan port; the power check
+  takes 1.2's figures typed in; the benches' negative cases are
+  committed broken copies of the RTL (``tests/broken/``).
+- The README is cut to the design, one picture and one table; the known
+  weaknesses are in their own document.
+
+1.2 Figures
+-----------
+
+The figures of the four levels are listed below, from the release run
+of commit bbe15cb, with 1.2.1's at 1.0 GHz and 1.4.1's at 1.15 GHz.
+
+=================================  ============  ============  ============  ============
+Figure                             1.2.1         2.0, 1.0 GHz  1.4.1         2.0, 1.15
+=================================  ============  ============  ============  ============
+Setup SS, tile / top (ps)          +6.8 / +12.1  +5.4 / +13.5  +14.8 / +6.0  +14.8 / +6.0
+Hold FF, tile / top (ps)           +5.1 / +4.5   +7.7 / +1.8   +6.9 / +5.3   +6.9 / +5.3
+Flat func setup SS (ps)            +11.16        +12.24        +9.48         +9.48
+Flat hold FF (ps)                  +6.78         +6.6          +7.14         +7.14
+Block power (mW)                   39.219        33.342        39.093        39.093
+Tile power (mW)                    3.490         2.769         3.276         3.276
+Top's own power (mW)               11.299        11.188        12.888        12.888
+Leakage tile / top / block (mW)    0.0305 /      0.0304 /      0.0327 /      0.0327 /
+                                   0.0956 /      0.0597 /      0.1076 /      0.1076 /
+                                   0.339 (1.2)   0.3027        0.3694        0.3694
+Register spread SS, top (ps)       38.9 (1.2)    44.3          49.7          49.7
+Drop at 1.25 x peak                0.921% (1.2)  0.941%        1.068%        1.068%
+Block placed cells                 108,413       103,453       102,486       102,486
+Tile GDS (SHA-256)                 22add86d...   993a6c54...   3f84b24a...   3f84b24a...
+Top GDS (SHA-256)                  f5bc22c0...   ae0cbd52...   66c556c4...   66c556c4...
+=================================  ============  ============  ============  ============
+
+1.3 For chip integration
+------------------------
+
+The 1.0 GHz part keeps the outline, pins and port budgets at the block's
+pins; its Liberty views, GDS, netlists and SPEF change, the broadcast
+register is on the scan chains, and the block draws 5.9 mW less than
+1.2.1 at the peak-load workload (integration notes, section 9).  The
+1.15 GHz grade's views are 1.4.1's.
+
+1.4 Open
+--------
+
+No target of the statement of work or of the project is open, and
+``signoff/pending`` does not exist.  The thin margins are the 1.0 GHz
+top's sign-off hold (+1.8 ps at FF), the 1.15 GHz top's register spread
+(49.7 ps against 50) and sign-off setup (+6.0 ps), and the 1.0 GHz top's
+own power (0.212 mW under its target); these and the other known
+weaknesses are in ``doc/weaknesses.rst``.
+
+2 Release 1.4.1
 ===============
 
 Release 1.4.1 closes the three targets of the 1.15 GHz grade that 1.4
@@ -18,11 +103,13 @@ are signed off from commit 4512ac7: a clean-checkout ``make release``
 ran their whole sign-off with ``--record`` (runs
 ``tile_1g15_signoff_4`` and ``top_1g15_signoff_5``) and then with the
 release bars (``tile_1g15_release_4`` and ``top_1g15_release_3``),
-each ``SIGNOFF PASS`` (``runs/closure_1_4_1.rst``).  Releases 1.2 and
-1.2.1 rebuilt in the same make with their recorded streams; release 1.4
-builds from its commit 509eac9 with its recorded streams.
+each ``SIGNOFF PASS`` (``runs/closure_1_4_1.rst``).  A second clean
+clone of the commit built the same two grade streams.  Releases 1.2 and
+1.2.1 rebuilt and signed off in the same make with their recorded
+streams; release 1.4 builds from its commit 509eac9 with its recorded
+streams.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes are listed below, each with its record.
@@ -48,29 +135,51 @@ The changes are listed below, each with its record.
   ``scripts/closure_gate_spans.tcl``).
 - ``signoff/pending`` is removed.
 
-1.2 Figures
+2.2 Figures
 -----------
 
-The grade's figures are listed below beside those of release 1.4.
+The grade's figures are listed below beside those of release 1.4,
+each from its clean-checkout release run.
 
-==============================  ===============  ===============
-Figure                          1.4              1.4.1
-==============================  ===============  ===============
-Tile setup SS / hold FF (ps)    +14.8 / +6.9     +14.8 / +6.9
-Top setup SS / hold FF (ps)     +11.1 / +5.7     +6.0 / +5.3
-Flat setup SS / hold FF (ps)    +8.2 / +5.9      +9.5 / +7.1
-Register skew SS, tile / top    16.4 / 51.2 ps   16.4 / 49.7 ps
-Tile power (mW)                 3.276            3.276
-Top's own power (mW)            12.914           12.888
-Block power (mW)                39.119           39.093
-Leakage tile / top / block      0.0327 / 0.1963  0.0327 / 0.1076
-(mW)                            / 0.4580         / 0.3694
-SLVT tile / top / block         0.1 / 3.6 / 0.7  0.1 / 0.9 / 0.2
-(%)
-Placed cells, block             102,484          102,486
-==============================  ===============  ===============
+=================================  ==========================  ==========================
+Figure                             1.4                         1.4.1
+=================================  ==========================  ==========================
+Whole runs, checks tile / top      27 / 29                     27 / 29
+Release bars, checks tile / top    28 / 30                     28 / 30
+Tile setup SS / hold FF (ps)       +14.8 / +6.9                +14.8 / +6.9
+Top setup SS / hold FF (ps)        +11.1 / +5.7                +6.0 / +5.3
+Flat setup SS / hold FF (ps)       +8.23 / +5.9                +9.48 / +7.14
+Flat worst setup path              writeback port to tile 0    inside tile 6
+Register skew SS, tile / top       16.4 / 51.2 ps              16.4 / 49.7 ps
+Register skew FF, tile / top       11.1 / 33.6 ps              11.1 / 33.8 ps
+Tile gates with buffers below      0 of 272                    0 of 272
+Drop at 1.25 x peak, summed        1.151% (top VSS)            1.068% (top VSS)
+Tile power (mW)                    3.276                       3.276
+Top's own power (mW)               12.914                      12.888
+Block power (mW)                   39.119                      39.093
+Leakage tile / top / block (mW)    0.0327 / 0.1963 / 0.4580    0.0327 / 0.1076 / 0.3694
+SLVT tile / top / block (%)        0.1 / 3.6 / 0.7             0.1 / 0.9 / 0.2
+Placed cells, block                102,484                     102,486
+South band, final guides           0 edges over                0 edges over
+Scan chains                        36, tile 3.6%, top 0.6%     36, tile 3.6%
+Spare reach at 1.2's mix (um)      20.5 / 30.3                 20.5 / 30.5
+Top Liberty against flat           within 2.10 ps              within 1.58 ps
+Input / operand rows per kc        2,000 / 16,000              2,000 / 16,000
+Row latency                        4 cycles                    4 cycles
+Coverage, lines and branches       100%, 100%                  100%, 100%
+Gate-level bench runs              24 of 24 each level         24 of 24 each level
+Locked bench, grade RTL            all 12 runs pass            all 12 runs pass
+Input gate bench                   8 of 8                      8 of 8
+Broken stages failing              5 of 5, and 1.3's tile      5 of 5, and 1.3's tile
+GDS stream, tile                   3f84b24a...                 3f84b24a...
+GDS stream, top                    e38356e9...                 66c556c4...
+=================================  ==========================  ==========================
 
-1.3 For chip integration
+Leakage and power are sign-off's at SS at the peak-load workload of the
+locked bench, with the workload, seed, activity source and power corner
+of 1.3.  The top's own power is the block's less eight tiles.
+
+2.3 For chip integration
 ------------------------
 
 Pins, outlines, bumps, grid, reset, scan lengths, the tile and its
@@ -79,14 +188,14 @@ of flat timing), the block's leakage at SS falls to 0.369 mW, and the
 top's registers take the clock about 19 ps earlier on average.  The
 integration notes, section 8, list what differs.
 
-1.4 Open
+2.4 Open
 --------
 
 No target of 1.4.1 is open.  The top's register spread is met by 0.3
 ps, and the top's sign-off setup fell to +6.0 ps; both are listed in
-the README, section 3.
+Known weaknesses, section 1.
 
-2 Release 1.4
+3 Release 1.4
 =============
 
 Release 1.4 is a power recovery of the 1.15 GHz grade.  Each tile's
@@ -100,9 +209,10 @@ clean-checkout ``make release`` ran their whole sign-off with
 release bars (``tile_1g15_release_3`` and ``top_1g15_release_2``), each ``SIGNOFF PASS``
 (``runs/power_1_4.rst``).  Releases 1.2 and 1.2.1 rebuilt in the same
 make with their recorded streams; release 1.3 builds from its commit
-7cc0d3a.
+7cc0d3a.  A clean clone of commit 509eac9 rebuilt both grade streams of
+1.4 during the work on 1.4.1 (run ``release_1_4_check``).
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes are listed below, each with its record.
@@ -127,9 +237,11 @@ The changes are listed below, each with its record.
 - New checks: ``grade-gate-bench`` (the input gate bench with five
   broken copies and 1.3's tile), ``grade-power-split`` and
   ``scripts/power_split.py``, 1.4's power targets in ``grade-power``,
-  and pending rows read by ``grade-power`` and the skew check.
+  and the rows of ``signoff/pending``, which ``grade-power`` and
+  ``hier-clock`` print as OPEN and which fail once their target is
+  met.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The grade's figures are listed below beside those of release 1.3.
@@ -149,9 +261,11 @@ Leakage tile / top / block      0.0332 / 0.1679  0.0327 / 0.1963
 SLVT tile / top / block         0.2 / 2.4 / 0.5  0.1 / 3.6 / 0.7
 (%)
 Placed cells, block             108,189          102,484
+GDS stream, tile                8f55d91c...      3f84b24a...
+GDS stream, top                 36840e8e...      e38356e9...
 ==============================  ===============  ===============
 
-2.3 For chip integration
+3.3 For chip integration
 ------------------------
 
 Pins, outlines, bumps, grid, reset and scan lengths are those of 1.3.
@@ -160,14 +274,14 @@ for the writeback valids), and the block draws 39.119 mW at the
 peak-load workload.  The integration notes, section 8, list what
 differs.
 
-2.4 Open
+3.4 Open
 --------
 
 The top's own leakage (0.1963 mW against 0.1763), the block's (0.4580
 mW against 0.4550) and the top's register skew at SS (51.2 ps against
 50) stand in ``signoff/pending`` with what was tried for each.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
 Release 1.3 is the 1.15 GHz grade of both levels (period 869 ps) on the
@@ -179,9 +293,10 @@ its locked limits from commit 7cc0d3a: a clean-checkout ``make
 release`` ran the whole sign-off of both grade levels with ``--record``
 (runs ``tile_1g15_signoff_2`` and ``top_1g15_signoff_3``) and then with
 the release bars (``tile_1g15_release_2`` and ``top_1g15_release_1``),
-each ``SIGNOFF PASS`` (``runs/grade_1g15.rst``).
+each ``SIGNOFF PASS`` (``runs/grade_1g15.rst``).  Each grade stream
+equals that of a second clean build.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes are listed below, each with its record.
@@ -207,7 +322,7 @@ The changes are listed below, each with its record.
   class), ``top-band-final`` (band on the final guides),
   ``grade-power`` (power and leakage against 1.2) and ``grade-bench``.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The grade's figures are listed below beside those of release 1.2.
@@ -227,9 +342,11 @@ LVT / SLVT cells, block         3,700 / 0        3,964 / 550
 Drop at 1.25 x peak, worst      0.921% (VSS)     1.134% (VSS)
 Block placed cells              108,413          108,189
 South band, edges over          16 (final)       0 (final guides)
+GDS stream, tile                22add86d...      8f55d91c...
+GDS stream, top                 a0f371aa...      36840e8e...
 ==============================  ===============  ===============
 
-3.3 For chip integration
+4.3 For chip integration
 ------------------------
 
 The grade has release 1.2's outlines, pins (``make pins-check``) and
@@ -241,13 +358,13 @@ the broadcast in its RTL, as 1.2.1 carries it by metal on the 1.0 GHz
 top, so a matrix engine must keep bit 16 clear on one-tile packets.
 The integration notes, section 8, list what differs.
 
-3.4 Open
+4.4 Open
 --------
 
-Nothing of the grade is open in ``signoff/pending``.  The known
-weaknesses are listed in the README.
+Nothing of the grade is open in ``signoff/pending``.  The weaknesses
+that remain are listed in Known weaknesses.
 
-4 Release 1.2.1
+5 Release 1.2.1
 ===============
 
 Release 1.2.1 makes a configuration packet with ``ld_data`` bit 16 set
@@ -255,10 +372,14 @@ configure every tile (interface specification, sections 4.2 and 5.4),
 as a metal-only change of the released 1.2 top.  It is signed off on
 the locked limits from commit da4ad5a: a clean-checkout ``make
 release`` ran its whole sign-off with ``--record`` (run ``eco_signoff_3``,
-``SIGNOFF PASS``) and ``signoff run ... --release`` on the same build
-(run ``eco_release_1``, ``SIGNOFF PASS``), ``runs/release_1_2_1.rst``.
+``SIGNOFF PASS``, 30 checks) and ``signoff run ... --release`` on the
+same build (run ``eco_release_1``, ``SIGNOFF PASS``, 31 checks),
+``runs/release_1_2_1.rst``.  The same make signed off both levels of 1.2
+again with ``--record`` (runs ``tile_signoff_7`` and ``top_signoff_9``,
+``SIGNOFF PASS``), and their layouts and figures equal those of 1.2's
+own release run of commit c56e7d9.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes are listed below, each with its run record.
@@ -267,9 +388,10 @@ The changes are listed below, each with its run record.
   spare flops, and acts in the steering cycle: the tile targets and the
   hold decision take it next to the target registers, every entry of
   the collision buffer stays, and the pass-over count advances.  The
-  gate patch maps onto 39 spares, adds, removes, moves and resizes no
-  cell, and reroutes 85 nets (``runs/eco_1_2_1.rst``, section 2).  It
-  replaces the first form of the change, which missed setup by 161 ps.
+  gate patch (``eco/broadcast_cells.tcl``) maps onto 39 spares, adds,
+  removes, moves and resizes no cell, and reroutes 85 nets
+  (``runs/eco_1_2_1.rst``, section 2).  It replaces the first form of
+  the change, which missed setup by 161 ps.
 - The change stage keeps the 1.2 guides of every untouched net, and the
   south band is judged on the change's own nets.
 - ``make signoff`` also runs the release bars and the flat timing and
@@ -277,7 +399,7 @@ The changes are listed below, each with its run record.
 - The run ``broadcast`` ends with a directed case of a broadcast
   accepted beside a writeback while two or three tiles are held.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The figures of release 1.2, the first form of 1.2.1 and release 1.2.1
@@ -296,7 +418,19 @@ Masks changed                 none             M2-M7, V1-V6     M2-M7, V1-V6
 South band, edges over        0 (route stage)  16 (all nets)    0 of its nets
 ============================  ===============  ===============  ===============
 
-4.3 For chip integration
+The top's Liberty views of 1.2.1 agree with flat timing within 1.94 ps
+(``eco-handoff-compare``).  The GDS streams of the release build are
+listed below, each the same in two clean builds.
+
+======================  ================================================================
+Stream                  SHA-256
+======================  ================================================================
+Tile                    22add86d889d196f3b4ce76bf6f338b7dde62c22fb62e4bd9029233872340f62
+Top, 1.2                a0f371aa9dcbe74f0b68799d78a4cd47393dc5156ee449c5970358eed18e150d
+Top, 1.2.1              f5bc22c07f6835a12e17612038384854ef6fc3ebe8f3221e0e97283c916b5021
+======================  ================================================================
+
+5.3 For chip integration
 ------------------------
 
 The LEF abstract of 1.2.1 equals 1.2's, and the tile is unchanged.  The
@@ -306,7 +440,7 @@ engine built for 1.2 must keep bit 16 clear on one-tile packets.  The
 five spare flops that hold the broadcast register are off the scan
 chains, whose order and lengths are those of 1.2.
 
-4.4 Open
+5.4 Open
 --------
 
 Nothing of 1.2.1 is open in ``signoff/pending``.  The 1.2 top's own
@@ -316,7 +450,7 @@ before its routed repair, did not show; detailed routing is clean.  The
 locked testbench fails on the 1.2.1 RTL, since it sends random data in
 bit 16 of one-tile packets.
 
-5 Release 1.2 and the first form of 1.2.1
+6 Release 1.2 and the first form of 1.2.1
 =========================================
 
 Release 1.2 adds spare cells to both levels on the outline, pins, port
@@ -326,12 +460,13 @@ their whole sign-off runs with ``--record`` (runs ``tile_signoff_6`` and
 ``top_signoff_8``, both ``SIGNOFF PASS``), and ``signoff run ...
 --release`` passed on both levels of that build (runs
 ``tile_release_4`` and ``top_release_4``, ``runs/release_1_2.rst``).
-Release 1.2.1 makes a configuration packet with ``ld_data`` bit 16 set
-configure every tile, as a metal-only change of the 1.2 top.  It is
+The RTL stays frozen at commit f8f1efe.  Release 1.2.1 makes a
+configuration packet with ``ld_data`` bit 16 set configure every tile,
+as a metal-only change of the 1.2 top.  It is
 proved equal to its RTL and keeps every base layer, but misses setup
 and is not signed off (run ``eco_signoff_2``, ``SIGNOFF OPEN``).
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes are listed below, each with its run record.
@@ -352,7 +487,7 @@ The changes are listed below, each with its run record.
   ``signoff/trf_top_eco1.toml`` with a [frozen] table on the 1.2 top
   (``runs/eco_1_2_1.rst``).
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The figures of releases 1.1, 1.2 and 1.2.1 are listed below.
@@ -373,7 +508,33 @@ South band, edges over        0                0                16 (global)
 Hand-off files                173.3 MB         174.9 MB         top rebuilt
 ============================  ===============  ===============  ===============
 
-5.3 For chip integration
+The other targets of the statement of work and of release 1.2 are listed
+below with the figures of 1.2 from the release run of commit da4ad5a.
+The block power limit of 1.2 and 1.2.1 is 39.3 mW.
+
+=============================  ====================  ==========================
+Target                         Limit                 1.2
+=============================  ====================  ==========================
+Cells, tile / top              30,000 / 21,000       9,724 / 6,903
+Tile die area                  4,700 to 4,760 um2    4,733.1 um2
+Top die area                   at most 53,300 um2    52,210 um2
+SLVT share per level           at most 25%           0% at both
+Static drop, tile / top        0.8% / 1.6%           0.270% / 0.737%
+Scan chains                    36, within 10%        36, tile 2.1%
+Mutants caught, tile           85% and 70%           29 of 30, 19 of 20
+Coverage, lines and branches   90%                   100%, 100%
+Input / operand rows per kc    2,000 / 16,000        2,000 / 16,000
+Row latency                    at most 7 cycles      4 cycles
+Spares, share of cells         1 to 2%               1.9% / 1.9% (tile / top)
+Spare reach, design figure     22 / 35 um            20.3 / 30.6 um
+=============================  ====================  ==========================
+
+The cell limits are 1.5 times the planned sizes of 20,000 and 14,000
+cells, and sign-off counts the synthesized logic without buffers and
+ties.  The block holds 108,413 placed cells, 11,436 in each tile and
+16,917 in the top's own logic, spares included (``make census``).
+
+6.3 For chip integration
 ------------------------
 
 Release 1.2 keeps the outline and pins of 1.0 (``make pins-check``) and
@@ -384,7 +545,7 @@ notes, section 4.2).  Release 1.2.1 changes the top's metal and via
 masks M2 to M7 and V1 to V6 only; its LEF equals 1.2's, and its Liberty
 views are in ``views/trf_top_eco1/``.  The tile is unchanged by 1.2.1.
 
-5.4 Open
+6.4 Open
 --------
 
 Release 1.2.1's setup (-161 ps at SS on 16 registers) and its south band
@@ -393,7 +554,7 @@ Release 1.2.1's setup (-161 ps at SS on 16 registers) and its south band
 since it sends random data in bit 16 of one-tile packets; the patched
 testbench keeps it clear.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 takes back the cells and power that layout added in release
@@ -405,7 +566,7 @@ are signed off on the locked limits from commit c4ff641: a clean-checkout
 ``tile_release_3`` and ``top_release_3``, ``runs/release_1_1.rst``).
 The RTL stays frozen at commit f8f1efe.
 
-6.1 Changes
+7.1 Changes
 -----------
 
 The changes are listed below, each with its run record.
@@ -436,7 +597,7 @@ The changes are listed below, each with its run record.
 - ``make census`` counts cells, power and hold chains by kind
   (``runs/census_1_0.rst``, ``runs/census_1_1.rst``).
 
-6.2 Figures
+7.2 Figures
 -----------
 
 The figures of both releases are listed below.
@@ -466,7 +627,7 @@ South band edges over         0                0
 
 Times are in ps and drops in percent of the supply.
 
-6.3 For chip integration
+7.3 For chip integration
 ------------------------
 
 The outline, the pin shapes and the rest of both LEF abstracts equal
@@ -476,14 +637,14 @@ and the input constraints all changed), the new insertion delays and
 the supply current of ``doc/integration.rst``, and balance ``clk`` to
 the new mean arrival.
 
-6.4 Open
+7.4 Open
 --------
 
 No target is open, and ``signoff/pending`` is empty.  The margins of
-block power (0.09 mW) and of the top's register skew (1.8 ps) are thin;
-these and the other weaknesses are listed in the README.
+block power (0.09 mW) and of the top's register skew (1.8 ps) are thin.
+The weaknesses that remain are listed in Known weaknesses.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 of Finial-TRF is the transposing matrix-fragment register
@@ -492,7 +653,7 @@ top (``trf_top``), 145,657 placed cells, full scan, with its grid fed
 from the bump array.  Both levels are signed off on the current locked
 limits from commit ad5ee14, and the RTL is frozen at commit f8f1efe.
 
-7.1 Contents
+8.1 Contents
 ------------
 
 The release holds the items listed below.
@@ -518,7 +679,7 @@ Documents                  design specification, interface specification,
 Sign-off                   ``signoff/`` configuration and locked limits
 =========================  =================================================
 
-7.2 Runs
+8.2 Runs
 --------
 
 The runs that make up the release are listed below.
@@ -540,7 +701,7 @@ Clean checkout rebuild      ``make release`` of commit 1294959: every run
 ``make ci``                 passes on a clean checkout
 ==========================  ==============================================
 
-7.3 Listed misses and known weaknesses
+8.3 Listed misses and known weaknesses
 --------------------------------------
 
 No check fails and ``signoff/pending`` is empty.  The weaknesses that

@@ -216,7 +216,7 @@ clock gates from shared sources, so there is little logic beside them.
 The planned size is therefore corrected to the measured one.  Nothing is
 added to reach a size, and ``BANK_ROWS`` stays at 16.  Layout adds scan,
 the clock tree, port buffers and hold buffers, and the counts after
-layout are given in the README with the run that made them.
+layout are given in the release notes with the run that made them.
 
 The sign-off limits set the planned size at twice the first synthesis,
 20,000 cells for the tile and 14,000 for the top's own logic, and allow
@@ -836,6 +836,11 @@ by 16 uW (run record of release 1.2.1, section 4).
 11.4 Metal-only change procedure
 --------------------------------
 
+The procedure below made release 1.2.1.  Its patch, flow and make
+targets are kept in that release's commit (da4ad5a); release 2.0 carries
+the change in its RTL, and its tree holds the spare cells and their
+checks but no patch.
+
 A change starts from the routed database of the released top.  Its RTL,
 model, testbench and interface text are a patch in eco/, which make
 applies to a copy in the build folder, so that the release's own files
@@ -951,6 +956,8 @@ collision buffer keeps every entry and counts a pass-over in that
 cycle.  These are the RTL files of release 1.2.1's patch, in one module
 a file; the released ``rtl/``, ``model/``, ``tb/trf_tb.sv``,
 ``doc/interface.rst`` and ``design.json`` stay byte for byte as released.
+From release 2.0 these files are the project's one RTL, reference model
+and interface text (section 14).
 The grade's interface text, ``grade_1g15/doc/interface.rst``, gives the
 broadcast in sections 4.2 and 5.4 and in meeting cases M17 to M19.  The
 grade's bench is the locked ``tb/trf_tb_broadcast.sv`` with 1.2.1's
@@ -1215,8 +1222,9 @@ budgets but those of section 13.3, the thresholds, the spare cells, the
 power grid and the 1.0 GHz grade, which keeps 1.2's input stage.  The
 top is laid out again against the 1.4 tile's view, and a fresh route
 that leaves its setup under 10 ps takes one more round of repair and
-fresh route.  The grade's files are ``grade_1g15/rtl/trf_tile_input.sv``,
+fresh route.  The grade's files were ``grade_1g15/rtl/trf_tile_input.sv``,
 ``grade_1g15/rtl/trf_tile_write.sv`` and ``grade_1g15/rtl/trf_tile.sv``
+(in ``rtl/`` from release 2.0)
 beside those of section 12.2.  The attempts, their figures and the worst
 paths are in the run record of 1.4 (runs/power_1_4.rst).
 
@@ -1259,8 +1267,118 @@ from placement, against which the extracted wires of 1.4 read each leaf
 and extraction, the leaf driver of the top's latest register goes one
 size up (or its parent does) and that of the earliest one size down
 (or gets a delay buffer in front), one step at a time, while the spread
-of the top's registers narrows (``TOP_CLOCK_BALANCE``); the repair and
+of the top's registers narrows (``TOP_CLOCK_BALANCE``; from release
+2.0 the three settings are ``replay_pull``, ``gate_span_um`` and
+``clock_balance_steps`` in the top's settings); the repair and
 fresh route that follow route the changes.
 
 What the three changes gave, and how much margin each row keeps, is in
 the run record of 1.4.1 (runs/closure_1_4_1.rst).
+
+14 Release 2.0: one RTL for both grades
+=======================================
+
+Release 2.0 builds both speed grades from one RTL.  The sources of the
+1.15 GHz grade of release 1.4.1, which carry the configuration broadcast
+in the steering cycle (section 12.2) and gate each tile's input registers
+by row target (section 13), are the project's RTL in ``rtl/``, with the
+reference model in ``model/`` and the interface text in the interface
+specification.  The 1.0 GHz part (``trf_tile``, ``trf_top``) is laid out
+again from them on release 1.2's outlines, pins, spares and grid, and
+the 1.15 GHz grade (``trf_tile_1g15``, ``trf_top_1g15``) is built from
+them with 1.4.1's settings.  The function at the block's ports, every
+latency in cycles, the outlines, the pins and the locked limits are those
+of 1.4.1.  Release 1.2.1, which carried the broadcast as a metal-only
+change with its broadcast flops off the scan chains, stays buildable from
+its release commit.
+
+14.1 Grades
+-----------
+
+The grades differ only in ``TRF_GRADE``, which the constraints read for
+the func period and the port budgets, and in the flow's settings of
+section 14.3.  The tile's core is 912 sites (49.248 um) at both grades,
+so the tile outline, the top's tile slots, channels and bump feed points
+and both LEF pin sets stay those of 1.2.  The width that the 1.0 GHz
+tile's synthesized area gives at 52% is 890 sites, and the floorplan
+stops on any die width but 51.408 um.
+
+14.2 Tile port budgets at 1.0 GHz
+---------------------------------
+
+The gated input stage brings 1.4's two budget changes (section 13.3) to
+1.0 GHz.  A clock gate needs its enable about 66 ps before its own clock
+pin at SS, and the tree reaches the gate one gate delay (about 85 ps at
+1.15 GHz, 55 ps at 1.0 GHz in the first 1.0 GHz layout) before the
+registers' mean arrival, against 17 ps of setup at a flop.  The tile's
+gate paths do not scale with the clock, so the valids keep the same
+220 ps of tile share at either period, and the top's steering budget for
+them falls from 720 to 700 ps.  The budgets of the tile's inputs are
+listed below.
+
+==================================  ==========  ==========  ==========
+Tile input                          1.2 (ps)    2.0 (ps)    1.15 GHz
+==================================  ==========  ==========  ==========
+``ld_*``, ``wb_*`` data, ``rst_n``  770 max     770 max     639 max
+``wb_rep_valid``, ``wb_new_valid``  770 max     750 max     619 max
+``wb_rep_*``, ``wb_new_*`` minimum  0           40          40
+==================================  ==========  ==========  ==========
+
+In the first 1.0 GHz layout the top's worst steering path to a tile pin
+took 789 ps at SS (a replay bit from the collision buffer to tile 7),
+over its 720 ps share, and the path still closed with 33 ps in flat
+timing, since the tile's part took 82 ps of its 200.  The 40 ps minimum
+is given by the top's replay select and writeback port register, and
+flat timing holds at FF across the edge (27 ps on the worst top-to-tile
+hold path in that layout).
+
+14.3 Settings of each grade
+---------------------------
+
+Settings that the one RTL or the targets shared by both grades need are
+set for both grades from the first layout.  Settings that depend on the
+clock were left out of the first 1.0 GHz layout and are kept at 1.0 GHz
+only where a paths, clock or power report of a 1.0 GHz layout names
+their cause.  The settings are listed below by stage; they stand in
+``flow/common/platform.mk``, ``flow/tile/config.mk`` and
+``flow/top/config.tcl``, each beside the other grade's value.
+
+=========  ====================================  ==========  ==========  ==========================================
+Stage      Setting                               1.0 GHz     1.15 GHz    Reason
+=========  ====================================  ==========  ==========  ==========================================
+Cells      Thresholds                            R, L        R, L, SL    SLVT only where 869 ps needs it (12.4)
+Cells      ICG*DC gates barred                   yes         yes         107 ps enable setup; input gates (13.3)
+Floorplan  Tile core width                       912 sites   912 sites   outline and pins of 1.2 (14.1)
+Place      Tile repair setup margin              0           10 ps       flow against sign-off at 869 ps (12.4)
+Place      Flops of a gate pulled within         40 um       40 um       every gate a leaf (13.5)
+Place      Replay cone drawn to the band middle  no          0.7         replay SLVT cells at 1.15 GHz (13.9)
+Scan       Chains end at input register runs     yes         yes         scan_out known after reset (13.6)
+Scan       Top chains end nearest scan_out       yes         yes         flat worst path at a scan port (R14-2)
+Tree       Buffers under gates wider than        70 um       70 um       clock edge limit, not the period
+Tree       Top gate copy span in x               none        40 um       top spread at 1.15 GHz (13.9)
+Route      Repair routed afresh, band rounds     yes         yes         band edges on the final guides (12.4)
+Route      Top routed setup margin               10 ps       25 ps       sign-off against flow at 869 ps (12.4)
+Route      Top fresh-route setup margin          none        10 ps       fresh route at 1.15 GHz (13.8)
+Route      Top leaf drivers sized                none        100 steps   top spread at 1.15 GHz (13.9)
+Final      Tile threshold recovery margin        10 ps       10 ps       tile leakage (section 14.4)
+Final      Top threshold recovery margin         15 ps       15 ps       top leakage (section 14.4)
+=========  ====================================  ==========  ==========  ==========================================
+
+14.4 Power and leakage at 1.0 GHz
+---------------------------------
+
+The 1.0 GHz targets of 2.0 are 2.95 mW a tile, 11.40 mW for the top's
+own logic and 35.0 mW for the block at the peak-load workload, and
+leakage at SS at most 5% over release 1.2's (0.0305, 0.0956 and
+0.339 mW, so 0.0320, 0.1004 and 0.356 mW).  Release 1.4.1's 3.276 and
+12.888 mW at 1.15 GHz scale to about 2.85 and 11.2 mW at 1.0 GHz; 1.2
+drew 3.490, 11.293 and 39.213 mW.
+
+The first 1.0 GHz layout of the one RTL, without threshold recovery,
+met the power targets (tile 2.793 mW, top's own 11.18 mW) and missed
+leakage at both levels: the tile leaked 0.0377 mW at SS, 0.0095 mW of it
+in 1,162 L cells, and the top's own cells 0.1014 mW, 0.0740 mW of it in
+3,219 L cells.  The threshold recovery of section 12.4 therefore runs at
+1.0 GHz too, with the same margins; the tile then leaked 0.0304 mW at
+2.769 mW.  The figures of the released layouts are in the release notes
+and the run record of 2.0 (runs/release_2_0.rst).

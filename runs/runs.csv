@@ -121,3 +121,18 @@ tile_1g15_release_4,4512ac7,trf_tile_1g15,signoff --release,14.8,0.0,6.9,,0,2415
 top_1g15_release_3,4512ac7,trf_top_1g15,signoff --release,6.0,0.0,5.3,0,0,2497.4,16310,"release bars SIGNOFF PASS 30 checks in the same make"
 release_1_4_1,4512ac7,both,make release,6.0,0.0,5.3,0,0,,102486,"clean checkout and empty build and HOME; make release THREADS=8 SIGNOFF_ARGS=--record; exit 0 in 100 min 11 s; 1.2, 1.2.1 and the 1.15 GHz grade SIGNOFF PASS (runs above); 1.2/1.2.1 streams equal to the recorded SHA-256; grade tile 3f84b24a (1.4's), top 66c556c4, both equal in a second clean clone; grade flat func SS +9.48 ps (inside tile 6), FF hold +7.14 ps; skew tile 16.4 ps, top 49.7 ps SS, 33.8 ps FF; drop 1.068%; band 0 over on the final guides; block 39.093 mW; leakage tile 0.0327, top 0.1076, block 0.3694 mW; SLVT 0.1/0.9/0.2%; top Liberty within 1.58 ps of flat; pins equal to 1.0; census 102,486; signoff/pending removed; git status after the make showed only runs/signoff.csv and the grade top's picture"
 release_1_4_check,509eac9,both,make tile-1g15 top-1g15,,,,,,,,"clean clone of release 1.4's commit with an empty build folder and HOME, THREADS=8: grade streams 3f84b24a (tile) and e38356e9 (top), equal to release_1_4's"
+tile_2_0_layout_1,9de5459,trf_tile,signoff,5.4,0.0,7.7,,0,2423.5,10816,"release 2.0 first 1.0 GHz layout of the one RTL from a working copy without threshold recovery; whole run SIGNOFF FAIL on rebuilt and record only (no views committed); 2.793 mW; leakage 0.0377 mW over the 0.0320 target"
+top_2_0_layout_1,9de5459,trf_top,signoff,37.1,0.0,3.4,0,0,,16925,"release 2.0 first 1.0 GHz top from the same working copy; SIGNOFF FAIL on rebuilt, levels (tile's verdict) and record only; block 33.524 mW; top's own leakage 0.1014 mW over 0.1004; flat func SS +33.18 ps, FF hold +6.2 ps"
+tile_2_0_layout_2,f0c6ae5,trf_tile,signoff,5.4,0.0,7.7,,0,2423.5,10816,"second layout: threshold recovery at 10 ps (1,074 of 1,162 L cells to R); SIGNOFF FAIL on rebuilt and record only; 2.769 mW; leakage 0.0304 mW"
+top_2_0_layout_2,f0c6ae5,trf_top,signoff,13.5,0.0,1.8,0,0,2543.5,16917,"second layout: top recovery at 15 ps; SIGNOFF FAIL on rebuilt, levels and record only; block 33.342 mW; top's own 11.188 mW, leakage 0.0597 mW; flat +12.24 / +6.6 ps; spread 17.4 / 44.3 ps SS; streams 993a6c54 / ae0cbd52 as the release"
+tile_signoff_11,bbe15cb,trf_tile,signoff,5.4,0.0,7.7,,0,2423.5,10816,"release 2.0 at 1.0 GHz: whole sign-off SIGNOFF PASS 27 checks with --record in the clean-checkout make release; stream 993a6c54; 2.769 mW; leakage 0.0304 mW"
+top_signoff_13,bbe15cb,trf_top,signoff,13.5,0.0,1.8,0,0,2543.5,16917,"release 2.0 at 1.0 GHz: whole sign-off SIGNOFF PASS 29 checks with --record in the same make; stream ae0cbd52; block 33.342 mW; top's own 11.188 mW; leakage top 0.0597, block 0.3027 mW"
+tile_release_5,bbe15cb,trf_tile,signoff --release,5.4,0.0,7.7,,0,2423.5,10816,"release bars SIGNOFF PASS 28 checks in the same make"
+top_release_5,bbe15cb,trf_top,signoff --release,13.5,0.0,1.8,0,0,2543.5,16917,"release bars SIGNOFF PASS 30 checks in the same make"
+tile_1g15_signoff_5,bbe15cb,trf_tile_1g15,signoff,14.8,0.0,6.9,,0,2415.5,10771,"release 2.0 at 1.15 GHz from the one RTL: whole sign-off SIGNOFF PASS 27 checks with --record in the same make; stream 3f84b24a (1.4.1's); 3.276 mW; leakage 0.0327 mW"
+top_1g15_signoff_6,bbe15cb,trf_top_1g15,signoff,6.0,0.0,5.3,0,0,2497.4,16310,"release 2.0 at 1.15 GHz: whole sign-off SIGNOFF PASS 29 checks with --record in the same make; stream 66c556c4 (1.4.1's); block 39.093 mW"
+tile_1g15_release_5,bbe15cb,trf_tile_1g15,signoff --release,14.8,0.0,6.9,,0,2415.5,10771,"release bars SIGNOFF PASS 28 checks in the same make"
+top_1g15_release_4,bbe15cb,trf_top_1g15,signoff --release,6.0,0.0,5.3,0,0,2497.4,16310,"release bars SIGNOFF PASS 30 checks in the same make"
+release_2_0,bbe15cb,both,make release,6.0,0.0,1.8,0,0,,103453,"clean checkout and empty build and HOME; make release THREADS=8 SIGNOFF_ARGS=--record; exit 0 in 85 min 15 s; trf_tile SIGNOFF PASS, trf_top SIGNOFF PASS, trf_tile_1g15 SIGNOFF PASS, trf_top_1g15 SIGNOFF PASS, each with its release-bar run SIGNOFF PASS (runs above); 1.0 GHz flat func SS +12.24 ps, FF hold +6.6 ps; spread 17.4 / 44.3 ps SS; drop 0.941%; band 0; census 103,453; Liberty within 3.93 ps; 1.15 GHz streams equal to 1.4.1's and its figures held; a first start on fd5d125 stopped on a full disk"
+release_1_2_1_check,da4ad5a,both,make eco-gds,,,,,,,,"clean clone of release 1.2.1's commit, no folder beside it, empty build folder and HOME, THREADS=8, 158 s: streams 22add86d (tile), a0f371aa (1.2 top), f5bc22c0 (1.2.1 top), equal to the record"
+release_1_4_1_check,4512ac7,both,make tile-1g15 top-1g15,,,,,,,,"clean clone of release 1.4.1's commit, no folder beside it, empty build folder and HOME, THREADS=8, 163 s: streams 3f84b24a (tile) and 66c556c4 (top), equal to the record"

@@ -74,5 +74,8 @@ step band_bad_inputs tests/targets/band_bad_inputs.sh
 step pins_bad_inputs tests/targets/pins_bad_inputs.sh
 step census_bad_inputs tests/targets/census_bad_inputs.sh
 
+# The README stays short
+step readme_length tests/targets/readme_length.sh
+
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
