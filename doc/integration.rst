@@ -36,9 +36,9 @@ must balance ``clk`` to the mean arrival of section 4.2.
 
 Release 1.2.1 changes the top by metal alone: the masks of M2 to M7 and
 V1 to V6.  Its LEF abstract equals 1.2's and the tile is unchanged.  Its
-Liberty views are in ``views/trf_top_eco1/``, within 1.94 ps of flat
-timing, and its GDS, netlist, SPEF and constraints come from ``make
-eco-handoff``.  The chip takes over all of them but the LEF; the clock
+Liberty views are in ``views/trf_top_eco1/`` of its release commit
+da4ad5a, within 1.94 ps of flat timing, and its GDS, netlist, SPEF and
+constraints come from ``make eco-handoff`` there.  The chip takes over all of them but the LEF; the clock
 tree, the insertion delays, the pins and the supply are those of 1.2.
 A configuration packet with ``ld_data`` bit 16 set now configures every
 tile, so a matrix engine built for 1.2 must keep that bit clear on

@@ -434,7 +434,7 @@ Top, 1.2.1              f5bc22c07f6835a12e17612038384854ef6fc3ebe8f3221e0e97283c
 ------------------------
 
 The LEF abstract of 1.2.1 equals 1.2's, and the tile is unchanged.  The
-top's Liberty views are in ``views/trf_top_eco1/``, and its GDS,
+top's Liberty views are in ``views/trf_top_eco1/`` (at commit da4ad5a), and its GDS,
 netlist, SPEF and constraints come from ``make eco-handoff``.  A matrix
 engine built for 1.2 must keep bit 16 clear on one-tile packets.  The
 five spare flops that hold the broadcast register are off the scan
@@ -543,7 +543,7 @@ SPEF and GDS are new, and the chip must take them over.  The top's mean
 clock insertion at SS is now 432 ps for its own registers (integration
 notes, section 4.2).  Release 1.2.1 changes the top's metal and via
 masks M2 to M7 and V1 to V6 only; its LEF equals 1.2's, and its Liberty
-views are in ``views/trf_top_eco1/``.  The tile is unchanged by 1.2.1.
+views are in ``views/trf_top_eco1/`` (at commit da4ad5a).  The tile is unchanged by 1.2.1.
 
 6.4 Open
 --------
