@@ -107,7 +107,7 @@ figures:
 signoff:
 	$(MAKE) tile-signoff
 	$(MAKE) top-signoff
-	$(MAKE) -k checks hier-checks hier-selftest tile-targets top-check top-band-final power-check
+	$(MAKE) -k checks hier-checks hier-selftest tile-targets top-check top-band-final top-gate-copies power-check
 	$(MAKE) release-bars
 	$(MAKE) signoff-1g15
 	$(MAKE) -k rtl-checks

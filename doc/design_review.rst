@@ -98,7 +98,7 @@ R11-1  The GDS date fields change the        serious   Both levels' streams are 
        SHA-256 of both streams between                 written with zero date fields.  equal SHA-256 of both streams
        builds, so two builds of one commit                                             (release record of 1.2).
        cannot be compared by their masks.
-R11-2  Flat timing and the clock report      minor     Both run on the layout tool,    runs/hier_laypnr_1_1.rst: every
+R11-2  Flat timing and the clock report      minor     Both run on the layout tool,    runs/flat_timing_1_1.rst: every
        ran on an open timer with no                    whose timer is set to time      figure within 0.5 ps of the open
        failure of the team's layout tool               each gate input alone, as       timer's but shift SS setup
        recorded.                                       sign-off does.                  (0.503 ps, another reference
@@ -370,4 +370,31 @@ U5     A rule of settings by report would    serious   Settings split into those
 M20    Flat bars and "no scan port" were     minor     The flat check fails under the  hier-selftest cases flat_setup_bar,
        read by hand.                                   grade's bars and on a scan      flat_hold_bar, flat_scan_port.
                                                        port end.
+=====  ====================================  ========  ==============================  ==================================
+
+9 Findings on release 2.0
+=========================
+
+Release 2.1 works on the 1.15 GHz top (specification section 15).  R21-1
+to R21-3 are findings on release 2.0; the table gives each, its fix and
+what covers it.
+
+=====  ====================================  ========  ==============================  ==================================
+#      Failing case                          Severity  Fix                             Covered by
+=====  ====================================  ========  ==============================  ==================================
+R21-1  The 1.15 GHz top's register spread    serious   Cause named by a clock report   runs/release_2_1.rst sections 1,
+       was 49.7 ps against 50, with the                of every gate copy: tree cells  2 and 4; top-gate-copies in make
+       cause of its gates' late drive not              feeding 15.8 copies each, 95    signoff; open row
+       settled.                                        ps edges (15.1).  Layouts that  target-2.1:trf_top_1g15-spread.
+                                                       met 45 ps cost power or
+                                                       leakage; 2.0's layout stays.
+R21-2  The 1.15 GHz top's sign-off setup     serious   Replay pull laid out at 0.5 to  runs/release_2_1.rst sections 3
+       fell from +11.1 to +6.0 ps, and the             0.8 and judged at placement,    and 4; top-replay-paths; open row
+       replay pull had been seen at one                global route and sign-off;      target-2.1:trf_top_1g15-setup.
+       factor.                                         stays 0.7 (15.3).  Setup of
+                                                       +10 ps came only with SLVT
+                                                       leakage over its target.
+R21-3  A run record was named after a        minor     Renamed                         ``runs/flat_timing_1_1.rst``;
+       layout tool.                                    ``runs/flat_timing_1_1.rst``;   references in the release notes
+                                                       references follow.              and this review.
 =====  ====================================  ========  ==============================  ==================================

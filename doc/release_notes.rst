@@ -480,7 +480,7 @@ The changes are listed below, each with its run record.
   builds of one commit give the same bytes (``runs/release_1_2.rst``,
   section 3).
 - Flat timing and the clock report run on the layout tool
-  (``runs/hier_laypnr_1_1.rst``).
+  (``runs/flat_timing_1_1.rst``).
 - Release 1.2.1: the patch ``eco/broadcast.patch`` (RTL, model,
   testbench, interface text), the gate patch mapped onto 27 spares by
   ``make eco-layout``, and its own sign-off configuration

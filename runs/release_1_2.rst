@@ -92,7 +92,7 @@ Hand-off files                       20, 174.9 MB            20, 173.3 MB
 ===================================  ======================  ==============
 
 The flat timing and the clock report ran on the layout tool, with each
-gate input timed alone as sign-off does (runs/hier_laypnr_1_1.rst).
+gate input timed alone as sign-off does (runs/flat_timing_1_1.rst).
 Each check that the table names was seen to fail once on a bad input:
 a tile with one spare cluster taken out, a 1.2 stream with one cell
 moved, a top read with the tile's SPEF, damaged scan chains, and short

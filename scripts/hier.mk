@@ -113,6 +113,8 @@ hier-flat-timing: hier-top-inputs
 # Clock insertion delay and skew
 # --------------------------------------------------------------------
 
+# Register spread limits of the specification; the 1.15 GHz grade's make
+# sets the top's to release 2.1's target of 45 ps (flow/grade/grade.mk)
 HIER_TILE_MAX_SKEW_PS ?= 50
 HIER_TOP_MAX_SKEW_PS  ?= 50
 

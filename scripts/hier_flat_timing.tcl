@@ -301,9 +301,10 @@ foreach {group direction budget} $budgets {
 # --------------------------------------------------------------------
 
 # Bars of the grade in TRF_GRADE (design specification, targets): setup
-# in mode func at SS at least 6.2 ps at 1.0 GHz and 5 ps at 1.15 GHz, with
-# its worst path neither starting nor ending at a scan port; hold in mode
-# func at FF at least 2.2 ps at 1.0 GHz and 0 ps at 1.15 GHz; 0 ps in
+# in mode func at SS at least 6.2 ps at 1.0 GHz and 9 ps at 1.15 GHz
+# (release 2.1's target), with its worst path neither starting nor ending
+# at a scan port; hold in mode func at FF at least 2.2 ps at 1.0 GHz and
+# 5 ps at 1.15 GHz (release 2.1's); 0 ps in
 # every other mode and corner.  HIER_FLAT_SETUP_BAR, HIER_FLAT_HOLD_BAR
 # and HIER_FLAT_SCAN_PORTS (a pattern) replace them to see the check fail.
 set flat_grade 1g0
@@ -312,11 +313,11 @@ set setup_bar 0.0
 set hold_bar  0.0
 set scan_ports {}
 if {$mode eq "func" && $corner eq "SS"} {
-    set setup_bar  [dict get {1g0 6.2 1g15 5.0} $flat_grade]
+    set setup_bar  [dict get {1g0 6.2 1g15 9.0} $flat_grade]
     set scan_ports {scan_*}
 }
 if {$mode eq "func" && $corner eq "FF"} {
-    set hold_bar [dict get {1g0 2.2 1g15 0.0} $flat_grade]
+    set hold_bar [dict get {1g0 2.2 1g15 5.0} $flat_grade]
 }
 if {[info exists ::env(HIER_FLAT_SETUP_BAR)] && $::env(HIER_FLAT_SETUP_BAR) ne ""} { set setup_bar $::env(HIER_FLAT_SETUP_BAR) }
 if {[info exists ::env(HIER_FLAT_HOLD_BAR)] && $::env(HIER_FLAT_HOLD_BAR) ne ""} { set hold_bar $::env(HIER_FLAT_HOLD_BAR) }

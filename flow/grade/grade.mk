@@ -51,7 +51,7 @@ GRADE_1G15_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_1G15_DIR) TRF_G
                   GRADE_INPUTS="flow/grade/grade.mk designs/trf_tile_1g15.json designs/trf_top_1g15.json" \
                   TILE_DESIGN=designs/trf_tile_1g15.json TOP_DESIGN=designs/trf_top_1g15.json \
                   TILE_SIGNOFF_CONFIG=signoff/trf_tile_1g15.toml TOP_SIGNOFF_CONFIG=signoff/trf_top_1g15.toml \
-                  HANDOFF_VIEW_SUFFIX=_1g15
+                  HANDOFF_VIEW_SUFFIX=_1g15 HIER_TOP_MAX_SKEW_PS=45
 
 .PHONY: tile-1g15 top-1g15 tile-1g15-signoff top-1g15-signoff handoff-1g15 grade-1g15-make \
         signoff-1g15 handoff-compare-1g15 census-1g15 figures-1g15 grade-figures
@@ -131,12 +131,13 @@ BASE_1_2_POWER   = 3.490,11.293,39.213
 
 # Targets of release 2.0 at 1.0 GHz: block, tile and the top's own power
 # at the peak-load workload, and leakage at most 5% over 1.2's.  At 1.15
-# GHz, release 1.4's: leakage at most 5% over release 1.3's whole runs
-# (tile_1g15_signoff_2 and top_1g15_signoff_3: tile, top, block).
+# GHz, release 2.1's: block 39.30 mW, the top's own 13.00 mW, and leakage
+# at most 5% over release 2.0's whole runs (tile_1g15_signoff_5 and
+# top_1g15_signoff_6: 0.0327, 0.1076 and 0.3694 mW, tile, top, block).
 POWER_TARGETS_1g0  = --power-max 35.0 --tile-power-max 2.95 --top-power-max 11.40 \
                      --previous $(BASE_1_2_LEAKAGE) --rise 1.05
-POWER_TARGETS_1g15 = --power-max 40.0 --tile-power-max 3.35 --top-power-max 13.10 \
-                     --previous 0.0332,0.1679,0.4333 --rise 1.05
+POWER_TARGETS_1g15 = --power-max 39.30 --tile-power-max 3.35 --top-power-max 13.00 \
+                     --previous 0.0327,0.1076,0.3694 --rise 1.05
 
 .PHONY: power-check power-compare power-compare-run release-bars
 power-check:
@@ -189,7 +190,7 @@ release-bars:
 signoff-1g15:
 	$(GRADE_1G15_MAKE) tile-signoff
 	$(GRADE_1G15_MAKE) top-signoff
-	$(GRADE_1G15_MAKE) -k checks hier-checks tile-targets top-check top-band-final power-check
+	$(GRADE_1G15_MAKE) -k checks hier-checks tile-targets top-check top-band-final top-gate-copies power-check
 	$(GRADE_1G15_MAKE) release-bars
 
 # Hand-off views of the grade, their pins against release 1.0 and the

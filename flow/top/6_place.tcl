@@ -9,7 +9,11 @@ open_top_stage 5_scan_stitch
 # its port (the inverter after the flop's QN and the port buffer) join
 # the register's fence, since the fence keeps other cells out of the
 # north band.  The next scan flop on the QN net is passed over.
-buffer_ports -inputs -outputs
+if {$::output_port_buffers} {
+    buffer_ports -inputs -outputs
+} else {
+    buffer_ports -inputs
+}
 set block [ord::get_db_block]
 set joined 0
 foreach group [$block getGroups] {

@@ -101,6 +101,99 @@ set_leaf_clock_gates $leaf_gates
 clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
     -sink_clustering_size $cts_cluster_size -apply_ndr none {*}$::env(CTS_TOOL_ARGS)
 
+# --------------------------------------------------------------------
+# Tree cells that feed the gate copies
+# --------------------------------------------------------------------
+
+# With gate_feed_copies (config.tcl), a tree cell that drives more gate
+# copies than that gets clones of itself, on its own input net, each
+# for a run of the copies in x at their centre; the run nearest the cell
+# stays with it, with the net's other loads.  A clone's net is a clock
+# net like the tree's, and the tree's depth does not change.  The
+# copies' delay follows the edge at their clock pins: in release 2.0 at
+# 1.15 GHz ten tree cells drove the 134 copies, their edges there came
+# to 95 ps at SS, and the copies behind them held the top's latest
+# registers (runs/release_2_1.rst, section 1).
+proc split_gate_feeds {gates limit report} {
+    set block [ord::get_db_block]
+    set feeds [dict create]
+    foreach name $gates {
+        set inst [$block findInst $name]
+        dict lappend feeds [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set lines {}
+    set clones 0
+    foreach net_name [lsort [dict keys $feeds]] {
+        set copies [dict get $feeds $net_name]
+        if {[llength $copies] <= $limit} continue
+        set net [$block findNet $net_name]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { error "gate copies' clock net $net_name has no driving cell" }
+        set master [$driver getMaster]
+        set input ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+        }
+        if {$input eq ""} { error "tree cell [$driver getName] has no input net" }
+        set sorted [lsort -real -index 0 [lmap copy $copies { list [lindex [inst_center $copy] 0] $copy }]]
+        set count [expr {([llength $sorted] + $limit - 1) / $limit}]
+        set runs {}
+        for {set run 0} {$run < $count} {incr run} {
+            lappend runs [lmap item [lrange $sorted [expr {$run * [llength $sorted] / $count}] \
+                                        [expr {($run + 1) * [llength $sorted] / $count - 1}]] { lindex $item 1 }]
+        }
+        # The run whose centre lies nearest the cell stays with it
+        lassign [inst_center $driver] driver_x driver_y
+        set stay 0
+        set best 1e30
+        for {set run 0} {$run < $count} {incr run} {
+            lassign [group_center [lindex $runs $run]] x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$distance < $best} {
+                set best $distance
+                set stay $run
+            }
+        }
+        for {set run 0} {$run < $count} {incr run} {
+            if {$run == $stay} continue
+            incr clones
+            set clone [odb::dbInst_create $block $master "[$driver getName]_feed$run"]
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal]} { [$clone findITerm [[$iterm getMTerm] getName]] connect $input }
+            }
+            set clone_net [odb::dbNet_create $block "[$driver getName]_feed${run}_net"]
+            $clone_net setSigType CLOCK
+            foreach iterm [$clone getITerms] {
+                if {[$iterm isOutputSignal]} { $iterm connect $clone_net }
+            }
+            foreach copy [lindex $runs $run] {
+                set pin [$copy findITerm CLK]
+                $pin disconnect
+                $pin connect $clone_net
+            }
+            lassign [group_center [lindex $runs $run]] x y
+            $clone setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $clone setPlacementStatus PLACED
+        }
+        lappend lines [format "%-36s %-20s %3d gate copies -> %d cells" [$driver getName] [$master getName] \
+                           [llength $copies] $count]
+    }
+    lappend lines "clones: $clones"
+    set channel [open $report w]
+    puts $channel [join $lines \n]
+    close $channel
+    puts [join $lines \n]
+}
+
+if {$::gate_feed_copies ne ""} {
+    split_gate_feeds $leaf_gates $::gate_feed_copies $reports_dir/7_cts.gate_feeds.rpt
+    global_connect
+    detailed_placement
+}
+
 # Port budgets count from the tree's mean arrival from here on
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

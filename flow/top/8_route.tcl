@@ -122,6 +122,13 @@ foreach corner {slow fast} {
     read_spef -corner $corner $results_dir/8_route.spef
 }
 
+# Where port_budgets_routed is set (config.tcl), the port budgets are
+# taken again on these wires, so that the register at the mean arrival
+# is picked as the checks pick it
+if {$::port_budgets_routed ne ""} {
+    read_sdc $::env(SDC_FILE)
+}
+
 # Input ports are timed from the mean arrival at one register, which
 # sign-off may pick differently from this session.  Its pick read port
 # hold 13 ps worse, so the repair here takes the inputs 15 ps earlier.
@@ -183,6 +190,10 @@ while {$band_fresh && $fresh_rounds < $fresh_limit
     write_spef $results_dir/8_route_fresh.spef
     foreach corner {slow fast} {
         read_spef -corner $corner $results_dir/8_route_fresh.spef
+    }
+    if {$::port_budgets_routed ne ""} {
+        read_sdc $::env(SDC_FILE)
+        set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_margin}] [all_inputs -no_clocks]
     }
     puts [format "extracted setup and hold after fresh route %d: %.1f and %.1f ps" \
         $fresh_rounds [sta::worst_slack -max] [sta::worst_slack -min]]

@@ -14,6 +14,7 @@ if {$::leakage_margin ne ""} {
     foreach corner {slow fast} {
         read_spef -corner $corner $results_dir/8_route_final.spef
     }
+    if {$::port_budgets_routed ne ""} { read_sdc $::env(SDC_FILE) }
     recover_leakage $::leakage_margin $reports_dir/9_final.leakage.rpt
 }
 
@@ -32,6 +33,7 @@ write_spef $results_dir/trf_top.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $results_dir/trf_top.spef
 }
+if {$::port_budgets_routed ne ""} { read_sdc $::env(SDC_FILE) }
 
 report_clock_skew -digits 1 > $reports_dir/9_final.skew.rpt
 report_stage 9_final

@@ -54,6 +54,11 @@ set m6_pair      {M6     0.288  0.096}
 
 # The band's logic is spread thin, so that the broadcast passes through
 set place_density       0.25
+# Output ports get a buffer each (6_place) at both grades.  At 1.15 GHz
+# the 2,104 output buffers draw 1.65 mW at peak load; a 2.1 layout
+# without them drew 0.43 mW less at the top, and its replay paths and
+# hold missed 2.1's targets (runs/release_2_1.rst, section 4)
+set output_port_buffers [grade_setting TOP_OUTPUT_BUFFERS {1g0 1 1g15 1}]
 set routability_target  0.7
 set inflation_exponent  4
 set scan_chains         4
@@ -111,6 +116,14 @@ set gate_flops          12
 # delay set the latest of the top's registers (release 1.4.1)
 set gate_span_um        [grade_setting TOP_GATE_SPAN_UM {1g0 {} 1g15 40}]
 
+# A tree cell feeds at most this many gate copies (7_cts), where set.
+# At 1.15 GHz in release 2.0 ten tree cells fed the 134 copies, 16 each,
+# with edges up to 95 ps at SS, and the copies behind them held the top's
+# latest registers.  The 2.1 layouts that took it reached the spread
+# target but drew 0.25 mW more at the top, over its power target, so it is
+# set at neither grade (runs/release_2_1.rst, sections 1 and 2)
+set gate_feed_copies    [grade_setting TOP_GATE_FEED {1g0 {} 1g15 {}}]
+
 set setup_margin        0
 set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_buffer_percent 40
@@ -120,7 +133,7 @@ set hold_buffer_percent 40
 # up to 6 ps worse at SS than the flow's, so the routed margin is 8 ps.
 set hold_margin_cts     3
 set hold_margin_route   3
-set hold_margin_routed  8
+set hold_margin_routed  [grade_setting TOP_HOLD_MARGIN_ROUTED {1g0 8 1g15 8}]
 
 # The broadcast to tile 0 came out of routing 5.5 ps short of the flat
 # timing's 6.2 ps, so setup is repaired on the routed wires to 10 ps.  At
@@ -137,6 +150,13 @@ set setup_margin_fresh  [grade_setting TOP_SETUP_MARGIN_FRESH {1g0 {} 1g15 10}]
 # and the top's register spread reached 53 ps (release 1.4.1)
 set clock_balance_steps [grade_setting TOP_CLOCK_BALANCE {1g0 {} 1g15 100}]
 set port_hold_margin    15
+# The port budgets count from the register at the mean clock arrival,
+# which the SDC picks when it is read.  Where this is set, the routed
+# stages read it again on extracted wires.  In a 2.1 layout at 1.15 GHz
+# the layout's pick, made before any wire was estimated, arrived 21.5 ps
+# before flat timing's, and flat timing read an output 36 ps worse than
+# the layout (runs/release_2_1.rst, section 2)
+set port_budgets_routed [grade_setting TOP_PORT_BUDGETS_ROUTED {1g0 {} 1g15 {}}]
 
 # --------------------------------------------------------------------
 # Routing, top signals on M2 to M7

@@ -36,7 +36,7 @@ top_picture = $(call run_if_changed,$(TOP_DIR)/$(1)_picture.sha,$(TOP_DIR)/$(1).
 
 .PHONY: top-floorplan top-power top-scan-swap top-global-place top-scan-stitch top-place \
         top-cts top-route top-final top-gds top \
-        top-bumps top-band top-band-final top-check top-ir top-report top-signoff-early top-signoff-partial top-signoff
+        top-bumps top-band top-band-final top-check top-ir top-report top-gate-copies top-replay-paths top-signoff-early top-signoff-partial top-signoff
 
 top-floorplan: synth-top tile-views
 	$(call top_stage,1_floorplan,$(TOP_NETLIST) $(TILE_VIEWS) views/reference/trf_top_1_0.pins,$(TOP_DIR)/reports/floorplan.rpt)
@@ -158,6 +158,23 @@ top-signoff: top-gds handoff-top
 # places the tile alone
 top-signoff-early-synth: synth-top
 	$(SIGNOFF) run -j $(THREADS) $(TOP_SIGNOFF_CONFIG) --early $(SYNTH_DIR)/trf_top/trf_top.v --out $(TOP_DIR)/signoff_early_synth
+
+# Clock report of the gate copies and the tree's leaf buffers on the
+# final database (flow/top/gate_copies.tcl); it stops on a copy that
+# drives anything but registers
+top-gate-copies: top-final
+	$(call run_if_changed,$(TOP_DIR)/gate_copies.sha,$(TOP_DIR)/9_final.odb $(TOP_DIR)/trf_top.spef flow/top/gate_copies.tcl,\
+	    $(top_env) STAGE=9_final GATE_REPORT=$(TOP_DIR)/reports/9_final.gate_copies.tsv \
+	    $(call layout_stage,flow/top/gate_copies.tcl,$(TOP_DIR)/logs/gate_copies.log) > /dev/null,\
+	    $(TOP_DIR)/reports/9_final.gate_copies.tsv)
+	@grep '^# registers' $(TOP_DIR)/reports/9_final.gate_copies.tsv
+
+# Setup of the replay paths into the tiles on a saved stage:
+# make top-replay-paths STAGE=6_place
+top-replay-paths:
+	$(top_env) STAGE=$(STAGE) REPLAY_REPORT=$(TOP_DIR)/reports/$(STAGE).replay_paths.rpt \
+	    $(call layout_stage,flow/top/replay_paths.tcl,$(TOP_DIR)/logs/replay_paths_$(STAGE).log) > /dev/null
+	@head -2 $(TOP_DIR)/reports/$(STAGE).replay_paths.rpt
 
 # A query script on a saved stage: make top-query SCRIPT=FILE STAGE=7_cts
 top-query:

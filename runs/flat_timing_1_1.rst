@@ -1,5 +1,5 @@
 .. ====================================================================
-.. hier_laypnr_1_1.rst   Flat timing and clock report on the layout tool
+.. flat_timing_1_1.rst   Flat timing and clock report on the layout tool
 .. ====================================================================
 
 ===============================================================
