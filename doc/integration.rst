@@ -518,3 +518,21 @@ The 1.15 GHz grade of 2.0 gives release 1.4.1's GDS streams (tile
 3f84b24a..., top 66c556c4...), so its views in ``views/trf_*_1g15`` are
 1.4.1's and section 8 holds for it unchanged.
 
+
+10 Release 2.1
+==============
+
+Release 2.1 gives release 2.0's GDS streams at both grades (1.0 GHz tile
+993a6c54..., top ae0cbd52...; 1.15 GHz tile 3f84b24a..., top
+66c556c4...), from a clean-checkout build of the release commit.  Its
+views, netlists, SPEF, constraints and manifest are therefore 2.0's, and
+so are the arcs, port budgets, power and drop of sections 8 and 9; the
+LEF pins of both tops equal release 1.0's (``make pins-check``) and
+each top's Liberty stays within 5 ps of flat timing
+(``handoff-compare``, ``handoff-compare-1g15``).  The 1.15 GHz top's
+register spread at SS (49.7 ps against release 2.1's 45 ps) and sign-off
+setup (+6.0 ps against +10 ps) are open (``signoff/pending``).  A later
+1.15 GHz top that closes them with the layouts of the 2.1 run record
+would change its output drivers (no output port buffers, 0.43 mW less at
+the top) and its clock latency; its views would then have to be taken
+over whole.

@@ -6,7 +6,76 @@
 Finial-TRF release notes
 =========================
 
-1 Release 2.0
+1 Release 2.1
+=============
+
+Release 2.1 worked on the thin margins of release 2.0's 1.15 GHz top, its
+register spread (49.7 ps at SS against 50) and its sign-off setup (+6.0
+ps), with the RTL, the 1.0 GHz part, the 1.15 GHz tile, the outlines,
+the pins and the locked limits unchanged.  It names the cause of the
+top's late clock gate copies and lays the top out 35 times; no layout
+met release 2.1's spread (45 ps) or setup (+10 ps) target without giving
+back the top's power, leakage or hold, so its four layouts are 2.0's and
+the two targets are open.  All four levels are signed off from commit
+684fec5: a clean-checkout ``make release`` ran their whole sign-off with
+``--record`` (runs tile_signoff_12, top_signoff_14, tile_1g15_signoff_6 and top_1g15_signoff_7) and then the release bars (tile_release_6, top_release_6, tile_1g15_release_6 and top_1g15_release_5), each
+``SIGNOFF PASS`` (``runs/release_2_1.rst``).
+
+1.1 Changes
+-----------
+
+- A clock report of the top's gate copies and leaf buffers
+  (``make top-gate-copies``, in ``make signoff``) and a report of the
+  replay paths into the tiles on any stage (``make top-replay-paths``).
+  The cause of the late copies: the tree fed 2.0's 134 copies from 10
+  cells, whose edges at the copies reached 95 ps at SS; 1.3 fed 120 from
+  29 (design specification, section 15.1).
+- The settings that the 2.1 layouts took stand off at both grades, so
+  that each layout of the run record can be built again.
+- The 1.15 GHz checks take release 2.1's targets: block power 39.30 mW,
+  the top's own 13.00 mW, leakage within 5% of 2.0's, flat timing +9.0
+  and +5.0 ps, and a top spread of 45 ps, whose miss is listed open.
+- The run record of release 1.1's flat timing is named after its
+  subject (``runs/flat_timing_1_1.rst``).
+
+1.2 Figures
+-----------
+
+Every figure of the four levels equals release 2.0's (section 2.2), and
+so do the four GDS streams (tile 993a6c54..., top ae0cbd52...; 1.15
+GHz tile 3f84b24a..., top 66c556c4...), from the release run of commit
+684fec5.  The best 2.1 layouts of the 1.15 GHz top are listed below
+against 2.0's (run record, sections 2 and 4).
+
+===============================  ==========  ==========  ==========  ==========
+Figure                           2.0, kept   t12         t28         Target
+===============================  ==========  ==========  ==========  ==========
+Register spread SS (ps)          49.7        38.5        44.2        45.0
+Sign-off setup SS / hold FF      +6.0 /      +14.6 /     +9.4 /      +10.0 /
+(ps)                             +5.3        +6.4        +2.9        +5.0
+Flat func setup SS (ps)          +9.48       +9.47       +9.48       +9.0
+Top's own power (mW)             12.888      13.159      12.730      13.00
+Top's own leakage at SS (mW)     0.1076      0.2054      0.1633      0.1130
+SLVT cells at the top            145         675         684
+===============================  ==========  ==========  ==========  ==========
+
+1.3 For chip integration
+------------------------
+
+Nothing changes for the chip: the views, netlists, SPEF, constraints and
+streams of both grades are 2.0's (integration notes, section 10).
+
+1.4 Open
+--------
+
+The 1.15 GHz top's spread and setup targets of 2.1 are open in
+``signoff/pending``.  The record names two ways past them that its
+layouts found, each with a cost that a later release would have to pay
+elsewhere: a tree that gives the gate copies sharp edges (0.2 mW at the
+top, which dropping the output port buffers pays back) and SLVT cells on
+the replay paths (0.05 to 0.1 mW of leakage).
+
+2 Release 2.0
 =============
 
 Release 2.0 builds both speed grades from one RTL, the 1.15 GHz grade's
@@ -21,7 +90,7 @@ All four levels are signed off from commit bbe15cb: a clean-checkout
 and then the release bars (tile_release_5, top_release_5, tile_1g15_release_5 and top_1g15_release_4), each ``SIGNOFF PASS``
 (``runs/release_2_0.rst``).
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes are listed below, each with its record.
@@ -46,7 +115,7 @@ The changes are listed below, each with its record.
 - The README is cut to the design, one picture and one table; the known
   weaknesses are in their own document.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The figures of the four levels are listed below, from the release run
@@ -72,7 +141,7 @@ Tile GDS (SHA-256)                 22add86d...   993a6c54...   3f84b24a...   3f8
 Top GDS (SHA-256)                  f5bc22c0...   ae0cbd52...   66c556c4...   66c556c4...
 =================================  ============  ============  ============  ============
 
-1.3 For chip integration
+2.3 For chip integration
 ------------------------
 
 The 1.0 GHz part keeps the outline, pins and port budgets at the block's
@@ -81,7 +150,7 @@ register is on the scan chains, and the block draws 5.9 mW less than
 1.2.1 at the peak-load workload (integration notes, section 9).  The
 1.15 GHz grade's views are 1.4.1's.
 
-1.4 Open
+2.4 Open
 --------
 
 No target of the statement of work or of the project is open, and
@@ -91,7 +160,7 @@ top's sign-off hold (+1.8 ps at FF), the 1.15 GHz top's register spread
 own power (0.212 mW under its target); these and the other known
 weaknesses are in ``doc/weaknesses.rst``.
 
-2 Release 1.4.1
+3 Release 1.4.1
 ===============
 
 Release 1.4.1 closes the three targets of the 1.15 GHz grade that 1.4
@@ -109,7 +178,7 @@ clone of the commit built the same two grade streams.  Releases 1.2 and
 streams; release 1.4 builds from its commit 509eac9 with its recorded
 streams.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes are listed below, each with its record.
@@ -135,7 +204,7 @@ The changes are listed below, each with its record.
   ``scripts/closure_gate_spans.tcl``).
 - ``signoff/pending`` is removed.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The grade's figures are listed below beside those of release 1.4,
@@ -179,7 +248,7 @@ Leakage and power are sign-off's at SS at the peak-load workload of the
 locked bench, with the workload, seed, activity source and power corner
 of 1.3.  The top's own power is the block's less eight tiles.
 
-2.3 For chip integration
+3.3 For chip integration
 ------------------------
 
 Pins, outlines, bumps, grid, reset, scan lengths, the tile and its
@@ -188,14 +257,14 @@ of flat timing), the block's leakage at SS falls to 0.369 mW, and the
 top's registers take the clock about 19 ps earlier on average.  The
 integration notes, section 8, list what differs.
 
-2.4 Open
+3.4 Open
 --------
 
 No target of 1.4.1 is open.  The top's register spread is met by 0.3
 ps, and the top's sign-off setup fell to +6.0 ps; both are listed in
 Known weaknesses, section 1.
 
-3 Release 1.4
+4 Release 1.4
 =============
 
 Release 1.4 is a power recovery of the 1.15 GHz grade.  Each tile's
@@ -212,7 +281,7 @@ make with their recorded streams; release 1.3 builds from its commit
 7cc0d3a.  A clean clone of commit 509eac9 rebuilt both grade streams of
 1.4 during the work on 1.4.1 (run ``release_1_4_check``).
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes are listed below, each with its record.
@@ -241,7 +310,7 @@ The changes are listed below, each with its record.
   ``hier-clock`` print as OPEN and which fail once their target is
   met.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The grade's figures are listed below beside those of release 1.3.
@@ -265,7 +334,7 @@ GDS stream, tile                8f55d91c...      3f84b24a...
 GDS stream, top                 36840e8e...      e38356e9...
 ==============================  ===============  ===============
 
-3.3 For chip integration
+4.3 For chip integration
 ------------------------
 
 Pins, outlines, bumps, grid, reset and scan lengths are those of 1.3.
@@ -274,14 +343,14 @@ for the writeback valids), and the block draws 39.119 mW at the
 peak-load workload.  The integration notes, section 8, list what
 differs.
 
-3.4 Open
+4.4 Open
 --------
 
 The top's own leakage (0.1963 mW against 0.1763), the block's (0.4580
 mW against 0.4550) and the top's register skew at SS (51.2 ps against
 50) stand in ``signoff/pending`` with what was tried for each.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
 Release 1.3 is the 1.15 GHz grade of both levels (period 869 ps) on the
@@ -296,7 +365,7 @@ the release bars (``tile_1g15_release_2`` and ``top_1g15_release_1``),
 each ``SIGNOFF PASS`` (``runs/grade_1g15.rst``).  Each grade stream
 equals that of a second clean build.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes are listed below, each with its record.
@@ -322,7 +391,7 @@ The changes are listed below, each with its record.
   class), ``top-band-final`` (band on the final guides),
   ``grade-power`` (power and leakage against 1.2) and ``grade-bench``.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The grade's figures are listed below beside those of release 1.2.
@@ -346,7 +415,7 @@ GDS stream, tile                22add86d...      8f55d91c...
 GDS stream, top                 a0f371aa...      36840e8e...
 ==============================  ===============  ===============
 
-4.3 For chip integration
+5.3 For chip integration
 ------------------------
 
 The grade has release 1.2's outlines, pins (``make pins-check``) and
@@ -358,13 +427,13 @@ the broadcast in its RTL, as 1.2.1 carries it by metal on the 1.0 GHz
 top, so a matrix engine must keep bit 16 clear on one-tile packets.
 The integration notes, section 8, list what differs.
 
-4.4 Open
+5.4 Open
 --------
 
 Nothing of the grade is open in ``signoff/pending``.  The weaknesses
 that remain are listed in Known weaknesses.
 
-5 Release 1.2.1
+6 Release 1.2.1
 ===============
 
 Release 1.2.1 makes a configuration packet with ``ld_data`` bit 16 set
@@ -379,7 +448,7 @@ again with ``--record`` (runs ``tile_signoff_7`` and ``top_signoff_9``,
 ``SIGNOFF PASS``), and their layouts and figures equal those of 1.2's
 own release run of commit c56e7d9.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes are listed below, each with its run record.
@@ -399,7 +468,7 @@ The changes are listed below, each with its run record.
 - The run ``broadcast`` ends with a directed case of a broadcast
   accepted beside a writeback while two or three tiles are held.
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The figures of release 1.2, the first form of 1.2.1 and release 1.2.1
@@ -430,7 +499,7 @@ Top, 1.2                a0f371aa9dcbe74f0b68799d78a4cd47393dc5156ee449c5970358ee
 Top, 1.2.1              f5bc22c07f6835a12e17612038384854ef6fc3ebe8f3221e0e97283c916b5021
 ======================  ================================================================
 
-5.3 For chip integration
+6.3 For chip integration
 ------------------------
 
 The LEF abstract of 1.2.1 equals 1.2's, and the tile is unchanged.  The
@@ -440,7 +509,7 @@ engine built for 1.2 must keep bit 16 clear on one-tile packets.  The
 five spare flops that hold the broadcast register are off the scan
 chains, whose order and lengths are those of 1.2.
 
-5.4 Open
+6.4 Open
 --------
 
 Nothing of 1.2.1 is open in ``signoff/pending``.  The 1.2 top's own
@@ -450,7 +519,7 @@ before its routed repair, did not show; detailed routing is clean.  The
 locked testbench fails on the 1.2.1 RTL, since it sends random data in
 bit 16 of one-tile packets.
 
-6 Release 1.2 and the first form of 1.2.1
+7 Release 1.2 and the first form of 1.2.1
 =========================================
 
 Release 1.2 adds spare cells to both levels on the outline, pins, port
@@ -466,7 +535,7 @@ as a metal-only change of the 1.2 top.  It is
 proved equal to its RTL and keeps every base layer, but misses setup
 and is not signed off (run ``eco_signoff_2``, ``SIGNOFF OPEN``).
 
-6.1 Changes
+7.1 Changes
 -----------
 
 The changes are listed below, each with its run record.
@@ -487,7 +556,7 @@ The changes are listed below, each with its run record.
   ``signoff/trf_top_eco1.toml`` with a [frozen] table on the 1.2 top
   (``runs/eco_1_2_1.rst``).
 
-6.2 Figures
+7.2 Figures
 -----------
 
 The figures of releases 1.1, 1.2 and 1.2.1 are listed below.
@@ -534,7 +603,7 @@ cells, and sign-off counts the synthesized logic without buffers and
 ties.  The block holds 108,413 placed cells, 11,436 in each tile and
 16,917 in the top's own logic, spares included (``make census``).
 
-6.3 For chip integration
+7.3 For chip integration
 ------------------------
 
 Release 1.2 keeps the outline and pins of 1.0 (``make pins-check``) and
@@ -545,7 +614,7 @@ notes, section 4.2).  Release 1.2.1 changes the top's metal and via
 masks M2 to M7 and V1 to V6 only; its LEF equals 1.2's, and its Liberty
 views are in ``views/trf_top_eco1/`` (at commit da4ad5a).  The tile is unchanged by 1.2.1.
 
-6.4 Open
+7.4 Open
 --------
 
 Release 1.2.1's setup (-161 ps at SS on 16 registers) and its south band
@@ -554,7 +623,7 @@ Release 1.2.1's setup (-161 ps at SS on 16 registers) and its south band
 since it sends random data in bit 16 of one-tile packets; the patched
 testbench keeps it clear.
 
-7 Release 1.1
+8 Release 1.1
 =============
 
 Release 1.1 takes back the cells and power that layout added in release
@@ -566,7 +635,7 @@ are signed off on the locked limits from commit c4ff641: a clean-checkout
 ``tile_release_3`` and ``top_release_3``, ``runs/release_1_1.rst``).
 The RTL stays frozen at commit f8f1efe.
 
-7.1 Changes
+8.1 Changes
 -----------
 
 The changes are listed below, each with its run record.
@@ -597,7 +666,7 @@ The changes are listed below, each with its run record.
 - ``make census`` counts cells, power and hold chains by kind
   (``runs/census_1_0.rst``, ``runs/census_1_1.rst``).
 
-7.2 Figures
+8.2 Figures
 -----------
 
 The figures of both releases are listed below.
@@ -627,7 +696,7 @@ South band edges over         0                0
 
 Times are in ps and drops in percent of the supply.
 
-7.3 For chip integration
+8.3 For chip integration
 ------------------------
 
 The outline, the pin shapes and the rest of both LEF abstracts equal
@@ -637,14 +706,14 @@ and the input constraints all changed), the new insertion delays and
 the supply current of ``doc/integration.rst``, and balance ``clk`` to
 the new mean arrival.
 
-7.4 Open
+8.4 Open
 --------
 
 No target is open, and ``signoff/pending`` is empty.  The margins of
 block power (0.09 mW) and of the top's register skew (1.8 ps) are thin.
 The weaknesses that remain are listed in Known weaknesses.
 
-8 Release 1.0
+9 Release 1.0
 =============
 
 Release 1.0 of Finial-TRF is the transposing matrix-fragment register
@@ -653,7 +722,7 @@ top (``trf_top``), 145,657 placed cells, full scan, with its grid fed
 from the bump array.  Both levels are signed off on the current locked
 limits from commit ad5ee14, and the RTL is frozen at commit f8f1efe.
 
-8.1 Contents
+9.1 Contents
 ------------
 
 The release holds the items listed below.
@@ -679,7 +748,7 @@ Documents                  design specification, interface specification,
 Sign-off                   ``signoff/`` configuration and locked limits
 =========================  =================================================
 
-8.2 Runs
+9.2 Runs
 --------
 
 The runs that make up the release are listed below.
@@ -701,7 +770,7 @@ Clean checkout rebuild      ``make release`` of commit 1294959: every run
 ``make ci``                 passes on a clean checkout
 ==========================  ==============================================
 
-8.3 Listed misses and known weaknesses
+9.3 Listed misses and known weaknesses
 --------------------------------------
 
 No check fails and ``signoff/pending`` is empty.  The weaknesses that

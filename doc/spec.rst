@@ -1382,3 +1382,84 @@ in 1,162 L cells, and the top's own cells 0.1014 mW, 0.0740 mW of it in
 1.0 GHz too, with the same margins; the tile then leaked 0.0304 mW at
 2.769 mW.  The figures of the released layouts are in the release notes
 and the run record of 2.0 (runs/release_2_0.rst).
+
+15 Release 2.1: the 1.15 GHz top's gate copies and replay paths
+===============================================================
+
+Release 2.1 set out to take back the thin margins of the 1.15 GHz top
+of 2.0 (register spread 49.7 ps at SS against 50, sign-off setup +6.0
+ps) at their causes, to 45.0 ps and +10.0 ps, with the RTL, the 1.0 GHz
+part, the 1.15 GHz tile, the outlines, the pins and the locked limits
+unchanged and without giving back the top's power (13.00 mW), leakage
+(0.1130 mW) or hold.  Its layouts found the cause and ways past it, but
+none met the two targets without giving one of those back, so the 1.15
+GHz top of 2.1 is 2.0's layout and the two targets are open in
+``signoff/pending``.  The run record is ``runs/release_2_1.rst``.
+
+15.1 Why the gate copies drove their flops late
+-----------------------------------------------
+
+The top's clock gates are copied for runs of up to 12 flops, and every
+copy drives its flops as a leaf of the tree (section 12.4).  An ICG's
+delay from its clock pin to its output follows the edge at its clock
+pin.  In 2.0 at 1.15 GHz the tree reached the 134 copies through 10
+cells, 15.8 copies each over 49 um of wire, and the edge at the copies
+came to 73 ps on average and 95 ps at worst at SS; the copies took 59
+ps on average and up to 73 ps.  Release 1.3 fed 120 copies from 29 cells
+(5.1 each), with edges of 46 and 72 ps and delays of 54 and 61 ps.  The
+flops' spread in y, the copies' place, their load and their output wire
+are alike in both and do not make the difference.  The 134 copies were
+made by release 1.4.1's cut of every run at 40 um in x, and for them the
+tree builder built a tree of 7 levels and 130 cells, where the same
+placement without the cut gave 8 levels and 144 cells, edges of 36 and
+50 ps at the copies and a spread of 38 ps.  So the late copies of 1.4.1
+and 2.0 came from the tree above them, not from their runs' width.
+
+15.2 Layouts of 2.1
+-------------------
+
+Two changes at the tree stage met the spread: clones of each tree cell
+that feeds more than five copies, each at the centre of its run of
+copies (``gate_feed_copies``; 44.1 ps on 2.0's tree), and leaving out
+the 40 um cut and the leaf sizing (38.2 to 38.5 ps).  With both, and the
+port budgets read again on extracted wires (``port_budgets_routed``,
+since the layout's pick of the register at the mean arrival, made before
+any wire is estimated, arrived 21.5 ps before flat timing's), a layout
+met the spread (38.5 ps), sign-off setup (+14.6 ps) and hold (+6.4 ps)
+and flat timing (+9.47 ps).  It drew 13.159 mW at the top and leaked
+0.2054 mW: the sharper tree took 90 to 112 uW more in each of the four
+layouts whose power was split by kind, and the threshold recovery, which keeps 15 ps of setup on the flow's
+timing, left 621 SLVT cells on replay paths that finished the route
+with 12 to 20 ps.  Layouts that took those cells back (lower recovery
+margins, a second fresh route) lost the setup or flat timing into the
+tiles.  Without the output port buffers (2,104 BUFx2, 1.65 mW in 2.0)
+the top drew 12.730 mW with the spread at 44.2 ps, but hold at sign-off
+fell to +2.9 ps and leakage rose to 0.1633 mW.
+
+15.3 Replay placement
+---------------------
+
+The replay pull of section 13.9 stays 0.7.  Laid out at 0.5, 0.6, 0.7
+and 0.8 with the settings of the 38.5 ps layout, the replay paths held
+at placement at every setting (worst 67 to 73 ps), at global route at
+0.5 to 0.7 (18 to 27 ps; 0.8 left one path at -2.2 ps and 18 pins under
+10 ps) and at sign-off at all four (+12.7 to +18.8 ps).  The layouts at
+0.7 and 0.8 met the timing targets (0.8 with a spread of 44.9 ps); at
+0.5 and 0.6 sign-off hold and flat timing missed on paths that are not
+replay paths.  The replay
+paths close either with SLVT cells, as in the 2.1 layouts, or with thin
+setup, as in 2.0, whose recovery took all but 145 SLVT cells back.
+
+15.4 Settings
+-------------
+
+The settings that 2.1's layouts took stand in ``flow/top/config.tcl``,
+off at both grades, so that each layout of the run record can be built
+again from the environment: ``gate_feed_copies`` (``TOP_GATE_FEED``),
+``port_budgets_routed`` (``TOP_PORT_BUDGETS_ROUTED``),
+``output_port_buffers`` (``TOP_OUTPUT_BUFFERS``, on at both grades) and
+the routed hold margin (``TOP_HOLD_MARGIN_ROUTED``).  The settings of
+section 14.3 are unchanged, the 40 um cut and the leaf sizing among
+them: without them the tree costs the top about 0.2 mW.  The clock
+report of the gate copies (``make top-gate-copies``) and the replay
+paths report (``make top-replay-paths STAGE=...``) are the flow's own.

@@ -7,8 +7,11 @@ Known weaknesses
 ================
 
 The weaknesses listed here are known in the design of Finial-TRF, in
-its checks and in the layouts of its releases.  None of them is an open
-target.  Items that name no grade hold for both grades of release 2.0.  They are thin margins, settings that have been seen to work at
+its checks and in the layouts of its releases.  The two open targets of
+release 2.1, the 1.15 GHz top's spread and setup, are rows of
+``signoff/pending`` and are described here too.  Items that name no
+grade hold for both grades of releases 2.0 and 2.1, whose layouts are
+the same.  They are thin margins, settings that have been seen to work at
 one value, behaviour that no bench case covers, and limits of the kit
 and of the checks.  Section 5 concerns only releases 1.2 and 1.2.1,
 which are built from commit da4ad5a.
@@ -37,19 +40,25 @@ which are built from commit da4ad5a.
   reading of sign-off decides.
 * After global placement the top's replay cells are drawn toward the
   middle of the south band by a factor of their distance
-  (``TOP_REPLAY_PULL``).  A factor of 0.5 left flat timing at -8.7 ps
-  and 0.7 passed, so the setting has been seen to work at one value
-  only.
-* In release 1.4.1 the top registers' spread at SS is 49.7 ps against
-  the limit of 50 ps.  The latest registers are still collision buffer
-  entries behind clock gate copies that drive them up to 72.9 ps after
-  their clock pins.  Cutting the copies' runs at 40 um did not lower
-  that, and the leaf sizing on extracted wires took two steps.  Why the
-  top's gates drive their flops 6 to 9 ps slower on average than in 1.3
-  is not settled.
-* In release 1.4.1 the top's sign-off setup is +6.0 ps (+11.1 ps in
-  1.4), on a replay path at the tile's view, because most replay cells
-  went back to LVT.  Flat timing across both levels is +9.48 ps.
+  (``TOP_REPLAY_PULL``, 0.7 at 1.15 GHz).  With release 2.1's tree the
+  replay paths held at placement at 0.5 to 0.8, at global route at 0.5
+  to 0.7 and at sign-off at all four; with 2.0's tree a factor of 0.5
+  left flat timing at -8.7 ps.
+* Open: the 1.15 GHz top's register spread at SS is 49.7 ps against
+  release 2.1's target of 45 ps (and the limit of 50 ps).  Its latest
+  registers sit behind clock gate copies whose clock edges reach 95 ps,
+  since the tree feeds the 134 copies from 10 cells; the 40 um cut of
+  their runs made the tree so.  Layouts with the copies' feeds cloned or
+  without the cut met 45 ps and drew about 0.2 mW more at the top.
+* Open: the 1.15 GHz top's sign-off setup is +6.0 ps against release
+  2.1's +10 ps, on a replay path into tile 0.  The threshold recovery
+  took all but 145 SLVT cells back, since the flow read its worst replay
+  path at 14.3 ps; layouts with +10 ps or more kept 434 to 675 SLVT
+  cells on those paths.
+* The top's register spread moved by up to 11 ps between 2.1 layouts
+  that differed only in their repairs, through the routes of the tree's
+  upper nets (about 200 um on M5 to M7), which the fresh routes of the
+  band rounds lay anew.
 
 2 Power
 =======

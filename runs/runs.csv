@@ -136,3 +136,22 @@ top_1g15_release_4,bbe15cb,trf_top_1g15,signoff --release,6.0,0.0,5.3,0,0,2497.4
 release_2_0,bbe15cb,both,make release,6.0,0.0,1.8,0,0,,103453,"clean checkout and empty build and HOME; make release THREADS=8 SIGNOFF_ARGS=--record; exit 0 in 85 min 15 s; trf_tile SIGNOFF PASS, trf_top SIGNOFF PASS, trf_tile_1g15 SIGNOFF PASS, trf_top_1g15 SIGNOFF PASS, each with its release-bar run SIGNOFF PASS (runs above); 1.0 GHz flat func SS +12.24 ps, FF hold +6.6 ps; spread 17.4 / 44.3 ps SS; drop 0.941%; band 0; census 103,453; Liberty within 3.93 ps; 1.15 GHz streams equal to 1.4.1's and its figures held; a first start on fd5d125 stopped on a full disk"
 release_1_2_1_check,da4ad5a,both,make eco-gds,,,,,,,,"clean clone of release 1.2.1's commit, no folder beside it, empty build folder and HOME, THREADS=8, 158 s: streams 22add86d (tile), a0f371aa (1.2 top), f5bc22c0 (1.2.1 top), equal to the record"
 release_1_4_1_check,4512ac7,both,make tile-1g15 top-1g15,,,,,,,,"clean clone of release 1.4.1's commit, no folder beside it, empty build folder and HOME, THREADS=8, 163 s: streams 3f84b24a (tile) and 66c556c4 (top), equal to the record"
+layout_2_1_t0,917dfb3+,trf_top_1g15,signoff --only slack electrical clocks (power),6.0,,5.3,,,,,"1.15 GHz top laid out from the 2.0 release build's synthesis and tile in a build folder of its own (working tree of release 2.1, settings in runs/release_2_1.rst); 2.0 settings again: spread 49.7 ps; top's own 12.888 mW; leakage 0.1076 mW; flat +9.48 / +7.14 ps"
+layout_2_1_t1,917dfb3+,trf_top_1g15,signoff --only slack electrical clocks (power),12.6,,1.6,,,,,"1.15 GHz top laid out from the 2.0 release build's synthesis and tile in a build folder of its own (working tree of release 2.1, settings in runs/release_2_1.rst); clones of the tree cells feeding >5 gate copies, on 2.0's tree: spread 44.1 ps; 13.145 mW; leakage 0.1104 mW; flat hold FF +2.44 ps"
+layout_2_1_t7,917dfb3+,trf_top_1g15,signoff --only slack electrical clocks (power),7.8,,2.7,,,,,"1.15 GHz top laid out from the 2.0 release build's synthesis and tile in a build folder of its own (working tree of release 2.1, settings in runs/release_2_1.rst); no 40 um cut, no leaf sizing: spread 38.2 ps; 13.092 mW; leakage 0.1514 mW; flat +5.22 ps (op_phase[2], port budget register picked before wires)"
+layout_2_1_t11,917dfb3+,trf_top_1g15,signoff --only slack electrical clocks (power),8.8,,5.9,,,,,"1.15 GHz top laid out from the 2.0 release build's synthesis and tile in a build folder of its own (working tree of release 2.1, settings in runs/release_2_1.rst); t7 with port budgets read on extracted wires: spread 38.5 ps; 13.147 mW; leakage 0.1064 mW; flat +8.86 ps"
+layout_2_1_t12,917dfb3+,trf_top_1g15,signoff --only slack electrical clocks (power),14.6,,6.4,,,,,"1.15 GHz top laid out from the 2.0 release build's synthesis and tile in a build folder of its own (working tree of release 2.1, settings in runs/release_2_1.rst); t11 with clones: spread 38.5 ps; 13.159 mW; leakage 0.2054 mW (675 SLVT); flat +9.47 / +7.14 ps; stream a7a61832 at 4 and 8 threads"
+layout_2_1_t13,917dfb3+,trf_top_1g15,signoff --only slack electrical clocks (power),0.7,,5.3,,,,,"1.15 GHz top laid out from the 2.0 release build's synthesis and tile in a build folder of its own (working tree of release 2.1, settings in runs/release_2_1.rst); t11 with routed hold margin 12 ps: spread 49.6 ps (tree upper nets rerouted); flat -6.44 ps"
+layout_2_1_t22,917dfb3+,trf_top_1g15,signoff --only slack electrical clocks (power),6.6,,5.8,,,,,"1.15 GHz top laid out from the 2.0 release build's synthesis and tile in a build folder of its own (working tree of release 2.1, settings in runs/release_2_1.rst); t12 with a second fresh route under 20 ps: spread 40.7 ps; 13.149 mW; leakage 0.0993 mW; flat +7.17 ps"
+layout_2_1_t28,917dfb3+,trf_top_1g15,signoff --only slack electrical clocks (power),9.4,,2.9,,,,,"1.15 GHz top laid out from the 2.0 release build's synthesis and tile in a build folder of its own (working tree of release 2.1, settings in runs/release_2_1.rst); t12 without output port buffers: spread 44.2 ps; 12.730 mW; leakage 0.1633 mW (684 SLVT); flat +9.48 / +6.74 ps"
+layout_2_1_t32,684fec5,trf_top_1g15,signoff --only slack electrical clocks (power),6.8,,3.7,,,,,"1.15 GHz top laid out from the 2.0 release build's synthesis and tile in a build folder of its own (committed flow of 684fec5 with TOP_GATE_FEED=5 TOP_OUTPUT_BUFFERS=0); spread 40.8 ps; 12.875 mW; leakage 0.1660 mW; flat +9.15 / +6.17 ps"
+layout_2_1_t33,684fec5,trf_top_1g15,signoff --only slack electrical clocks (power),1.0,,1.5,,,,,"as layout_2_1_t32 with TOP_PORT_BUDGETS_ROUTED=1; spread 39.4 ps; 12.879 mW; leakage 0.1690 mW; flat +8.64 / +6.31 ps"
+tile_signoff_12,684fec5,trf_tile,signoff,5.4,0.0,7.7,,0,2423.5,10816,"release 2.1 at 1.0 GHz: whole sign-off SIGNOFF PASS 27 checks with --record in the clean-checkout make release of 684fec5; stream 993a6c54 (2.0's); 2.769 mW; leakage 0.0304 mW"
+top_signoff_14,684fec5,trf_top,signoff,13.5,0.0,1.8,0,0,2543.5,16917,"release 2.1 at 1.0 GHz: whole sign-off SIGNOFF PASS 29 checks with --record in the same make; stream ae0cbd52 (2.0's); block 33.342 mW; top's own 11.188 mW; leakage 0.0597 mW"
+tile_release_6,684fec5,trf_tile,signoff --release,5.4,0.0,7.7,,0,2423.5,10816,"release bars SIGNOFF PASS 28 checks in the same make"
+top_release_6,684fec5,trf_top,signoff --release,13.5,0.0,1.8,0,0,2543.5,16917,"release bars SIGNOFF PASS 30 checks in the same make"
+tile_1g15_signoff_6,684fec5,trf_tile_1g15,signoff,14.8,0.0,6.9,,0,2415.5,10771,"release 2.1 at 1.15 GHz: whole sign-off SIGNOFF PASS 27 checks with --record in the same make; stream 3f84b24a (2.0's); 3.276 mW; leakage 0.0327 mW"
+top_1g15_signoff_7,684fec5,trf_top_1g15,signoff,6.0,0.0,5.3,0,0,2497.4,16310,"release 2.1 at 1.15 GHz: whole sign-off SIGNOFF PASS 29 checks with --record in the same make; stream 66c556c4 (2.0's); block 39.093 mW; top's own 12.888 mW; leakage 0.1076 mW; spread 49.7 ps OPEN against 45 (signoff/pending)"
+tile_1g15_release_6,684fec5,trf_tile_1g15,signoff --release,14.8,0.0,6.9,,0,2415.5,10771,"release bars SIGNOFF PASS 28 checks in the same make"
+top_1g15_release_5,684fec5,trf_top_1g15,signoff --release,6.0,0.0,5.3,0,0,2497.4,16310,"release bars SIGNOFF PASS 30 checks in the same make"
+release_2_1,684fec5,both,make release,6.0,0.0,1.8,0,0,,103453,"clean checkout and empty build and HOME; make release THREADS=8 SIGNOFF_ARGS=--record; exit 0 in 91 min 16 s; trf_tile SIGNOFF PASS, trf_top SIGNOFF PASS, trf_tile_1g15 SIGNOFF PASS, trf_top_1g15 SIGNOFF PASS, each with its release-bar run SIGNOFF PASS (runs above); streams 993a6c54, ae0cbd52, 3f84b24a, 66c556c4 equal to 2.0's; every figure equal to 2.0's; 1.15 GHz top spread 49.7 ps OPEN against 2.1's 45 ps and setup +6.0 ps against +10 (signoff/pending)"
