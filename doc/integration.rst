@@ -376,14 +376,18 @@ Constraints  ``trf_top_func.sdc``,                    One file a mode, resolved 
 The Liberty views also carry the spread of the ``clk`` insertion delay
 at their corner (``min_clock_tree_path`` and ``max_clock_tree_path``).
 The port budgets count from the mean arrival of section 4.2, which lies
-inside that spread, so the chip's tree balances the pin to that mean
-and not to either end.  No Liberty view covers mode ``shift``, which is timed on the netlists and
-parasitics with its constraints.  The constraints of the repository
-also hold a mode ``merged``, which only the layout flow uses.  It leaves
-``scan_en`` free so that hold is repaired on the shift paths, and gives
-the paths from ``scan_en`` a multicycle of 10 cycles for setup and 9 for
-hold.  Sign-off and the hand-off constraints use modes ``func`` and
-``shift`` alone, which do not carry that multicycle.
+inside that spread, so the chip's tree balances the pin to that mean and
+not to either end.  No Liberty view covers mode ``shift``, which is
+timed on the netlists and parasitics with its constraints.  The kit's
+clock gate Liberty conditions its clock arc on ``(ENA) + (!ENA * SE)``,
+so mode ``shift`` must be timed with that condition removed from the
+sequential Liberty, or every flop behind a clock gate is left unclocked.
+The constraints of the repository also hold a mode ``merged``, which
+only the layout flow uses.  It leaves ``scan_en`` free so that hold is
+repaired on the shift paths, and gives the paths from ``scan_en`` a
+multicycle of 10 cycles for setup and 9 for hold.  Sign-off and the
+hand-off constraints use modes ``func`` and ``shift`` alone, which do
+not carry that multicycle.
 
 The kit has one set of extraction rules, so each level has one SPEF,
 which serves the slow and the fast corner alike.  The top's Liberty

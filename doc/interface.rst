@@ -123,6 +123,10 @@ current edge.  It is high when the buffer holds at most six writebacks
 after that edge, so that the writeback in the port register and one more
 accepted in the next cycle always fit.
 
+From an empty collision buffer, both ports accept a row in every cycle
+for as long as the load and the writeback of each cycle target different
+tiles.
+
 3.2 Row kinds
 -------------
 
@@ -356,9 +360,12 @@ the first edge that samples ``rst_n`` high.  The minimum reset length is
   before that edge.  The load/store unit must not count such a row.
 * A row accepted before the reset edge is written, unless it is held in
   the collision buffer at the reset edge.  Held writebacks are discarded.
-* Reset clears the read configuration of every tile and the phase
-  counters, and drives ``op_lane_valid``, ``op_row_valid``,
-  ``ld_row_error`` and ``wb_row_error`` low.  Bank contents are kept.
+* Reset clears the read configuration of every tile, packets accepted
+  before the reset edge included, and the phase counters, and drives
+  ``op_lane_valid``, ``op_row_valid``, ``ld_row_error`` and
+  ``wb_row_error`` low.  These outputs keep their course in the cycle
+  after the reset edge and are low, with ``op_phase`` at 0, from the
+  next edge until reset ends.  Bank contents are kept.
 * No control output is unknown after a reset of the minimum length,
   whatever the state before it.  The control outputs are ``ld_ready``,
   ``wb_ready``, ``ld_row_error``, ``wb_row_error``, ``op_lane_valid``,
