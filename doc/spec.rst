@@ -157,6 +157,14 @@ needs no hold padding.  The top's chains follow location alone.  ASAP7 scan flop
 inverting output, so chains invert.  Every clock gate has its test enable
 tied to ``scan_en``.
 
+Until the chains are stitched, each ``scan_out`` is driven low: the
+tile ties its four and the top its own four.  The RTL bench of
+``scan_out`` (``check-scan-out-rtl``) checks all 36 bits at the top's
+ports in both modes and fails on copies with either tie set high.
+Stitching disconnects each ``scan_out`` from its tie and buffer, removes
+them and connects the chain's last flop, so in the layouts the value of
+the tie shows at no port.
+
 4.4 Clock distribution
 ----------------------
 

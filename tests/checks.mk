@@ -55,7 +55,7 @@ SCAN_TOP   = $(SCAN_CHECK) top --tile-netlist $(CHECK_TILE_NETLIST) --tile-recor
              --top-netlist $(CHECK_TOP_NETLIST) --top-record $(CHECK_TOP_RECORD)
 
 .PHONY: checks check-scan-tile check-scan-top check-scan-broken check-spares-tile check-spares-top check-spares-removed \
-        check-reset-tile check-reset-top check-reset-rtl check-reset-short check-reset-cut
+        check-reset-tile check-reset-top check-reset-rtl check-reset-short check-reset-cut check-scan-out-rtl
 
 check-scan-tile: $(VT_MODELS) $(CHECK_TILE_NETLIST)
 	@$(SCAN_TILE) --out $(CHECKS_DIR)/scan_tile
@@ -98,6 +98,11 @@ check-reset-top: $(VT_MODELS) $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
 check-reset-rtl: $(VT_MODELS)
 	@$(call reset_run,rtl_top,RESET_TOP,$(TOP_RTL),4)
 	@$(call reset_run,rtl_tile,,$(TILE_RTL),4)
+
+# scan_out of the RTL at the top's ports is low in every cycle, in both
+# modes; copies with the tile's or the top's tie set high must fail
+check-scan-out-rtl:
+	@tests/targets/scan_out_bench.sh $(CHECKS_DIR)/scan_out_rtl
 
 # A one-cycle reset, and a copy of the top with the reset of one op_phase
 # flop cut, must each leave an unknown control output
@@ -142,4 +147,4 @@ check-spares-removed: tile-final
 	@echo "removed cluster failed as it must"
 
 checks: check-scan-tile check-scan-top check-scan-broken check-reset-tile check-reset-top check-reset-rtl \
-        check-reset-short check-reset-cut check-spares-tile check-spares-top check-spares-removed
+        check-scan-out-rtl check-reset-short check-reset-cut check-spares-tile check-spares-top check-spares-removed

@@ -35,6 +35,10 @@ step elab_bank_rows tclsh tests/elab/bank_rows.tcl
 step top_function  signoff run signoff/trf_top.toml  --only lock,design,bench,coverage,mutants --out "$out/top_function"
 step tile_function signoff run signoff/trf_tile.toml --only lock,design,bench,coverage,mutants --out "$out/tile_function"
 
+# scan_out of the RTL at the top's ports, low in both modes, against
+# copies with the tile's or the top's tie set high
+step scan_out_rtl make check-scan-out-rtl
+
 # Sign-off configurations name their grades
 step grade_config_bad_inputs tests/targets/grade_config_bad_inputs.sh
 
